@@ -8,11 +8,10 @@ then limits, errors and mode changes, then the area, wiring, timing and power
 budgets. Every finding below was shown with a failing case, and the plan was
 fixed. Findings 1 to 7 are serious. A second review of the fixed plan found
 four more cases. Faults found later, by the protocol models, the testbench
-and a simulation of the bank alone, are in the last table, with one weakness
-that is still open. The testbench runs are those of the specification,
-section Verification, and the Murphi models run with ``make model``. Each
-named run contains the case as a directed sequence with a checked outcome
-unless the row says otherwise.
+and a simulation of the bank alone, are in the last table. The testbench runs
+are those of the specification, section Verification, and the Murphi models
+run with ``make model``. Each named run contains the case as a directed
+sequence with a checked outcome unless the row says otherwise.
 
 Plan review
 ===========
@@ -310,8 +309,13 @@ Later findings
        A bank that takes a store to a new line every cycle fills and holds
        stores.
      - moderate
-     - Open. Overlapping sweeps, which read the next line while the previous
-       sweep waits for its acceptances, would remove the gap. This is not
-       done.
-     - a simulation of the bank alone, 16 full lines with the L2 always
-       ready. No testbench run measures the drain rate yet.
+     - Fixed. Two sweeps overlap. A sweep hands over to a finishing sweep at
+       its last read and the next sweep starts in that cycle, so a bank
+       drains one sector a cycle across lines. The specification, section
+       Drain, lists the hazards of two lines in flight.
+     - ``test=latency`` (case ``drain_rate``, 24 full lines of bank 3 with
+       the L2 always ready drain 96 sectors in 96 cycles, and
+       ``FIGURE drain_sectors_per_cycle`` is 1.000), a simulation of the
+       bank alone (64 sectors of 16 full lines in 64 cycles, against 94
+       before), the bank pipeline model with both sweeps and its variant
+       that lets the pick name the finishing line

@@ -317,11 +317,11 @@ may stay low for any time. ``drainB_valid`` never drops without a transfer,
 except when a core reset is asserted. The L2 writes only the bytes whose mask
 bit is set. The other bytes carry no defined value.
 
-A bank offers at most one sector a cycle. The sectors of one line come in
-consecutive cycles while ``drainB_ready`` stays high, and the port is idle
-for at least two cycles between the last sector of one line and the first of
-the next. With ready always high a bank drains full lines at 4 sectors in 6
-cycles.
+A bank offers at most one sector a cycle. While ``drainB_ready`` stays high
+and no probe takes the bank's read port, sectors follow one a cycle, across
+the end of one line and the start of the next. The one exception is a line
+with a single valid sector, which is followed by one idle cycle. With ready
+always high a bank drains full lines at 4 sectors in 4 cycles, 32 GB/s.
 
 A sector can be sent more than once, when it was stored to while its earlier
 copy waited for the L2. The copies of one sector are sent in the order they

@@ -65,10 +65,9 @@ completes on the response port of the port that brought it.
 
 Each port takes one operation a cycle and an operation carries 32 bytes, so
 when no two requests meet on one bank the block sustains
-2 x 32 B x 1.0 GHz = 64 GB/s. A bank drains one sector a cycle within a line
-and leaves two cycles between lines (see Drain), so it drains full lines at
-4 x 32 B in 6 cycles, about 21 GB/s. The eight drain ports together carry
-about 170 GB/s, 2.7 times the request rate.
+2 x 32 B x 1.0 GHz = 64 GB/s. A bank drains one sector a cycle, from one line
+to the next without a gap (see Drain), so each drain port carries up to
+32 GB/s and the eight together 256 GB/s, four times the request rate.
 
 Dispatch and ordering
 =====================
@@ -207,8 +206,8 @@ Units
      - 48 counters and their count-zero register.
    * - ``sb_drain``
      - bank
-     - Pick of the next line in one cycle, sector sequencing, L2 valid/ready
-       port with skid.
+     - Pick of the next line in one cycle, a reading and a finishing sweep,
+       sector sequencing, L2 valid/ready port with skid.
    * - ``sb_bank_data``
      - bank
      - The five SRAM wrappers, write data and mask, probe and drain reads.
@@ -398,13 +397,14 @@ Different sources on one line
    until the line is freed, whichever comes first.
 
 Pick
-   The drain picks the next line in one cycle. Conflict lines and lines
-   marked by a fence take turns when both wait, so repeated conflicts on one
-   line cannot starve a fence. Otherwise it takes the oldest line while the
-   number of valid lines, not counting the line being swept, is above the
-   watermark, so background draining leaves exactly the watermark's number of
-   lines. While the flush control is set it takes any valid line. You set
-   both through the bank's CONTROL register.
+   The drain picks the next line in one cycle and registers the pick for the
+   next. Conflict lines and lines marked by a fence take turns when both
+   wait, so repeated conflicts on one line cannot starve a fence. Otherwise
+   it takes the oldest line while the number of valid lines, not counting the
+   lines of the two sweeps in flight, is above the watermark, so background
+   draining leaves exactly the watermark's number of lines. While the flush
+   control is set it takes any valid line. You set both through the bank's
+   CONTROL register.
 
 Sweep
    A drain is one sweep over the line's sectors that are valid at its start,
@@ -414,14 +414,27 @@ Sweep
    sector in the same cycle is not sent and is tried again, and the cycle
    counts as a refused drain cycle.
 
+Two sweeps in flight
+   A sweep first reads its sectors and then waits for the L2 to accept them.
+   In the cycle of its last read it hands over to a finishing sweep, which
+   only waits for the acceptances, and the next sweep starts in that same
+   cycle, so its first read follows the last read of the previous line. Only
+   one sweep can be finishing. A sweep that has sent its last read while the
+   finishing sweep still waits keeps its line with nothing left to read, and
+   hands over in the cycle in which the finishing sweep ends. No new sweep
+   starts in the meantime.
+
 Drain rate
-   A sweep issues a read every cycle while its two-entry skid has room for
-   the data, so the L2 port carries one sector a cycle within a line. The next
-   sweep starts only in the cycle of the last acceptance of the previous one,
-   and its first read reaches the port three cycles later, so the port is
-   idle for two cycles between lines. With the L2 always ready a bank drains
-   64 sectors of 16 full lines in 94 cycles. The design review lists this gap
-   as an open weakness.
+   A read is issued every cycle while the two-entry skid and the read in
+   flight have room for its data, and the skid counts an entry that the L2
+   takes in the same cycle as free. The L2 port therefore carries one sector
+   a cycle across lines while ready stays high. With the L2 always ready, 96
+   sectors of 24 full lines drain in 96 cycles in ``test=latency`` (case
+   ``drain_rate``), and a simulation of one bank alone drained 64 sectors of
+   16 full lines in 64 cycles, against 94 with one sweep at a time. A pick made in the
+   cycle that starts a sweep is made again in the next cycle, so a line with
+   a single valid sector is followed by one idle cycle. Lines of two or more
+   sectors follow each other without a gap.
 
 Acceptance
    When the L2 accepts a sector, its in-drain bit clears, its valid bit takes
@@ -451,7 +464,8 @@ Sector state at one edge
 
 End of sweep
    A sweep ends only when the L2 has accepted every sector that was valid at
-   its start. The conflict records of the line that were made before the
+   its start. Only the finishing sweep ends, so at most one line is freed in
+   a cycle. The conflict records of the line that were made before the
    sweep started, and so armed by it, are then released and their counts
    fall. If no sector of the line is valid after that cycle, counting a store
    that hits the line in the same cycle, the line is freed, its owner's counts
@@ -461,6 +475,41 @@ End of sweep
    owner's fences would never complete. If a sector is still valid, the line
    stays, keeps its fence mark and is swept again, and records made during
    the sweep wait for the next one.
+
+Hazards of two sweeps
+   Two lines in flight meet the rules above in these cases.
+
+   * The pick leaves out the lines of both sweeps, and a pick made in a cycle
+     that starts a sweep is dropped, so the two sweeps always hold different
+     lines and no line is swept twice at once. Every sector of a line that is
+     picked has its in-drain bit clear. If the pick could name the finishing
+     line, the end of the first sweep would release a record that the start
+     of the second had armed, while the record owner's bytes still wait for
+     the L2.
+   * The finishing sweep's sectors entered the skid before any of the reading
+     sweep's, so the head of the skid belongs to the finishing sweep while it
+     runs and to the reading sweep otherwise. An acceptance updates the
+     sector state of the head's line.
+   * The finishing line stays valid and visible to probes until its sweep
+     ends. A store to one of its sectors in drain sets rewritten, and any
+     store to the line in the cycle of the last acceptance keeps the line, as
+     for a single sweep. Only the reading sweep reads, so a store write is
+     compared with the reading line alone for a collision.
+   * A fence that marks the finishing line keeps the mark if the line stays
+     after the sweep, so the line is swept again. If the line is freed the
+     mark goes with it, and the owner's counts fall at the free.
+   * Conflict records are armed by the start of their own line's sweep and
+     released at its end. A record made while the line is finishing waits for
+     the next sweep of the line, or leaves when the line is freed.
+   * Both sweeps' lines count as drained for the watermark, so background
+     draining does not pass the watermark while two lines are in flight.
+   * Only the reading sweep can be refused. The finishing sweep waits for L2
+     ready, which is not a refused cycle, so drain-wait rises only when
+     probes or store collisions hold back a read.
+   * The freed line leaves the allocation order list in the cycle of the
+     free. Its place is found in that cycle, because a sweep that waited can
+     end one cycle after it takes over, right after the previous line's free
+     has moved the list.
 
 Record release
    The table releases one record a cycle, records left from an earlier sweep
@@ -967,8 +1016,8 @@ as an error. The bank pipeline model is one bank, one rule for each
 edge 4 and the SRAM access at edge 5. It has 2 lines, 2 tags, 2 sectors of
 one byte, 2 sources and 2 conflict records, with the sector bits, the
 records and their arming, the counts and their zero register, the drain
-pick, the sweep, the read in flight, the 2-entry skid, the refused-cycle
-counter and drain-wait, and the SRAM contents. Its inputs at each edge are
+pick, the reading and finishing sweeps, the read in flight, the 2-entry skid,
+the refused-cycle counter and drain-wait, and the SRAM contents. Its inputs at each edge are
 free (the operation entering the lane tap, and L2 ready). Both models check
 ownership (every store that the L2 has not accepted is covered by a count of
 its source and scope), data, order and deadlock.
@@ -984,19 +1033,19 @@ its source and scope), data, order and deadlock.
    * - Message model, 5 requests
      - pass
      - 5,724,145
-     - 58 s
+     - 66 s
    * - Message model, liveness, 4 requests
      - pass
      - 580,413
-     - 29 s
+     - 31 s
    * - Bank pipeline model
      - pass
-     - 2,991,972
-     - 128 s
+     - 3,326,920
+     - 152 s
    * - Bank pipeline model, progress of one fence
      - pass
      - 1,287,348
-     - 21 s
+     - 23 s
 
 Each rule below was dropped in turn in a variant run, and every variant
 fails, so the checks can see each fault. The models fixed these decisions,
@@ -1013,8 +1062,9 @@ which the sections above state:
   or a record made during the last sweep is never released and its owner's
   fence deadlocks.
 * A sweep reads only the sectors valid after its pick, and ends only when the
-  L2 has accepted all of them. With that rule no sector is ever in drain when
-  a sweep reads it, so the in-drain check on the read is kept as a guard and
+  L2 has accepted all of them. The pick leaves out the lines of both sweeps in
+  flight, or the end of the finishing sweep releases a record armed by a
+  second sweep of its line too early (ownership). With these rules no sector is ever in drain when a sweep reads it, so the in-drain check on the read is kept as a guard and
   an assertion.
 * Drain-wait is needed against a probe every cycle, and store collisions must
   count as refused cycles against stores that alternate with probes.
@@ -1040,8 +1090,10 @@ takes their place), system-scope stores, the delay of the count-zero chain
 sources writing one byte. The bank pipeline model leaves out the byte-mask
 word (a sector holds one byte), the response register and chain, the top's
 dispatch beyond the hold bits, the arithmetic of ``HOLD_MARGIN`` (the top
-sees the exact numbers of free lines and records), system-scope stores, and
-the age order of the watermark pick. Its drain-wait counter also differs from
+sees the exact numbers of free lines and records), system-scope stores, the
+age order of the watermark pick, and the register of the pick (the model
+starts a sweep on the flags of the same edge and never drops a pick). With 2
+lines only conflict and fence picks overlap two sweeps. Its drain-wait counter also differs from
 the RTL in two details. The model restarts the count after each drain-wait
 and keeps it through a cycle in which the skid is full, while the RTL raises
 drain-wait again every eighth refused cycle and restarts the count on any
@@ -1106,9 +1158,11 @@ run is selected by ``+test=NAME``.
        ``FIGURE sustained_gbps`` and gives the activity for power.
    * - ``test=latency``
      - Probes without contention at every bank and both ports, fences with
-       acks at full rate, several completing in one cycle. Prints
-       ``FIGURE probe_latency_max``, ``FIGURE probe_latency_spread`` and
-       ``FIGURE fence_latency_max``.
+       acks at full rate, several completing in one cycle, and a drain of 24
+       whole lines of one bank with the L2 always ready (case
+       ``drain_rate``). Prints ``FIGURE probe_latency_max``,
+       ``FIGURE probe_latency_spread``, ``FIGURE fence_latency_max`` and
+       ``FIGURE drain_sectors_per_cycle``.
    * - ``test=fences``
      - Fences of every scope in random traffic, workgroup fences at full
        rate, fences of one source across the two ports behind a waiting

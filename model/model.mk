@@ -46,5 +46,6 @@ model-variants: model-tools
 	$(MURPHI_RUN) bank_no_accept_merge $(BANK) 'ownership|data|fence done before' ACCEPT_MERGE=false
 	$(MURPHI_RUN) bank_no_free_merge $(BANK) 'ownership|data|fence done before' FREE_MERGE=false
 	$(MURPHI_RUN) bank_sweep_end_at_read $(BANK) 'ownership|fence done before' SWEEP_END_AT_ACCEPT=false
+	$(MURPHI_RUN) bank_pick_finishing_line $(BANK) 'ownership|fence done before' PICK_PAST_FINISHING=false
 	$(MURPHI_RUN) bank_no_drain_wait $(BANK) 'not done within' TAGS=1 CHECK_PROGRESS=true DRAIN_WAIT=false
 	$(MURPHI_RUN) bank_collision_not_refused $(BANK) 'not done within' TAGS=1 CHECK_PROGRESS=true COLLISION_REFUSES=false

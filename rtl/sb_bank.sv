@@ -106,6 +106,7 @@ module sb_bank
   logic [COUNT_WIDTH-1:0]      valid_count;
   logic [LINE_WIDTH-1:0]       oldest_line;
   logic [LINE_WIDTH-1:0]       next_oldest_line;
+  logic [LINE_WIDTH-1:0]       third_oldest_line;
   logic [SECTORS-1:0]          pick_sector_valid;
   logic                        drain_line_store;
   logic [SECTORS-1:0]          drain_sector_valid;
@@ -117,8 +118,10 @@ module sb_bank
   logic [LINE_WIDTH-1:0]       drain_pick_line;
   logic [LINE_WIDTH-1:0]       drain_line;
   logic                        drain_issue;
+  logic [LINE_WIDTH-1:0]       drain_issue_line;
   logic [SECTOR_WIDTH-1:0]     drain_issue_sector;
   logic                        drain_accept;
+  logic [LINE_WIDTH-1:0]       drain_accept_line;
   logic [SECTOR_WIDTH-1:0]     drain_accept_sector;
   logic                        drain_end;
   logic                        drain_line_empty;
@@ -235,8 +238,10 @@ module sb_bank
     .drain_pick_line     (drain_pick_line),
     .drain_line          (drain_line),
     .drain_issue         (drain_issue),
+    .drain_issue_line    (drain_issue_line),
     .drain_issue_sector  (drain_issue_sector),
     .drain_accept        (drain_accept),
+    .drain_accept_line   (drain_accept_line),
     .drain_accept_sector (drain_accept_sector),
     .drain_free          (drain_free),
     .line_valid          (line_valid),
@@ -245,6 +250,7 @@ module sb_bank
     .valid_count         (valid_count),
     .oldest_line         (oldest_line),
     .next_oldest_line    (next_oldest_line),
+    .third_oldest_line   (third_oldest_line),
     .pick_sector_valid   (pick_sector_valid),
     .drain_line_store    (drain_line_store),
     .drain_sector_valid  (drain_sector_valid),
@@ -305,6 +311,7 @@ module sb_bank
     .valid_count       (valid_count),
     .oldest_line       (oldest_line),
     .next_oldest_line  (next_oldest_line),
+    .third_oldest_line (third_oldest_line),
     .pick_sector_valid (pick_sector_valid),
     .line_store        (drain_line_store),
     .line_sector_valid (drain_sector_valid),
@@ -319,8 +326,10 @@ module sb_bank
     .pick_line         (drain_pick_line),
     .line              (drain_line),
     .issue             (drain_issue),
+    .issue_line        (drain_issue_line),
     .issue_sector      (drain_issue_sector),
     .accept            (drain_accept),
+    .accept_line       (drain_accept_line),
     .accept_sector     (drain_accept_sector),
     .sweep_end         (drain_end),
     .line_empty        (drain_line_empty),
@@ -351,7 +360,7 @@ module sb_bank
     .store_address   (store_address),
     .probe_read      (probe_read),
     .drain_read      (drain_issue),
-    .drain_address   ({drain_line, drain_issue_sector}),
+    .drain_address   ({drain_issue_line, drain_issue_sector}),
     .read_data       (read_data),
     .read_mask       (read_mask),
     .read_tag        (read_tag),

@@ -255,10 +255,6 @@ module sb_dispatch
   end
 
   // Check that no bank gets two operations in one cycle
-  always_ff @(posedge core_clk) begin
-    if (core_rst_sync_n) begin
-      assert (!(fire[0] && fire[1] && conflict));
-    end
-  end
+  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) !(fire[0] && fire[1] && conflict));
 
 endmodule

@@ -20,6 +20,7 @@ module sb_drain
   input  logic [COUNT_WIDTH-1:0]      valid_count,
   input  logic [LINE_WIDTH-1:0]       oldest_line,
   input  logic [LINE_WIDTH-1:0]       next_oldest_line,
+  input  logic [LINE_WIDTH-1:0]       third_oldest_line,
   input  logic [SECTORS-1:0]          pick_sector_valid,
   input  logic                        line_store,
   input  logic [SECTORS-1:0]          line_sector_valid,
@@ -38,8 +39,10 @@ module sb_drain
   output logic [LINE_WIDTH-1:0]       pick_line,
   output logic [LINE_WIDTH-1:0]       line,
   output logic                        issue,
+  output logic [LINE_WIDTH-1:0]       issue_line,
   output logic [SECTOR_WIDTH-1:0]     issue_sector,
   output logic                        accept,
+  output logic [LINE_WIDTH-1:0]       accept_line,
   output logic [SECTOR_WIDTH-1:0]     accept_sector,
   output logic                        sweep_end,
   output logic                        line_empty,
@@ -54,10 +57,13 @@ module sb_drain
   output logic [MASK_WIDTH-1:0]       drain_mask
 );
 
-  logic                    active_q;
-  logic [LINE_WIDTH-1:0]   line_q;
+  logic                    read_active_q;
+  logic [LINE_WIDTH-1:0]   read_line_q;
   logic [SECTORS-1:0]      to_send_q;
-  logic [SECTORS-1:0]      pending_q;
+  logic [SECTORS-1:0]      read_pending_q;
+  logic                    finish_active_q;
+  logic [LINE_WIDTH-1:0]   finish_line_q;
+  logic [SECTORS-1:0]      finish_pending_q;
   logic                    prefer_fence_q;
   logic [LINE_WIDTH-1:0]   last_q;
   logic                    inflight_q;
@@ -93,6 +99,8 @@ module sb_drain
   logic                    take_fence;
   logic [LINE_WIDTH-1:0]   urgent_line;
   logic                    oldest_busy;
+  logic                    next_oldest_busy;
+  logic [COUNT_WIDTH-1:0]  busy_count;
   logic [COUNT_WIDTH-1:0]  kept_count;
   logic                    above_watermark;
   logic                    background;
@@ -100,13 +108,18 @@ module sb_drain
 
   logic [SECTORS-1:0]      candidate_sectors;
   logic [SECTORS-1:0]      issue_onehot;
+  logic [SECTORS-1:0]      sent_onehot;
   logic                    want;
   logic                    collision;
   logic                    space;
   logic                    refused;
   logic                    pop;
-  logic [SECTORS-1:0]      head_pending;
-  logic [SECTORS-1:0]      accept_onehot;
+  logic [SECTORS-1:0]      head_onehot;
+  logic [SECTORS-1:0]      read_accept_onehot;
+  logic [SECTORS-1:0]      finish_accept_onehot;
+  logic                    reads_done;
+  logic                    finish_free;
+  logic                    hand_over;
   logic [SECTORS-1:0]      valid_after;
 
   logic                    arrive;
@@ -153,9 +166,10 @@ module sb_drain
   endfunction
 
   // Offer the lines that must drain first
-  // The line being swept is left out, so that a sweep can start in the
-  // cycle the previous one ends.
-  assign exclude             = active_q ? (LINES'(1) << line_q) : '0;
+  // Two sweeps can be in flight, one reading and one waiting for the L2 to
+  // accept its last sectors. Both lines are left out, so that no line is
+  // swept twice at once and a sweep can start while the other two run.
+  assign exclude             = (read_active_q ? (LINES'(1) << read_line_q) : '0) | (finish_active_q ? (LINES'(1) << finish_line_q) : '0);
   assign conflict_candidates = line_valid & line_conflict & ~exclude;
   assign fence_candidates    = line_valid & line_fence_mark & ~exclude;
   assign any_conflict        = |conflict_candidates;
@@ -177,20 +191,22 @@ module sb_drain
   assign urgent_line = take_fence ? fence_line : conflict_line;
 
   // Otherwise drain the oldest line above the watermark
-  // The swept line stays valid until its sweep ends, and the next sweep can
-  // start in that cycle, so it is counted here as already drained. Counting
-  // it as valid would start one sweep too many and leave the bank one line
-  // below the watermark.
-  assign oldest_busy     = active_q & (oldest_line == line_q);
-  assign background_line = oldest_busy ? next_oldest_line : oldest_line;
-  assign kept_count      = valid_count - COUNT_WIDTH'(active_q);
-  assign above_watermark = flush | (kept_count > COUNT_WIDTH'(watermark));
-  assign background      = above_watermark & (oldest_busy ? (valid_count > COUNT_WIDTH'(1)) : (valid_count != '0));
+  // The lines of both sweeps stay valid until their sweeps end, and the next
+  // sweep can start before then, so they are counted here as already
+  // drained. Counting them as valid would start sweeps past the watermark.
+  // At most two of the three oldest lines are busy.
+  assign oldest_busy      = exclude[oldest_line];
+  assign next_oldest_busy = exclude[next_oldest_line];
+  assign background_line  = ~oldest_busy ? oldest_line : (~next_oldest_busy ? next_oldest_line : third_oldest_line);
+  assign busy_count       = COUNT_WIDTH'(read_active_q) + COUNT_WIDTH'(finish_active_q);
+  assign kept_count       = valid_count - busy_count;
+  assign above_watermark  = flush | (kept_count > COUNT_WIDTH'(watermark));
+  assign background       = above_watermark & (kept_count != '0);
 
   // Register the pick
   // A pick made in the cycle that starts a sweep may name the line being
-  // started, so it is dropped and made again. Only the swept line is ever
-  // freed, so a registered pick always names a valid line.
+  // started, so it is dropped and made again. Only the finishing sweep's
+  // line is ever freed, so a registered pick always names a valid line.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       next_valid_q  <= 1'b0;
@@ -206,11 +222,10 @@ module sb_drain
   end
 
   assign pick_line = next_line_q;
-  assign start     = next_valid_q & (~active_q | sweep_end);
 
   // Choose the next sector of the sweep
   // A sector in drain is never read again before the L2 takes it.
-  assign candidate_sectors = to_send_q & ~pending_q;
+  assign candidate_sectors = to_send_q & ~read_pending_q;
 
   always_comb begin
     logic found;
@@ -237,50 +252,82 @@ module sb_drain
   // Give way to probes and to a store writing the same sector
   // The SRAM returns unknown data when one word is read and written on the
   // same edge, so that read is not sent and counts as refused.
-  assign want      = active_q & (|candidate_sectors);
-  assign collision = store_write & (store_address == {line_q, issue_sector});
-  assign issue     = want & space & ~probe_read & ~collision;
-  assign refused   = want & space & (probe_read | collision);
+  assign want        = read_active_q & (|candidate_sectors);
+  assign collision   = store_write & (store_address == {read_line_q, issue_sector});
+  assign issue       = want & space & ~probe_read & ~collision;
+  assign refused     = want & space & (probe_read | collision);
+  assign issue_line  = read_line_q;
+  assign sent_onehot = issue ? issue_onehot : '0;
 
-  // End the sweep when the L2 has taken every sector valid at its start
-  assign head_pending  = valid0_q ? (SECTORS'(1) << sector0_q) : '0;
-  assign sweep_end     = active_q & (to_send_q == '0) & ((pending_q & ~head_pending) == '0) & (~valid0_q | pop);
-  assign accept        = pop;
-  assign accept_sector = sector0_q;
-  assign accept_onehot = pop ? head_pending : '0;
+  // Credit the head entry to its sweep
+  // The finishing sweep's sectors entered the skid before any of the reading
+  // sweep's, so the head belongs to the finishing sweep while it runs.
+  assign head_onehot          = SECTORS'(1) << sector0_q;
+  assign finish_accept_onehot = (pop & finish_active_q) ? head_onehot : '0;
+  assign read_accept_onehot   = (pop & ~finish_active_q) ? head_onehot : '0;
+  assign accept               = pop;
+  assign accept_line          = finish_active_q ? finish_line_q : read_line_q;
+  assign accept_sector        = sector0_q;
+
+  // End the finishing sweep when the L2 takes its last sector
+  assign sweep_end = finish_active_q & pop & (finish_pending_q == head_onehot);
+  assign line      = finish_line_q;
+
+  // Hand the reading sweep over once its last read is sent
+  // It waits with nothing left to read while the other sweep still runs.
+  assign reads_done  = read_active_q & ((to_send_q & ~sent_onehot) == '0);
+  assign finish_free = ~finish_active_q | sweep_end;
+  assign hand_over   = reads_done & finish_free;
+  assign start       = next_valid_q & (~read_active_q | hand_over);
 
   // Free the line if nothing in it is valid after this cycle
-  assign valid_after = (line_sector_valid & ~head_pending) | (line_rewritten & head_pending);
+  assign valid_after = (line_sector_valid & ~head_onehot) | (line_rewritten & head_onehot);
   assign line_empty  = ~line_store & (valid_after == '0);
   assign free        = sweep_end & line_empty;
-  assign line        = line_q;
 
-  // Register the sweep
+  // Register the reading sweep
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      active_q          <= 1'b0;
-      line_q            <= '0;
+      read_active_q     <= 1'b0;
+      read_line_q       <= '0;
       to_send_q         <= '0;
-      pending_q         <= '0;
+      read_pending_q    <= '0;
       prefer_fence_q    <= 1'b0;
       last_q            <= '0;
       inflight_q        <= 1'b0;
       inflight_sector_q <= '0;
     end else begin
-      active_q          <= start | (active_q & ~sweep_end);
+      read_active_q     <= start | (read_active_q & ~hand_over);
       inflight_q        <= issue;
       inflight_sector_q <= issue_sector;
       if (start) begin
-        line_q    <= next_line_q;
-        to_send_q <= pick_sector_valid;
-        pending_q <= '0;
+        read_line_q    <= next_line_q;
+        to_send_q      <= pick_sector_valid;
+        read_pending_q <= '0;
       end else begin
-        to_send_q <= to_send_q & ~(issue ? issue_onehot : '0);
-        pending_q <= (pending_q | (issue ? issue_onehot : '0)) & ~accept_onehot;
+        to_send_q      <= to_send_q & ~sent_onehot;
+        read_pending_q <= (read_pending_q | sent_onehot) & ~read_accept_onehot;
       end
       if (start & next_urgent_q) begin
         last_q         <= next_line_q;
         prefer_fence_q <= ~next_fence_q;
+      end
+    end
+  end
+
+  // Register the finishing sweep
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      finish_active_q  <= 1'b0;
+      finish_line_q    <= '0;
+      finish_pending_q <= '0;
+    end else begin
+      finish_active_q <= hand_over | (finish_active_q & ~sweep_end);
+      if (hand_over) begin
+        finish_line_q    <= read_line_q;
+        finish_pending_q <= (read_pending_q | sent_onehot) & ~read_accept_onehot;
+      end else begin
+        finish_pending_q <= finish_pending_q & ~finish_accept_onehot;
       end
     end
   end
@@ -361,8 +408,10 @@ module sb_drain
   assign drain_data  = data0_q;
   assign drain_mask  = mask0_q;
 
-  // Check that the skid never overflows and that no sweep starts empty
+  // Check the skid, the sweep starts and the two sweeps' lines
   assert property (@(posedge clock) disable iff (!port_reset_n) !(arrive && valid1_q && !pop));
   assert property (@(posedge clock) disable iff (!port_reset_n) !start || (|pick_sector_valid));
+  assert property (@(posedge clock) disable iff (!port_reset_n) !(read_active_q && finish_active_q && (read_line_q == finish_line_q)));
+  assert property (@(posedge clock) disable iff (!port_reset_n) !finish_active_q || (finish_pending_q != '0));
 
 endmodule

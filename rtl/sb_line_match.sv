@@ -28,8 +28,10 @@ module sb_line_match
   input  logic [LINE_WIDTH-1:0]   drain_pick_line,
   input  logic [LINE_WIDTH-1:0]   drain_line,
   input  logic                    drain_issue,
+  input  logic [LINE_WIDTH-1:0]   drain_issue_line,
   input  logic [SECTOR_WIDTH-1:0] drain_issue_sector,
   input  logic                    drain_accept,
+  input  logic [LINE_WIDTH-1:0]   drain_accept_line,
   input  logic [SECTOR_WIDTH-1:0] drain_accept_sector,
   input  logic                    drain_free,
 
@@ -40,9 +42,10 @@ module sb_line_match
   output logic [COUNT_WIDTH-1:0]  valid_count,
   output logic [LINE_WIDTH-1:0]   oldest_line,
   output logic [LINE_WIDTH-1:0]   next_oldest_line,
+  output logic [LINE_WIDTH-1:0]   third_oldest_line,
   output logic [SECTORS-1:0]      pick_sector_valid,
 
-  // Line being drained
+  // Line of the finishing sweep
   output logic                    drain_line_store,
   output logic [SECTORS-1:0]      drain_sector_valid,
   output logic [SECTORS-1:0]      drain_rewritten,
@@ -93,7 +96,7 @@ module sb_line_match
   logic [SECTORS-1:0]      draining          [LINES];
 
   logic [LINES-1:0]        remove_position;
-  logic [LINES-1:0]        behind_q;
+  logic [LINES-1:0]        behind;
   logic [LINES-1:0]        shift;
   logic [LINES-1:0]        tail_position;
   logic [LINE_WIDTH-1:0]   order_next [LINES];
@@ -190,8 +193,8 @@ module sb_line_match
   assign store_line    = op_store ? line_onehot : '0;
   assign alloc_line    = alloc ? alloc_onehot : '0;
   assign conflict_line = op_store ? (hit_vector & ~same_source) : '0;
-  assign issue_line    = drain_issue ? drain_onehot : '0;
-  assign accept_line   = drain_accept ? drain_onehot : '0;
+  assign issue_line    = drain_issue ? (LINES'(1) << drain_issue_line) : '0;
+  assign accept_line   = drain_accept ? (LINES'(1) << drain_accept_line) : '0;
   assign free_line     = drain_free ? drain_onehot : '0;
   assign start_line    = drain_start ? (LINES'(1) << drain_pick_line) : '0;
 
@@ -288,14 +291,12 @@ module sb_line_match
     end
   end
 
-  // Find the drained line's place a cycle ahead
-  // Its place changes only when the drain frees a line, and a sweep lasts
-  // at least three cycles, so the registered place is current at the free.
-  always_ff @(posedge clock) begin
-    behind_q <= upward_or(remove_position);
-  end
-
-  assign shift = drain_free ? behind_q : '0;
+  // Find the finishing line's place in this cycle
+  // It cannot be registered a cycle ahead, because a sweep that waited for
+  // the previous one to finish can end in the cycle after it takes over,
+  // when the previous line's free has just moved the list.
+  assign behind = upward_or(remove_position);
+  assign shift  = drain_free ? behind : '0;
 
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
@@ -341,6 +342,7 @@ module sb_line_match
   assign valid_count        = valid_count_q;
   assign oldest_line        = order_q[0];
   assign next_oldest_line   = order_q[1];
+  assign third_oldest_line  = order_q[2];
   assign pick_sector_valid  = sector_valid_q[drain_pick_line];
   assign drain_line_store   = op_store & (|(hit_vector & drain_onehot));
   assign drain_sector_valid = sector_valid_q[drain_line];

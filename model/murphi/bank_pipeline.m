@@ -22,6 +22,7 @@ const
   IN_DRAIN_GUARD: true;
   DRAIN_WAIT: true;
   COLLISION_REFUSES: true;
+  PICK_PAST_FINISHING: true;
 
 type
   Source: scalarset(2);
@@ -99,9 +100,13 @@ var
   count: array [Source] of array [StoreScope] of 0..3;
   zero: array [Source] of array [StoreScope] of boolean;
 
+  -- the reading sweep, and the sweep that waits for its last acceptances
   sweep_active: boolean;
   sweep_line: LineIndex;
   phase: array [Sector] of Phase;
+  finish_active: boolean;
+  finish_line: LineIndex;
+  finish_phase: array [Sector] of boolean;
   last_pick_conflict: boolean;
   read_copy: Copy;
   skid_count: 0..SKID_DEPTH;
@@ -323,6 +328,52 @@ begin
   conflicts[r].valid := false;
 end;
 
+-- the line is in one of the two sweeps
+function busy(i: LineIndex): boolean;
+begin
+  if sweep_active then
+    if sweep_line = i then
+      return true;
+    end;
+  end;
+  if finish_active & PICK_PAST_FINISHING then
+    if finish_line = i then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function busy_lines(): 0..2;
+begin
+  return (sweep_active ? 1 : 0) + (finish_active ? 1 : 0);
+end;
+
+-- end the finishing sweep and release the records that its start armed
+procedure end_finish();
+begin
+  for r: RecordIndex do
+    if conflicts[r].valid then
+      if conflicts[r].line = finish_line & conflicts[r].armed then
+        release_record(r);
+      end;
+    end;
+  end;
+  finish_active := false;
+  undefine finish_line;
+  for x: Sector do
+    finish_phase[x] := false;
+  end;
+end;
+
+function finish_done(): boolean;
+begin
+  if !SWEEP_END_AT_ACCEPT then
+    return true;
+  end;
+  return forall x: Sector do !finish_phase[x] endforall;
+end;
+
 -- one clock edge of the bank
 procedure clock(next: Operation; ready: boolean);
 var found: boolean;
@@ -353,6 +404,9 @@ var rd: boolean;
 var ac: boolean;
 var old: SectorState;
 var done: boolean;
+var reads_done: boolean;
+var finish_ending: boolean;
+var hand_over: boolean;
 begin
   count_before := count;
 
@@ -475,15 +529,28 @@ begin
     end;
   end;
 
-  -- pick the next sweep on the flags before this edge
+  -- hand the reading sweep over at its last read if the other sweep ends
+  reads_done := false;
+  if sweep_active then
+    reads_done := forall x: Sector do phase[x] != TO_READ | (read_now & read_sector = x) endforall;
+  end;
+  finish_ending := false;
+  if finish_active then
+    finish_ending := !SWEEP_END_AT_ACCEPT | forall x: Sector do
+      !finish_phase[x] | (accept_now & accepted.line = finish_line & accepted.sector = x)
+    endforall;
+  end;
+  hand_over := reads_done & (!finish_active | finish_ending);
+
+  -- pick the next sweep on the flags before this edge, past both sweeps' lines
   start := false;
   start_line := 0;
   start_conflict := false;
-  if !sweep_active then
-    has_conflict := exists i: LineIndex do line[i].valid & line[i].conflict endexists;
-    has_marked := exists i: LineIndex do line[i].valid & line[i].marked endexists;
+  if !sweep_active | hand_over then
+    has_conflict := exists i: LineIndex do line[i].valid & line[i].conflict & !busy(i) endexists;
+    has_marked := exists i: LineIndex do line[i].valid & line[i].marked & !busy(i) endexists;
     for i: LineIndex do
-      if !start & line[i].valid then
+      if !start & line[i].valid & !busy(i) then
         if has_conflict & (!has_marked | !last_pick_conflict) then
           if line[i].conflict then
             start := true;
@@ -491,7 +558,7 @@ begin
           end;
         elsif has_marked then
           start := line[i].marked;
-        elsif valid_lines() > LINES / 2 then
+        elsif valid_lines() - busy_lines() > LINES / 2 then
           start := true;
         end;
         if start then
@@ -614,6 +681,9 @@ begin
         if ac & sweep_active & sweep_line = i & phase[x] = IN_FLIGHT then
           phase[x] := IDLE;
         end;
+        if ac & finish_active & finish_line = i then
+          finish_phase[x] := false;
+        end;
       end;
     end;
   end;
@@ -648,6 +718,40 @@ begin
     end;
   end;
 
+  -- end the finishing sweep when the L2 has accepted every sector it took
+  if finish_active then
+    if finish_done() then
+      end_finish();
+    end;
+  end;
+
+  -- hand the reading sweep over once every sector it took has been read
+  if sweep_active then
+    done := true;
+    for x: Sector do
+      if phase[x] = TO_READ then
+        done := false;
+      end;
+    end;
+    done := done & !finish_active;
+    if done != hand_over then
+      error "hand-over differs from the pick's view";
+    end;
+    if done then
+      finish_active := true;
+      finish_line := sweep_line;
+      for x: Sector do
+        finish_phase[x] := phase[x] = IN_FLIGHT;
+        phase[x] := IDLE;
+      end;
+      sweep_active := false;
+      undefine sweep_line;
+      if finish_done() then
+        end_finish();
+      end;
+    end;
+  end;
+
   -- a new sweep takes the valid sectors, arms the line's records and clears its flags
   if start then
     for r: RecordIndex do
@@ -674,33 +778,9 @@ begin
     line[store_line].conflict := true;
   end;
 
-  -- end the sweep when the L2 has accepted every sector it took
-  if sweep_active then
-    done := true;
-    for x: Sector do
-      if phase[x] = TO_READ | (phase[x] = IN_FLIGHT & SWEEP_END_AT_ACCEPT) then
-        done := false;
-      end;
-    end;
-    if done then
-      for r: RecordIndex do
-        if conflicts[r].valid then
-          if conflicts[r].line = sweep_line & conflicts[r].armed then
-            release_record(r);
-          end;
-        end;
-      end;
-      sweep_active := false;
-      undefine sweep_line;
-      for x: Sector do
-        phase[x] := IDLE;
-      end;
-    end;
-  end;
-
   -- free a line left with no data, and every record made from it
   for i: LineIndex do
-    if line[i].valid & !(sweep_active & sweep_line = i) & !(start & start_line = i) then
+    if line[i].valid & !(sweep_active & sweep_line = i) & !(finish_active & finish_line = i) & !(start & start_line = i) then
       keep := false;
       for x: Sector do
         if line[i].sector[x].valid | line[i].sector[x].in_drain then
@@ -846,6 +926,11 @@ begin
   undefine sweep_line;
   for x: Sector do
     phase[x] := IDLE;
+  end;
+  finish_active := false;
+  undefine finish_line;
+  for x: Sector do
+    finish_phase[x] := false;
   end;
   last_pick_conflict := false;
   undefine read_copy;
