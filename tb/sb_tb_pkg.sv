@@ -7,13 +7,17 @@ package sb_tb_pkg;
   // Block constants
   localparam int QUEUE_DEPTH = 6;
   localparam int LINES = 32;
+  localparam int CONFLICTS = 16;
   localparam int SOURCES = 16;
   localparam int BANKS = 8;
   localparam int PORT_LATENCY = 8;
   localparam int FENCE_LIMIT = 7;
+  localparam int FENCE_ALONE = 4;
+  localparam int FENCE_AFTER_DRAIN = 5;
   localparam int RING_NODES = 9;
   localparam int TOP_NODE = 8;
   localparam int WATERMARK_RESET = LINES / 2;
+  localparam int HOLD_MARGIN = 5;
 
   // Bound on a fence that waits for a drain under probe and store floods
   // The bank pipeline model's worst case is 47 cycles with 2 sectors and L2

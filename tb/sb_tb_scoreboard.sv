@@ -100,6 +100,10 @@ module sb_tb_scoreboard (
   longint responses_seen[2] = '{0, 0};
   longint fences_done = 0;
   longint drains_accepted = 0;
+
+  // Transfers of each bank in acceptance order
+  logic [34:0] bank_transfers[BANKS][$];
+  longint bank_transfer_edges[BANKS][$];
   int done_count[SOURCES] = '{default: 0};
   longint last_done_edge[SOURCES] = '{default: -1};
   int last_done_port[SOURCES] = '{default: 0};
@@ -620,7 +624,7 @@ module sb_tb_scoreboard (
     last_done_edge[op.source] = cycle;
     last_done_port[op.source] = port;
     last_progress = cycle;
-    if (cycle - op.request_edge < 3) begin
+    if (cycle - op.request_edge < FENCE_ALONE) begin
       fail($sformatf("%s completed after only %0d cycles", describe(op), cycle - op.request_edge));
     end
 
@@ -631,6 +635,9 @@ module sb_tb_scoreboard (
       store = op.required[i];
       if (!store.covered || store.covered_edge >= cycle) begin
         fail($sformatf("%s completed while the earlier %s was not in the L2", describe(op), describe(store)));
+      end else if (cycle - store.covered_edge < FENCE_AFTER_DRAIN) begin
+        fail($sformatf("%s completed %0d cycles after the L2 took the earlier %s", describe(op),
+                       cycle - store.covered_edge, describe(store)));
       end
       if (line_last_accept.exists(store.addr[39:7]) && line_last_accept[store.addr[39:7]] < cycle &&
           line_last_accept[store.addr[39:7]] > lower) begin
@@ -750,6 +757,8 @@ module sb_tb_scoreboard (
         if (accept_history[beat.addr].size() > 16) begin
           void'(accept_history[beat.addr].pop_front());
         end
+        bank_transfers[bank].push_back(beat.addr);
+        bank_transfer_edges[bank].push_back(cycle);
         beat_active[bank] = 0;
         drains_accepted++;
         last_progress = cycle;

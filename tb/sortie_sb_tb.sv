@@ -631,6 +631,577 @@ module sortie_sb_tb;
     end
   endfunction
 
+  // Mark the transfers a bank has made so far
+  function automatic int transfer_mark(int bank);
+    return u_scoreboard.bank_transfers[bank].size();
+  endfunction
+
+  // Check that a bank drained exactly these sectors since a mark, each once
+  function automatic void expect_transfers(int bank, int mark, logic [34:0] sectors[$], bit in_order, string what);
+    logic [34:0] seen[$];
+    for (int i = mark; i < u_scoreboard.bank_transfers[bank].size(); i++) begin
+      seen.push_back(u_scoreboard.bank_transfers[bank][i]);
+    end
+    if (seen.size() != sectors.size()) begin
+      fail($sformatf("%s: bank %0d made %0d transfers, expected %0d", what, bank, seen.size(), sectors.size()));
+      return;
+    end
+    foreach (sectors[i]) begin
+      int found[$];
+      if (in_order && seen[i] != sectors[i]) begin
+        fail($sformatf("%s: bank %0d transfer %0d was sector %09h, expected %09h", what, bank, i, seen[i],
+                       sectors[i]));
+        return;
+      end
+      found = seen.find_first_index(x) with (x == sectors[i]);
+      if (found.size() == 0) begin
+        fail($sformatf("%s: bank %0d did not drain sector %09h exactly once", what, bank, sectors[i]));
+        return;
+      end
+      if (!in_order) begin
+        seen.delete(found[0]);
+      end
+    end
+  endfunction
+
+  // Send a fence and wait for its done bit
+  task automatic fence_and_wait(int port, int source, logic [1:0] scope, string what);
+    int done_before;
+    done_before = u_scoreboard.done_count[source];
+    send(port, make_fence(4'(source), scope));
+    wait_fence(source, done_before, FENCE_WAIT_LIMIT, what);
+    tick(ACCEPT_WAIT);
+  endtask
+
+  // Check the cycles from a fence's request, or from the last drain it waited for, to its done bit
+  function automatic void expect_fence_latency(int source, int expected, string what);
+    if (u_scoreboard.last_fence_latency[source] != expected) begin
+      fail($sformatf("%s: fence of source %0d done after %0d cycles, expected exactly %0d", what, source,
+                     u_scoreboard.last_fence_latency[source], expected));
+    end
+  endfunction
+
+  // Drain a bank by its watermark in allocation order
+  // A line takes the lowest free index and joins the tail of the age order.
+  // The bank is filled to its watermark, and then from the youngest even
+  // index down, the line there is freed by a fence of its own source, a new
+  // line takes its index at the tail, and that line is freed too. The lines
+  // left must then drain oldest first when the watermark drops. Each line
+  // holds one sector stored once, so each must reach the L2 exactly once.
+  task automatic case_allocation_order(int bank);
+    request_t filled[$];
+    request_t kept[$];
+    logic [34:0] sectors[$];
+    int fill_lines;
+    int reuse_source;
+    int mark;
+    fill_lines = LINES - HOLD_MARGIN;
+    reuse_source = 15;
+    $display("PROGRESS cycle %0d: case allocation_order on bank %0d", now(), bank);
+    l2_mode[bank] = L2_READY;
+    set_control(bank, fill_lines, 1'b0);
+    mark = transfer_mark(bank);
+
+    // Fill the bank, one source for each even index and one for the rest
+    for (int i = 0; i < fill_lines; i++) begin
+      int source;
+      source = (i % 2 == 0 && i < fill_lines - 2) ? 1 + i / 2 : 14;
+      filled.push_back(fixed_store(bank, next_line(), i % 4, source, '1));
+      send(0, filled[i]);
+      if (source == 14) begin
+        kept.push_back(filled[i]);
+      end
+    end
+    wait_quiet();
+    tick(20);
+    expect_transfers(bank, mark, sectors, 0, "allocation_order: bank at its watermark");
+    expect_status(bank, 32'h0000_013f, 32'(fill_lines), "allocation_order: bank at its watermark");
+
+    // Free each even index, reuse it at the tail and free it again
+    for (int index = fill_lines - 3; index >= 0; index -= 2) begin
+      request_t reused;
+      mark = transfer_mark(bank);
+      fence_and_wait(index % 4 == 0 ? 0 : 1, 1 + index / 2, SCOPE_DEVICE, "allocation_order");
+      expect_fence_latency(1 + index / 2, FENCE_AFTER_DRAIN, "allocation_order: filled line");
+      sectors.delete();
+      sectors.push_back(filled[index].addr[39:5]);
+      expect_transfers(bank, mark, sectors, 0, $sformatf("allocation_order: line %0d", index));
+      reused = fixed_store(bank, next_line(), (index / 2) % 4, reuse_source, '1);
+      send(0, reused);
+      wait_quiet();
+      mark = transfer_mark(bank);
+      fence_and_wait(1, reuse_source, SCOPE_SYSTEM, "allocation_order");
+      expect_fence_latency(reuse_source, FENCE_AFTER_DRAIN, "allocation_order: reused line");
+      sectors.delete();
+      sectors.push_back(reused.addr[39:5]);
+      expect_transfers(bank, mark, sectors, 0, $sformatf("allocation_order: reuse of line %0d", index));
+    end
+    expect_status(bank, 32'h0000_013f, 32'(kept.size()), "allocation_order: lines left");
+
+    // Drain the rest by the watermark
+    mark = transfer_mark(bank);
+    set_control(bank, 0, 1'b0);
+    wait_source_drained(14, 2000, "allocation_order");
+    tick(ACCEPT_WAIT);
+    sectors.delete();
+    foreach (kept[i]) begin
+      sectors.push_back(kept[i].addr[39:5]);
+    end
+    expect_transfers(bank, mark, sectors, 1, "allocation_order: watermark drain");
+    set_control(bank, WATERMARK_RESET, 1'b0);
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "allocation_order: bank empty");
+  endtask
+
+  // Store twice to every line index of a bank, with two scopes
+  // Each round allocates every index with one scope and hits it with a
+  // second scope in another sector, then fences. The five highest indices
+  // are reached only in the burst of stores that fills a bank to 32 lines
+  // behind its store-hold, here over lines of another source that a fence
+  // then frees. The rounds move the sectors, so every sector of every line
+  // is stored again after an earlier drain of that line.
+  task automatic case_every_line(int bank);
+    logic [1:0] alloc_scopes[3];
+    logic [1:0] hit_scopes[3];
+    logic [1:0] fence_scopes[3];
+    int low_lines;
+    int source;
+    int filler;
+    alloc_scopes = '{SCOPE_DEVICE, SCOPE_WORKGROUP, SCOPE_WORKGROUP};
+    hit_scopes = '{SCOPE_WORKGROUP, SCOPE_DEVICE, SCOPE_SYSTEM};
+    fence_scopes = '{SCOPE_DEVICE, SCOPE_SYSTEM, SCOPE_DEVICE};
+    low_lines = LINES - HOLD_MARGIN;
+    source = 9;
+    filler = 10;
+    $display("PROGRESS cycle %0d: case every_line on bank %0d", now(), bank);
+    l2_mode[bank] = L2_READY;
+    set_control(bank, 63, 1'b0);
+    for (int round = 0; round < 3; round++) begin
+      request_t stores[$];
+      request_t fillers[$];
+      logic [34:0] sectors[$];
+      int mark;
+
+      // Store twice to the low indices
+      mark = transfer_mark(bank);
+      for (int i = 0; i < low_lines; i++) begin
+        int line;
+        line = next_line();
+        stores.push_back(fixed_store(bank, line, (i + round) % 4, source, '1, alloc_scopes[round]));
+        stores.push_back(fixed_store(bank, line, (i + round + 1) % 4, source, '1, hit_scopes[round]));
+      end
+      foreach (stores[i]) begin
+        send(0, stores[i]);
+      end
+      wait_quiet();
+      fence_and_wait(1, source, fence_scopes[round], "every_line");
+      expect_fence_latency(source, FENCE_AFTER_DRAIN, $sformatf("every_line: round %0d, low indices", round));
+      foreach (stores[i]) begin
+        sectors.push_back(stores[i].addr[39:5]);
+      end
+      expect_transfers(bank, mark, sectors, 0, $sformatf("every_line: round %0d, low indices", round));
+      expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "every_line: low indices drained");
+
+      // Fill the low indices with another source and burst into the high ones
+      for (int i = 0; i < low_lines; i++) begin
+        fillers.push_back(fixed_store(bank, next_line(), (i + round) % 4, filler, '1));
+        send(0, fillers[i]);
+      end
+      wait_quiet();
+      stores.delete();
+      for (int i = low_lines; i < LINES; i++) begin
+        stores.push_back(fixed_store(bank, next_line(), (i + round) % 4, source, '1, alloc_scopes[round]));
+        send(0, stores[stores.size() - 1]);
+      end
+      wait_quiet();
+      expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "every_line: bank full");
+
+      // Free the fillers, then hit the high indices and fence them
+      mark = transfer_mark(bank);
+      fence_and_wait(1, filler, SCOPE_DEVICE, "every_line");
+      sectors.delete();
+      foreach (fillers[i]) begin
+        sectors.push_back(fillers[i].addr[39:5]);
+      end
+      expect_transfers(bank, mark, sectors, 0, $sformatf("every_line: round %0d, fillers", round));
+      for (int i = 0; i < LINES - low_lines; i++) begin
+        request_t hit;
+        hit = make_store(stores[i].addr, 4'(source), hit_scopes[round], '1, random_data());
+        hit.addr[6:5] = stores[i].addr[6:5] + 2'd1;
+        stores.push_back(hit);
+        send(0, hit);
+      end
+      wait_quiet();
+      mark = transfer_mark(bank);
+      fence_and_wait(1, source, fence_scopes[round], "every_line");
+      expect_fence_latency(source, FENCE_AFTER_DRAIN, $sformatf("every_line: round %0d, high indices", round));
+      sectors.delete();
+      foreach (stores[i]) begin
+        sectors.push_back(stores[i].addr[39:5]);
+      end
+      expect_transfers(bank, mark, sectors, 0, $sformatf("every_line: round %0d, high indices", round));
+      expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "every_line: high indices drained");
+    end
+    set_control(bank, WATERMARK_RESET, 1'b0);
+  endtask
+
+  // Use every conflict record of a bank
+  // With the L2 stopped, another source stores to each of 16 lines of one
+  // owner in a burst, which fills the records to 16 behind the store-hold.
+  // The owner's fence must then wait for every record and complete once
+  // the L2 takes the lines.
+  task automatic case_every_record(int bank);
+    request_t owned[$];
+    request_t taken[$];
+    logic [34:0] sectors[$];
+    int done_before;
+    int mark;
+    int owner;
+    int taker;
+    owner = 11;
+    taker = 12;
+    $display("PROGRESS cycle %0d: case every_record on bank %0d", now(), bank);
+    l2_mode[bank] = L2_READY;
+    set_control(bank, 63, 1'b0);
+    for (int i = 0; i < CONFLICTS; i++) begin
+      owned.push_back(fixed_store(bank, next_line(), i % 4, owner, 32'h0000_ffff));
+      send(0, owned[i]);
+    end
+    wait_quiet();
+    l2_mode[bank] = L2_LOW;
+    mark = transfer_mark(bank);
+    for (int i = 0; i < CONFLICTS; i++) begin
+      taken.push_back(make_store(owned[i].addr, 4'(taker), SCOPE_DEVICE, 32'hffff_0000, random_data()));
+      send(0, taken[i]);
+    end
+    wait_quiet(200);
+    expect_status(bank, 32'h0000_0100, 32'h0000_0100, "every_record: records full");
+    done_before = u_scoreboard.done_count[owner];
+    send(1, make_fence(4'(owner), SCOPE_DEVICE));
+    tick(20);
+    if (u_scoreboard.done_count[owner] != done_before) begin
+      fail($sformatf("every_record: fence of the owner done on bank %0d while its records waited", bank));
+    end
+    l2_mode[bank] = L2_READY;
+    wait_fence(owner, done_before, FENCE_WAIT_LIMIT, "every_record");
+    tick(ACCEPT_WAIT);
+    foreach (owned[i]) begin
+      sectors.push_back(owned[i].addr[39:5]);
+    end
+    expect_transfers(bank, mark, sectors, 0, "every_record");
+    fence_and_wait(0, taker, SCOPE_SYSTEM, "every_record");
+    expect_fence_latency(taker, FENCE_ALONE, "every_record: new owner");
+    set_control(bank, WATERMARK_RESET, 1'b0);
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "every_record: bank empty");
+  endtask
+
+  // Keep neighbouring lines in conflict while the next conflict line waits
+  // Two sources store in turn to three lines and move through their
+  // sectors, so that sweeps are long and the lines are conflict lines at
+  // nearly every pick. A record of a third source waits on the next line,
+  // and that source's fence must complete while the stores go on. The
+  // windows start at indices 0, 8 and 16 and end at the last index below
+  // the store-hold. Lines of another source take the indices below a window
+  // and are freed once the window is allocated.
+  task automatic case_conflict_rotation(int bank);
+    $display("PROGRESS cycle %0d: case conflict_rotation on bank %0d", now(), bank);
+    l2_mode[bank] = L2_READY;
+    set_control(bank, 63, 1'b0);
+    for (int step = 0; step < 4; step++) begin
+      request_t waiting;
+      bit stream_stop;
+      int lines[3];
+      int window;
+      int done_before;
+      longint start;
+      window = step < 3 ? 8 * step : LINES - HOLD_MARGIN - 3;
+
+      // Allocate the window above the fillers
+      for (int i = 0; i < window; i++) begin
+        send(0, fixed_store(bank, next_line(), i % 4, 13, '1));
+      end
+      for (int i = 0; i < 3; i++) begin
+        lines[i] = next_line();
+        send(0, fixed_store(bank, lines[i], 0, 3, '1));
+      end
+      waiting = fixed_store(bank, next_line(), 0, 2, 32'h0000_000f);
+      send(0, waiting);
+      wait_quiet();
+      if (window > 0) begin
+        fence_and_wait(0, 13, SCOPE_DEVICE, "conflict_rotation");
+      end
+      expect_status(bank, 32'h0000_013f, 32'd4, $sformatf("conflict_rotation: window at index %0d", window));
+
+      // Store in turn to the three lines and fence the waiting line's first owner
+      stream_stop = 0;
+      fork
+        begin
+          int count;
+          count = 0;
+          while (!stream_stop) begin
+            while (request_queue[1].size() < 4) begin
+              send(1, fixed_store(bank, lines[count % 3], (count / 3) % 4, (count / 3) % 2 ? 3 : 4, '1));
+              count++;
+            end
+            tick();
+          end
+        end
+        begin
+          tick(30);
+          done_before = u_scoreboard.done_count[2];
+          start = now();
+          send(0, make_store(waiting.addr, 4'd5, SCOPE_WORKGROUP, 32'h0000_00f0, random_data()));
+          send(0, make_fence(4'd2, SCOPE_DEVICE));
+          wait_fence(2, done_before, 300, $sformatf("conflict_rotation: window at index %0d", window));
+          if (u_scoreboard.done_count[2] != done_before) begin
+            $display("PROGRESS conflict_rotation: fence done %0d cycles after it was sent",
+                     u_scoreboard.last_done_edge[2] - start);
+          end
+          stream_stop = 1;
+        end
+      join
+      wait_quiet();
+      tick(50);
+      expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "conflict_rotation: window drained");
+    end
+    set_control(bank, WATERMARK_RESET, 1'b0);
+  endtask
+
+  // Drain by the scope-dirty bits through fences of each scope
+  // Stores that hit a line of their source add their scope to it. Nothing
+  // drains while only stores and probes of every scope arrive below the
+  // watermark. A device fence then drains the lines with a workgroup bit, a
+  // system fence those with a device bit, and no fence drains a line dirty
+  // at system scope alone.
+  task automatic case_fence_scopes(int bank);
+    request_t stores[$];
+    logic [34:0] sectors[$];
+    logic [39:0] system_address;
+    int first_line;
+    int second_line;
+    int system_line;
+    int mark;
+    int source;
+    source = 5;
+    $display("PROGRESS cycle %0d: case fence_scopes on bank %0d", now(), bank);
+    l2_mode[bank] = L2_READY;
+    mark = transfer_mark(bank);
+
+    // Store device then workgroup to one line, workgroup then system to another
+    first_line = next_line();
+    second_line = next_line();
+    system_line = next_line();
+    stores.push_back(fixed_store(bank, first_line, 0, source, '1, SCOPE_DEVICE));
+    stores.push_back(fixed_store(bank, first_line, 1, source, '1, SCOPE_WORKGROUP));
+    stores.push_back(fixed_store(bank, second_line, 0, source, '1, SCOPE_WORKGROUP));
+    stores.push_back(fixed_store(bank, second_line, 1, source, '1, SCOPE_SYSTEM));
+    stores.push_back(fixed_store(bank, system_line, 2, source, '1, 2'd3));
+    foreach (stores[i]) begin
+      send(0, stores[i]);
+    end
+
+    // Probe with every scope field
+    for (int scope = 0; scope < 4; scope++) begin
+      request_t request;
+      request = probe(bank, first_line + scope % 2, scope, source);
+      request.scope = 2'(scope);
+      send(scope % 2, request);
+    end
+    wait_quiet();
+    tick(30);
+    expect_transfers(bank, mark, sectors, 0, "fence_scopes: stores and probes alone");
+
+    // Drain the workgroup lines
+    fence_and_wait(0, source, SCOPE_DEVICE, "fence_scopes");
+    expect_fence_latency(source, FENCE_AFTER_DRAIN, "fence_scopes: device fence");
+    for (int i = 0; i < 4; i++) begin
+      sectors.push_back(stores[i].addr[39:5]);
+    end
+    expect_transfers(bank, mark, sectors, 0, "fence_scopes: device fence");
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0401, "fence_scopes: system line left");
+
+    // Store workgroup then device to one line and device to another
+    stores.delete();
+    first_line = next_line();
+    second_line = next_line();
+    stores.push_back(fixed_store(bank, first_line, 3, source, '1, SCOPE_WORKGROUP));
+    stores.push_back(fixed_store(bank, first_line, 2, source, '1, SCOPE_DEVICE));
+    stores.push_back(fixed_store(bank, second_line, 1, source, '1, SCOPE_DEVICE));
+    foreach (stores[i]) begin
+      send(1, stores[i]);
+    end
+    wait_quiet();
+
+    // Drain the device lines and then nothing
+    mark = transfer_mark(bank);
+    fence_and_wait(1, source, SCOPE_SYSTEM, "fence_scopes");
+    expect_fence_latency(source, FENCE_AFTER_DRAIN, "fence_scopes: system fence");
+    sectors.delete();
+    foreach (stores[i]) begin
+      sectors.push_back(stores[i].addr[39:5]);
+    end
+    expect_transfers(bank, mark, sectors, 0, "fence_scopes: system fence");
+    mark = transfer_mark(bank);
+    fence_and_wait(0, source, SCOPE_SYSTEM, "fence_scopes");
+    expect_fence_latency(source, FENCE_ALONE, "fence_scopes: system fence with nothing to drain");
+    fence_and_wait(1, source, SCOPE_DEVICE, "fence_scopes");
+    expect_fence_latency(source, FENCE_ALONE, "fence_scopes: device fence with nothing to drain");
+    fence_and_wait(0, source, SCOPE_WORKGROUP, "fence_scopes");
+    expect_fence_latency(source, FENCE_ALONE, "fence_scopes: workgroup fence");
+    sectors.delete();
+    expect_transfers(bank, mark, sectors, 0, "fence_scopes: fences with nothing to drain");
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0401, "fence_scopes: system line left");
+
+    // Flush the system line
+    set_control(bank, WATERMARK_RESET, 1'b1);
+    wait_source_drained(source, 500, "fence_scopes");
+    set_control(bank, WATERMARK_RESET, 1'b0);
+    tick(ACCEPT_WAIT);
+    system_address = line_address(bank, system_line, 2);
+    sectors.delete();
+    sectors.push_back(system_address[39:5]);
+    expect_transfers(bank, mark, sectors, 0, "fence_scopes: flush");
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "fence_scopes: bank empty");
+  endtask
+
+  // Release the earlier owner's counts when another source stores to its line
+  task automatic case_conflict_release(int bank);
+    request_t first;
+    request_t second;
+    logic [34:0] sectors[$];
+    int done_before;
+    int mark;
+    int line;
+    line = next_line();
+    $display("PROGRESS cycle %0d: case conflict_release on bank %0d", now(), bank);
+    l2_mode[bank] = L2_LOW;
+    mark = transfer_mark(bank);
+    first = fixed_store(bank, line, 1, 6, 32'h0000_00ff);
+    second = fixed_store(bank, line, 1, 7, 32'h0000_ff00);
+    done_before = u_scoreboard.done_count[6];
+    send(0, first);
+    send(0, second);
+    send(0, make_fence(4'd6, SCOPE_DEVICE));
+    tick(30);
+    if (u_scoreboard.done_count[6] != done_before) begin
+      fail($sformatf("conflict_release: fence of the first owner done on bank %0d while its line waited", bank));
+    end
+    l2_mode[bank] = L2_READY;
+    wait_fence(6, done_before, FENCE_WAIT_LIMIT, "conflict_release");
+    tick(ACCEPT_WAIT);
+    expect_fence_latency(6, FENCE_AFTER_DRAIN, "conflict_release: first owner");
+    sectors.delete();
+    sectors.push_back(first.addr[39:5]);
+    expect_transfers(bank, mark, sectors, 0, "conflict_release");
+    fence_and_wait(1, 7, SCOPE_DEVICE, "conflict_release");
+    expect_fence_latency(7, FENCE_ALONE, "conflict_release: new owner");
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "conflict_release: bank empty");
+  endtask
+
+  // Fence right behind a store of its source, for every source on both ports
+  // A fence waits for a store in flight only when it drains the store's
+  // scope. A fence that does not drain it, or that follows a probe, is done
+  // 4 cycles after its request.
+  task automatic case_fence_behind_store();
+    $display("PROGRESS cycle %0d: case fence_behind_store", now());
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          request_t first;
+          logic [1:0] fence_scope;
+          int expected;
+          int done_before;
+          int bank;
+          bank = (source + port + variant) % BANKS;
+          case (variant)
+            0: begin
+              first = fixed_store(bank, next_line(), variant, source, '1, SCOPE_WORKGROUP);
+              fence_scope = SCOPE_DEVICE;
+              expected = FENCE_AFTER_DRAIN;
+            end
+            1: begin
+              first = fixed_store(bank, next_line(), variant, source, '1, SCOPE_DEVICE);
+              fence_scope = SCOPE_SYSTEM;
+              expected = FENCE_AFTER_DRAIN;
+            end
+            2: begin
+              first = fixed_store(bank, next_line(), variant, source, '1, SCOPE_SYSTEM);
+              fence_scope = SCOPE_DEVICE;
+              expected = FENCE_ALONE;
+            end
+            default: begin
+              first = probe(bank, next_line(), variant, source);
+              fence_scope = SCOPE_SYSTEM;
+              expected = FENCE_ALONE;
+            end
+          endcase
+          if (expected == FENCE_AFTER_DRAIN) begin
+            l2_mode[bank] = L2_LOW;
+          end
+          done_before = u_scoreboard.done_count[source];
+          send(port, first);
+          send(port, make_fence(4'(source), fence_scope));
+          if (expected == FENCE_AFTER_DRAIN) begin
+            tick(20);
+            if (u_scoreboard.done_count[source] != done_before) begin
+              fail($sformatf("fence_behind_store: fence of source %0d on port %0d done before its store drained",
+                             source, port));
+            end
+            l2_mode[bank] = L2_READY;
+          end
+          wait_fence(source, done_before, FENCE_WAIT_LIMIT, "fence_behind_store");
+          expect_fence_latency(source, expected, $sformatf("fence_behind_store: source %0d port %0d variant %0d",
+                                                           source, port, variant));
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Flush one bank of whole lines with the L2 always ready
+  // The bank must hand the L2 one sector every cycle from the first transfer
+  // to the last, across the boundaries between lines.
+  task automatic case_drain_rate();
+    int bank;
+    int lines;
+    int mark;
+    int sectors;
+    longint first_edge;
+    longint last_edge;
+    real rate;
+    bank = 3;
+    lines = LINES - HOLD_MARGIN - 3;
+    $display("PROGRESS cycle %0d: case drain_rate on bank %0d, %0d whole lines", now(), bank, lines);
+    l2_mode[bank] = L2_READY;
+    set_control(bank, 63, 1'b0);
+    for (int line = 0; line < lines; line++) begin
+      int number;
+      number = next_line();
+      for (int sector = 0; sector < 4; sector++) begin
+        send(0, fixed_store(bank, number, sector, 10, '1));
+      end
+    end
+    wait_quiet();
+    mark = transfer_mark(bank);
+    set_control(bank, 63, 1'b1);
+    wait_source_drained(10, 4000, "drain_rate");
+    tick(ACCEPT_WAIT);
+    set_control(bank, WATERMARK_RESET, 1'b0);
+    sectors = transfer_mark(bank) - mark;
+    if (sectors != 4 * lines) begin
+      fail($sformatf("drain_rate: bank %0d made %0d transfers for %0d sectors", bank, sectors, 4 * lines));
+      return;
+    end
+    first_edge = u_scoreboard.bank_transfer_edges[bank][mark];
+    last_edge = u_scoreboard.bank_transfer_edges[bank][mark + sectors - 1];
+    rate = real'(sectors) / real'(last_edge - first_edge + 1);
+    $display("PROGRESS drain_rate: %0d sectors in %0d cycles", sectors, last_edge - first_edge + 1);
+    $display("FIGURE drain_sectors_per_cycle %0.3f", rate);
+    if (rate < 1.0) begin
+      fail($sformatf("drain_rate: bank %0d drained %0.3f sectors a cycle, below 1", bank, rate));
+    end
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "drain_rate: bank empty");
+  endtask
+
   // Sustained traffic on both ports
   // The two requests of each cycle go to different banks, probes to a bank are
   // at least four cycles apart, each port has its own sources and each source
@@ -840,6 +1411,7 @@ module sortie_sb_tb;
       fail($sformatf("fence latency %0d cycles is above %0d", u_scoreboard.fence_latency_max, FENCE_LIMIT));
     end
     flush_and_check();
+    case_drain_rate();
   endtask
 
   // Random stores, probes and fences of every scope from many sources
@@ -1114,6 +1686,12 @@ module sortie_sb_tb;
     case_fence_store_in_flight();
     case_fence_hold_then_store();
     case_fence_against_store_stream();
+    flush_and_check();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      case_fence_scopes(bank);
+      case_every_line(bank);
+    end
+    case_fence_behind_store();
     flush_and_check();
   endtask
 
@@ -1398,6 +1976,12 @@ module sortie_sb_tb;
     case_store_at_sweep_end();
     case_sweep_end_waits_for_l2();
     flush_and_check();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      case_conflict_release(bank);
+      case_every_record(bank);
+      case_conflict_rotation(bank);
+    end
+    expect_drained_status();
   endtask
 
   // A full bank and its store-hold
@@ -1472,6 +2056,12 @@ module sortie_sb_tb;
     random_traffic(2500, 64, 4, 20);
     wait_quiet(20000);
     flush_and_check();
+
+    // Drain every bank by its watermark in allocation order
+    for (int bank = 0; bank < BANKS; bank++) begin
+      case_allocation_order(bank);
+    end
+    expect_drained_status();
   endtask
 
   // Probe a sector while its fence's drain waits for the L2
@@ -2493,7 +3083,7 @@ module sortie_sb_tb;
     request_turnaround[0] = 0;
     request_turnaround[1] = 0;
     requests_allowed_in_reset = 1;
-    set_control(3, 5, 1'b0);
+    set_control_all(5, 1'b0);
 
     // Reset in mid-traffic, from whatever state the traffic left
     for (int round = 0; round < 6; round++) begin
@@ -2522,14 +3112,14 @@ module sortie_sb_tb;
       read_all(REG_CONTROL, values);
       for (int bank = 0; bank < BANKS; bank++) begin
         logic [31:0] expected;
-        expected = (bank == 3 && !ring) ? control_value(5, 0) : control_value(WATERMARK_RESET, 0);
+        expected = ring ? control_value(WATERMARK_RESET, 0) : control_value(5, 0);
         if (values[bank] != expected) begin
           fail($sformatf("bank %0d CONTROL reads %08h after the reset, expected %08h", bank, values[bank], expected));
         end
       end
       check_watermark(ring ? WATERMARK_RESET : 5);
       if (ring) begin
-        set_control(3, 5, 1'b0);
+        set_control_all(5, 1'b0);
       end
     end
 
@@ -2557,7 +3147,7 @@ module sortie_sb_tb;
       end
       wait_quiet();
       if (ring) begin
-        set_control(3, 5, 1'b0);
+        set_control_all(5, 1'b0);
       end
     end
     request_turnaround[0] = REQUEST_TURNAROUND;
