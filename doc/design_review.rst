@@ -8,7 +8,9 @@ then limits, errors and mode changes, then the area, wiring, timing and power
 budgets. Every finding below was shown with a failing case, and the plan was
 fixed. Findings 1 to 7 are serious. A second review of the fixed plan found
 four more cases. Faults found later, by the protocol models, the testbench
-and a simulation of the bank alone, are in the last table. The testbench runs
+and a simulation of the bank alone, are in the table of later findings. The
+change to two sweeps in flight (later finding g) was reviewed again in the
+same way, and its finding is in the last table. The testbench runs
 are those of the specification, section Verification, and the Murphi models
 run with ``make model``. Each named run contains the case as a directed
 sequence with a checked outcome unless the row says otherwise.
@@ -276,8 +278,9 @@ Later findings
        sweep of L comes, and the fence of *s* never completes.
      - serious
      - A sweep that frees its line releases every record of the line,
-       including records made during that sweep. Records leave one a cycle,
-       so a second record of one line can add one cycle to a fence.
+       including records made during that sweep. The records of one sweep
+       end now stop counting together (review of the two-sweep drain,
+       finding 1).
      - the message model (its variant without the rule deadlocks),
        ``test=sharing`` (case ``record_on_freed_line``, this sequence. The
        fence must complete within its bound, and STATUS must show the bank
@@ -319,3 +322,45 @@ Later findings
        bank alone (64 sectors of 16 full lines in 64 cycles, against 94
        before), the bank pipeline model with both sweeps and its variant
        that lets the pick name the finishing line
+
+Review of the two-sweep drain
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - One bank, workgroup stores with full masks, L2 ready low. Source 5
+       stores sectors 0 to 3 of line X and source 6 then stores sector 0,
+       so X is a conflict line whose sweep stalls with the skid full.
+       Source 1 stores sectors 0 to 3 of line A, and sources 2, 1, 2 and 1
+       then store sector 0, which makes four records. Source 3 stores
+       sector 0 of line B and source 4 stores it after, which makes one
+       record of source 3. Source 3 sends a device fence, and L2 ready then
+       stays high. The sweeps of A and B end in consecutive cycles, and the
+       table released one record a cycle, the older sweep end first, so the
+       record of source 3 left four cycles after B's last sector was
+       accepted. The fence completed 8 cycles after that acceptance, against
+       the limit of 7. The delay grows by one cycle for each record queued
+       ahead, up to about 15 cycles, and a fence that waits for the *k*-th
+       record of one line was *k* - 1 cycles late.
+     - moderate
+     - Records no longer count in the counters. A conflict moves the
+       earlier owner's counts to 48 held bits of the conflict table, which
+       stay set until the record's sweep ends. Every record of a sweep end
+       stops counting at the last acceptance *D*, and the zero bits rise at
+       *D* + 1 as for the line itself. Table entries are still freed one a
+       cycle, for capacity only, and store-hold counts them until they are
+       freed.
+     - ``test=fences`` (case ``record_release_order``, this sequence. The
+       fence of source 3 must complete 5 cycles after B's last sector is
+       accepted. Case ``record_position`` puts the fence's record at place
+       1 to 4 of one line.) A simulation of the bank alone with this sequence, in
+       which the zero bit of source 3 now rises three cycles earlier, one
+       edge after that acceptance.

@@ -321,7 +321,10 @@ A bank offers at most one sector a cycle. While ``drainB_ready`` stays high
 and no probe takes the bank's read port, sectors follow one a cycle, across
 the end of one line and the start of the next. The one exception is a line
 with a single valid sector, which is followed by one idle cycle. With ready
-always high a bank drains full lines at 4 sectors in 4 cycles, 32 GB/s.
+always high a bank drains full lines at 4 sectors in 4 cycles, 32 GB/s. A
+store that writes the sector that the drain is about to read also costs the
+drain a cycle, because that read is not sent in the cycle of the write and
+is retried in the next one.
 
 A sector can be sent more than once, when it was stored to while its earlier
 copy waited for the L2. The copies of one sector are sent in the order they
@@ -402,9 +405,11 @@ the store's scope is one that the fence drains. A store is in flight from its
 dispatch (edge 2) through edge 5, and only workgroup and device stores are
 tracked. Such a store always leaves a line that the fence must drain, so a
 fence never waits for the in-flight window alone and completes from
-*D* + 4 of that line's last sector. When a sweep releases several conflict
-records of one line, they leave one a cycle, and a fence that waits for the
-second record of the line completes one cycle later than the table gives.
+*D* + 4 of that line's last sector. Conflict records count until the end of
+their sweep and stop counting at *D* of that sweep, all of them together, so a
+fence that waits for a record also completes at *D* + 4. This holds for any
+number of records of one line, and when the sweeps of two lines end in
+consecutive cycles.
 
 Where requests meet
 ===================
@@ -505,7 +510,8 @@ response cycles show which one happened.
        requests of the same source wait behind the store. The hold clears
        as the bank drains. Store-hold is set while the bank has 28 or more
        valid lines or 12 or more of its 16 conflict records in use
-       (``HOLD_MARGIN`` = 5 at ``LINES`` = 32). A stream of one store a
+       (``HOLD_MARGIN`` = 5 at ``LINES`` = 32). A released record stays in
+       use until its table entry is freed, one entry a cycle. A stream of one store a
        cycle to new lines of one bank therefore fills it to exactly 32 lines
        before the stores wait.
    * - Response credits of port *P* exhausted
@@ -619,8 +625,9 @@ CONTROL that are not listed read 0 and ignore writes.
      - watermark
      - ``LINES`` / 2 (16)
      - The drain takes the oldest line while more lines than this are valid,
-       not counting a line being drained, so the bank keeps exactly this
-       many lines. Keep it at 27 or less (``LINES`` - ``HOLD_MARGIN``). At 28
+       not counting up to two lines being drained (one being read and one
+       waiting for the L2 to accept its last sectors). The bank then keeps
+       exactly this many lines once its drains end. Keep it at 27 or less (``LINES`` - ``HOLD_MARGIN``). At 28
        or more the bank reaches store-hold first, and its stores wait until
        a fence or a flush drains it.
    * - 8

@@ -269,16 +269,21 @@ A bank keeps 16 conflict records (``CONFLICTS``). A record holds the earlier
 owner's source, its scope-dirty bits and the line number, with an armed bit
 that is set when a sweep of that line starts. A record is written one cycle
 after its conflict, and a sweep of the line that starts in that cycle arms
-it. Records that a sweep end releases leave the table one a cycle (see
-Drain).
+it. The records that a sweep end releases stop counting together, and their
+table entries are freed later, one a cycle (see Drain).
 
 The 48 counters of ``sb_scope_count`` hold, for each source *s* and scope *k*,
-the number of lines owned by *s* with scope-dirty bit *k* set plus the number
-of conflict records of *s* with bit *k* set. A counter can reach 32 + 16 = 48,
-so it has 6 bits, and the counters take 48 x 6 = 288 flops and their zero
-register 48 more. Bit (*s*, *k*) of the zero register, at position
-3 *s* + *k*, is 1 while the count is zero. It is registered one cycle after
-the count changes.
+the number of lines owned by *s* with scope-dirty bit *k* set. When a store
+passes a line to another source, the earlier owner's counts fall by the
+line's scope-dirty bits, and its conflict record holds them instead. The
+table drives 48 held bits, in the same order as the counters. Held bit
+(*s*, *k*) is set while a record of *s* with scope-dirty bit *k* is being
+written or waits for the end of its sweep. A counter can reach 32, so it has
+6 bits, and the counters take 48 x 6 = 288 flops and their zero register 48
+more. Bit (*s*, *k*) of the zero register, at position 3 *s* + *k*, is 1
+while the count is zero and the held bit is clear. It is registered one cycle
+after the count or the held bit changes. The held bit rises in the cycle the
+count falls for the conflict, so the zero bit never rises between them.
 
 Memories
 ========
@@ -362,7 +367,8 @@ Response credits
 Store-hold
    A bank sets its store-hold bit while its free lines or its free conflict
    records are fewer than ``HOLD_MARGIN`` = 5. At ``LINES`` = 32 the bit rises
-   at 28 valid lines or 12 records in use. The margin follows from the
+   at 28 valid lines or 12 record entries in use, where a released record
+   stays in use until its entry is freed. The margin follows from the
    pipeline. A store allocates at edge 4, the bank registers store-hold from
    that state one edge later, and the top registers the hold chain one edge
    after that. The dispatch registered at the next edge sees the hold, so the
@@ -512,12 +518,15 @@ Hazards of two sweeps
      has moved the list.
 
 Record release
-   The table releases one record a cycle, records left from an earlier sweep
-   end first. The first record of a sweep end leaves in the cycle the sweep
-   ends, with the same timing as the owner's line, and each further record
-   leaves one cycle after the one before it. A fence that waits for a second
-   record of one line released by the same sweep therefore completes one
-   cycle later.
+   A sweep end releases all the records that it ends in one cycle. Their held
+   bits clear at the edge of the last acceptance, and the zero bits rise one
+   edge later, with the same timing as the line itself. This holds however
+   many records end together, and when two sweeps end in consecutive cycles.
+   The table entries of released records are freed one a cycle, entries of an
+   earlier sweep end first, and the order matters only for capacity.
+   Store-hold counts an entry as used from the conflict until the entry is
+   freed, so a late free can hold stores a few cycles longer but never lets
+   a store find the table full.
 
 Counts, conflict records and the freeing of lines follow L2 acceptance, never
 the drain read, so a fence cannot complete while its data waits in the drain
@@ -1093,7 +1102,11 @@ dispatch beyond the hold bits, the arithmetic of ``HOLD_MARGIN`` (the top
 sees the exact numbers of free lines and records), system-scope stores, the
 age order of the watermark pick, and the register of the pick (the model
 starts a sweep on the flags of the same edge and never drops a pick). With 2
-lines only conflict and fence picks overlap two sweeps. Its drain-wait counter also differs from
+lines only conflict and fence picks overlap two sweeps. The model keeps a
+record's counts in its owner's counter and releases every record of a sweep
+end in that edge, which gives the same zero bits as the RTL's counters and
+held bits. It leaves out the freeing of table entries one a cycle, since it
+sees the exact number of free records. Its drain-wait counter also differs from
 the RTL in two details. The model restarts the count after each drain-wait
 and keeps it through a cycle in which the skid is full, while the RTL raises
 drain-wait again every eighth refused cycle and restarts the count on any
@@ -1113,7 +1126,8 @@ sequence and expected outcome in the notes of the models (Sortie-SB models,
 section Testbench cases). Each is a directed case of the testbench under
 the same name, run at the end of the run listed below, together with two
 cases for the second design review (``fence_against_store_stream`` and
-``two_copies_in_drain``).
+``two_copies_in_drain``) and one for the review of the two-sweep drain
+(``record_release_order`` and ``record_position``).
 
 .. list-table:: Directed cases of the testbench
    :header-rows: 1
@@ -1123,7 +1137,8 @@ cases for the second design review (``fence_against_store_stream`` and
      - Cases
    * - ``test=fences``
      - ``fence_store_in_flight``, ``fence_hold_then_store``,
-       ``fence_against_store_stream``
+       ``fence_against_store_stream``, ``record_release_order``,
+       ``record_position``
    * - ``test=sharing``
      - ``record_on_freed_line``, ``conflict_during_sweep``,
        ``store_at_sweep_end``, ``sweep_end_waits_for_l2``

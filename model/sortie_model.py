@@ -7,7 +7,7 @@ import pathlib
 import random
 import sys
 
-LINES = 32
+LINES = 30
 CONFLICTS = 16
 BANKS = 8
 SECTORS = 4

@@ -128,9 +128,7 @@ module sb_bank
   logic                        drain_free;
   logic                        drain_wait;
 
-  logic                        release_valid;
-  logic [SOURCE_WIDTH-1:0]     release_source;
-  logic [SCOPES-1:0]           release_dirty;
+  logic [ZERO_WIDTH-1:0]       held;
   logic [COUNT_WIDTH-1:0]      record_count;
   logic [ZERO_WIDTH-1:0]       zero;
 
@@ -273,9 +271,7 @@ module sb_bank
     .drain_line       (drain_line),
     .drain_end        (drain_end),
     .drain_line_empty (drain_line_empty),
-    .release_valid    (release_valid),
-    .release_source   (release_source),
-    .release_dirty    (release_dirty),
+    .held             (held),
     .record_count     (record_count)
   );
 
@@ -290,9 +286,10 @@ module sb_bank
     .line_release          (drain_free),
     .line_release_source   (drain_source),
     .line_release_dirty    (drain_dirty),
-    .record_release        (release_valid),
-    .record_release_source (release_source),
-    .record_release_dirty  (release_dirty),
+    .conflict              (match_conflict),
+    .conflict_source       (match_old_source),
+    .conflict_dirty        (match_old_dirty),
+    .held                  (held),
     .zero                  (zero)
   );
 

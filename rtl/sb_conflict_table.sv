@@ -20,10 +20,8 @@ module sb_conflict_table
   input  logic                    drain_end,
   input  logic                    drain_line_empty,
 
-  // Released record, one a cycle
-  output logic                    release_valid,
-  output logic [SOURCE_WIDTH-1:0] release_source,
-  output logic [SCOPES-1:0]       release_dirty,
+  // Counts still held and entries in use
+  output logic [ZERO_WIDTH-1:0]   held,
   output logic [COUNT_WIDTH-1:0]  record_count
 );
 
@@ -48,7 +46,9 @@ module sb_conflict_table
   logic                    waiting;
   logic [CONFLICTS-1:0]    choice;
   logic [CONFLICTS-1:0]    chosen;
+  logic                    release_valid;
   logic [CONFLICTS-1:0]    release_onehot;
+  logic [CONFLICTS-1:0]    holding;
 
   // Keep only the lowest set bit, in log depth
   function automatic logic [CONFLICTS-1:0] lowest(input logic [CONFLICTS-1:0] vector);
@@ -101,7 +101,9 @@ module sb_conflict_table
 
   assign ending = drain_end ? at_end : '0;
 
-  // Release one record a cycle, waiting ones first
+  // Free one entry a cycle, waiting ones first
+  // Entries only limit capacity. The counts of every record of a sweep drop
+  // together through the held bits below, whatever order the entries free.
   assign waiting = |releasable_q;
   assign choice  = waiting ? releasable_q : at_end;
 
@@ -109,19 +111,22 @@ module sb_conflict_table
   assign release_valid  = waiting | (|ending);
   assign release_onehot = release_valid ? chosen : '0;
 
+  // Hold the counts of records whose sweep has not ended
+  // A record still being written already holds, because the counters drop
+  // the earlier owner's line count one edge after the conflict, when the
+  // write is only requested. A record stops holding at the edge its sweep
+  // ends, the same edge as the line's own count falls.
+  assign holding = valid_q & ~releasable_q;
+
   always_comb begin
     logic [CONFLICTS-1:0] column;
-    for (int b = 0; b < SOURCE_WIDTH; b++) begin
-      for (int r = 0; r < CONFLICTS; r++) begin
-        column[r] = chosen[r] & source_q[r][b];
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int k = 0; k < SCOPES; k++) begin
+        for (int r = 0; r < CONFLICTS; r++) begin
+          column[r] = holding[r] & (source_q[r] == SOURCE_WIDTH'(s)) & dirty_q[r][k];
+        end
+        held[s * SCOPES + k] = (|column) | (create_q & (create_source_q == SOURCE_WIDTH'(s)) & create_dirty_q[k]);
       end
-      release_source[b] = |column;
-    end
-    for (int k = 0; k < SCOPES; k++) begin
-      for (int r = 0; r < CONFLICTS; r++) begin
-        column[r] = chosen[r] & dirty_q[r][k];
-      end
-      release_dirty[k] = |column;
     end
   end
 

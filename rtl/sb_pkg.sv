@@ -3,7 +3,7 @@
 package sb_pkg;
 
   // Sizes
-  localparam int LINES       = 32;
+  localparam int LINES       = 30;
   localparam int CONFLICTS   = 16;
   localparam int SOURCES     = 16;
   localparam int SCOPES      = 3;

@@ -17,10 +17,13 @@ module sb_scope_count
   input  logic [SOURCE_WIDTH-1:0] line_release_source,
   input  logic [SCOPES-1:0]       line_release_dirty,
 
-  // Conflict record released
-  input  logic                    record_release,
-  input  logic [SOURCE_WIDTH-1:0] record_release_source,
-  input  logic [SCOPES-1:0]       record_release_dirty,
+  // Line passed to another source
+  input  logic                    conflict,
+  input  logic [SOURCE_WIDTH-1:0] conflict_source,
+  input  logic [SCOPES-1:0]       conflict_dirty,
+
+  // Counts held by conflict records
+  input  logic [ZERO_WIDTH-1:0]   held,
 
   output logic [ZERO_WIDTH-1:0]   zero
 );
@@ -34,14 +37,14 @@ module sb_scope_count
   logic                    line_release_q;
   logic [SOURCE_WIDTH-1:0] line_release_source_q;
   logic [SCOPES-1:0]       line_release_dirty_q;
-  logic                    record_release_q;
-  logic [SOURCE_WIDTH-1:0] record_release_source_q;
-  logic [SCOPES-1:0]       record_release_dirty_q;
+  logic                    conflict_q;
+  logic [SOURCE_WIDTH-1:0] conflict_source_q;
+  logic [SCOPES-1:0]       conflict_dirty_q;
 
   logic [SCOPES-1:0]       increment_onehot;
   logic [ZERO_WIDTH-1:0]   up;
   logic [ZERO_WIDTH-1:0]   down_line;
-  logic [ZERO_WIDTH-1:0]   down_record;
+  logic [ZERO_WIDTH-1:0]   down_conflict;
   logic [COUNT_WIDTH-1:0]  count_next [ZERO_WIDTH];
 
   // Decode the scope, 3 counting as system
@@ -57,11 +60,11 @@ module sb_scope_count
     if (!reset_n) begin
       increment_q      <= 1'b0;
       line_release_q   <= 1'b0;
-      record_release_q <= 1'b0;
+      conflict_q       <= 1'b0;
     end else begin
       increment_q      <= increment;
       line_release_q   <= line_release;
-      record_release_q <= record_release;
+      conflict_q       <= conflict;
     end
   end
 
@@ -70,17 +73,17 @@ module sb_scope_count
     increment_onehot_q      <= increment_onehot;
     line_release_source_q   <= line_release_source;
     line_release_dirty_q    <= line_release_dirty;
-    record_release_source_q <= record_release_source;
-    record_release_dirty_q  <= record_release_dirty;
+    conflict_source_q       <= conflict_source;
+    conflict_dirty_q        <= conflict_dirty;
   end
 
   // Steer the events to counters
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       for (int k = 0; k < SCOPES; k++) begin
-        up[s * SCOPES + k]          = increment_q & (increment_source_q == SOURCE_WIDTH'(s)) & increment_onehot_q[k];
-        down_line[s * SCOPES + k]   = line_release_q & (line_release_source_q == SOURCE_WIDTH'(s)) & line_release_dirty_q[k];
-        down_record[s * SCOPES + k] = record_release_q & (record_release_source_q == SOURCE_WIDTH'(s)) & record_release_dirty_q[k];
+        up[s * SCOPES + k]            = increment_q & (increment_source_q == SOURCE_WIDTH'(s)) & increment_onehot_q[k];
+        down_line[s * SCOPES + k]     = line_release_q & (line_release_source_q == SOURCE_WIDTH'(s)) & line_release_dirty_q[k];
+        down_conflict[s * SCOPES + k] = conflict_q & (conflict_source_q == SOURCE_WIDTH'(s)) & conflict_dirty_q[k];
       end
     end
   end
@@ -88,7 +91,7 @@ module sb_scope_count
   // Step each counter by one up and up to two down
   always_comb begin
     for (int i = 0; i < ZERO_WIDTH; i++) begin
-      unique case ({up[i], down_line[i], down_record[i]})
+      unique case ({up[i], down_line[i], down_conflict[i]})
         3'b100:  count_next[i] = count_q[i] + COUNT_WIDTH'(1);
         3'b010:  count_next[i] = count_q[i] - COUNT_WIDTH'(1);
         3'b001:  count_next[i] = count_q[i] - COUNT_WIDTH'(1);
@@ -101,7 +104,8 @@ module sb_scope_count
 
   // Register the counts and their zero bits
   // The zero bits read not-zero during reset, so no fence completes against
-  // a bank that is in reset.
+  // a bank that is in reset. A bit also stays clear while a conflict record
+  // holds the earlier owner's scope.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       zero_q <= '0;
@@ -111,7 +115,7 @@ module sb_scope_count
     end else begin
       for (int i = 0; i < ZERO_WIDTH; i++) begin
         count_q[i] <= count_next[i];
-        zero_q[i]  <= (count_next[i] == '0);
+        zero_q[i]  <= (count_next[i] == '0) & ~held[i];
       end
     end
   end
@@ -120,7 +124,7 @@ module sb_scope_count
 
   // Check that no counter wraps
   for (genvar i = 0; i < ZERO_WIDTH; i++) begin : g_check
-    assert property (@(posedge clock) disable iff (!sync_reset_n) !((down_line[i] | down_record[i]) && count_q[i] == '0 && !up[i]));
+    assert property (@(posedge clock) disable iff (!sync_reset_n) !((down_line[i] | down_conflict[i]) && count_q[i] == '0 && !up[i]));
   end
 
 endmodule

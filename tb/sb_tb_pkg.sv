@@ -6,7 +6,7 @@ package sb_tb_pkg;
 
   // Block constants
   localparam int QUEUE_DEPTH = 6;
-  localparam int LINES = 32;
+  localparam int LINES = 30;
   localparam int CONFLICTS = 16;
   localparam int SOURCES = 16;
   localparam int BANKS = 8;

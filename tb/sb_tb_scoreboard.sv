@@ -93,6 +93,7 @@ module sb_tb_scoreboard (
   int credits_since_reset[2] = '{0, 0};
   int edges_out_of_reset = 0;
   int first_credit_edge[2] = '{0, 0};
+  bit reset_bypass = 0;
 
   // Figures and counters for the tests
   longint accepted_operations = 0;
@@ -851,14 +852,16 @@ module sb_tb_scoreboard (
   // Check the 6 credits after a core reset
   // The first is driven from the third or fourth edge after the reset pin
   // rises, so it is sampled at the fourth or fifth, and the rest follow one a
-  // cycle.
+  // cycle. In test mode the reset skips the synchronizer's two stages.
   function automatic void check_initial_credit(int port);
+    int earliest;
     if (credits_since_reset[port] >= QUEUE_DEPTH) begin
       return;
     end
+    earliest = reset_bypass ? 2 : 4;
     if (credits_since_reset[port] == 0) begin
       first_credit_edge[port] = edges_out_of_reset;
-      if (edges_out_of_reset < 4 || edges_out_of_reset > 5) begin
+      if (edges_out_of_reset < earliest || edges_out_of_reset > earliest + 1) begin
         fail($sformatf("port %0d sent its first credit at edge %0d after the core reset", port, edges_out_of_reset));
       end
     end else if (edges_out_of_reset != first_credit_edge[port] + credits_since_reset[port]) begin

@@ -13,6 +13,7 @@ module sortie_sb_tb;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
   logic crossbar_rst_n = 1'b1;
 
   // Block ports
@@ -68,7 +69,7 @@ module sortie_sb_tb;
     .core_rst_n      (core_rst_n),
     .ring_rst_n      (ring_rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (scan_in),
     .scan_out        (scan_out),
     .req0_valid      (req_valid[0]),
@@ -1566,6 +1567,125 @@ module sortie_sb_tb;
     end
   endtask
 
+  // Wait until a bank offers any sector on its drain port
+  task automatic wait_any_offer(int bank, string what, int limit = 200);
+    int waited;
+    waited = 0;
+    while (!drain_valid[bank] && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!drain_valid[bank]) begin
+      fail($sformatf("%s: bank %0d offered nothing within %0d cycles", what, bank, limit));
+    end
+  endtask
+
+  // Check that a fence waiting on a conflict record completes at D + 4
+  function automatic void expect_record_fence(int source, string what);
+    $display("PROGRESS %s: fence of source %0d done %0d cycles after the last sector it waited for", what, source,
+             u_scoreboard.last_fence_latency[source]);
+    if (u_scoreboard.last_fence_latency[source] > FENCE_LIMIT) begin
+      fail($sformatf("%s: fence of source %0d done after %0d cycles, above the limit of %0d", what, source,
+                     u_scoreboard.last_fence_latency[source], FENCE_LIMIT));
+    end
+    expect_fence_latency(source, FENCE_AFTER_DRAIN, what);
+  endfunction
+
+  // Release the records of two sweep ends in consecutive cycles
+  // Line X stalls its sweep with the skid full, line A collects four records
+  // of sources 1 and 2, and line B one record of source 3. The records of A
+  // and B then leave with sweeps that end one cycle apart, and the device
+  // fence of source 3 must still complete 4 edges after B's last sector is
+  // accepted.
+  task automatic case_record_release_order(int bank);
+    string what;
+    int line_x;
+    int line_a;
+    int line_b;
+    int done_before;
+    what = $sformatf("record_release_order on bank %0d", bank);
+    $display("PROGRESS cycle %0d: case %s", now(), what);
+    l2_mode[bank] = L2_LOW;
+    line_x = next_line();
+    line_a = next_line();
+    line_b = next_line();
+
+    // Stall the sweep of a conflict line with the skid full
+    for (int sector = 0; sector < 4; sector++) begin
+      send(0, fixed_store(bank, line_x, sector, 5, '1));
+    end
+    send(0, fixed_store(bank, line_x, 0, 6, '1));
+    wait_any_offer(bank, what);
+    tick(10);
+
+    // Make four records on line A and one on line B
+    for (int sector = 0; sector < 4; sector++) begin
+      send(0, fixed_store(bank, line_a, sector, 1, '1));
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(0, fixed_store(bank, line_a, 0, i % 2 ? 1 : 2, '1));
+    end
+    send(0, fixed_store(bank, line_b, 0, 3, '1));
+    send(0, fixed_store(bank, line_b, 0, 4, '1));
+
+    // Fence source 3 while the L2 is stopped
+    done_before = u_scoreboard.done_count[3];
+    send(0, make_fence(4'd3, SCOPE_DEVICE));
+    tick(40);
+    if (u_scoreboard.done_count[3] != done_before) begin
+      fail($sformatf("%s: fence of source 3 done while its record waited", what));
+    end
+
+    // Let the L2 take everything
+    l2_mode[bank] = L2_READY;
+    wait_fence(3, done_before, FENCE_WAIT_LIMIT, what);
+    wait_quiet();
+    tick(ACCEPT_WAIT);
+    expect_record_fence(3, what);
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, $sformatf("%s: bank empty", what));
+  endtask
+
+  // Fence waiting on the k-th conflict record of one line
+  // Sources 8 up to 10 own the line in turn before the fence's source 11,
+  // and source 12 takes it last, so the record of source 11 is the k-th.
+  task automatic case_record_position(int bank, int position);
+    int owners[$];
+    string what;
+    int line;
+    int done_before;
+    what = $sformatf("record_position %0d on bank %0d", position, bank);
+    $display("PROGRESS cycle %0d: case %s", now(), what);
+    l2_mode[bank] = L2_LOW;
+    line = next_line();
+
+    // Pass the line through the sources
+    for (int i = 1; i < position; i++) begin
+      owners.push_back(7 + i);
+    end
+    owners.push_back(11);
+    owners.push_back(12);
+    for (int sector = 0; sector < 4; sector++) begin
+      send(0, fixed_store(bank, line, sector, owners[0], '1));
+    end
+    for (int i = 1; i < owners.size(); i++) begin
+      send(0, fixed_store(bank, line, 0, owners[i], '1));
+    end
+
+    // Fence source 11 while the L2 is stopped
+    done_before = u_scoreboard.done_count[11];
+    send(0, make_fence(4'd11, SCOPE_DEVICE));
+    tick(40);
+    if (u_scoreboard.done_count[11] != done_before) begin
+      fail($sformatf("%s: fence of source 11 done while its record waited", what));
+    end
+    l2_mode[bank] = L2_READY;
+    wait_fence(11, done_before, FENCE_WAIT_LIMIT, what);
+    wait_quiet();
+    tick(ACCEPT_WAIT);
+    expect_record_fence(11, what);
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, $sformatf("%s: bank empty", what));
+  endtask
+
   // Fences of every scope
   task automatic test_fences();
     int done_before;
@@ -1692,6 +1812,15 @@ module sortie_sb_tb;
       case_every_line(bank);
     end
     case_fence_behind_store();
+    flush_and_check();
+
+    // Release conflict records of sweeps that end together
+    for (int bank = 0; bank < BANKS; bank += 3) begin
+      case_record_release_order(bank);
+    end
+    for (int position = 1; position <= 4; position++) begin
+      case_record_position((2 * position + 1) % BANKS, position);
+    end
     flush_and_check();
   endtask
 
@@ -3157,7 +3286,47 @@ module sortie_sb_tb;
     // Run the directed reset cases on an empty block
     case_crossbar_reset_skew();
     case_reset_before_core_edge();
+    case_reset_in_test_mode();
     flush_and_check();
+  endtask
+
+  // Reset the block in test mode
+  // The synchronizers then pass each reset pin straight to the registers, so
+  // the block leaves reset two edges sooner and must work as after any reset.
+  task automatic case_reset_in_test_mode();
+    logic [31:0] values[$];
+    request_t first;
+    longint start;
+    int bank;
+    bank = 4;
+    $display("PROGRESS cycle %0d: case reset_in_test_mode", now());
+    test_mode = 1'b1;
+    u_scoreboard.reset_bypass = 1;
+    reset_pulse(1, 1, 40.0);
+    tick(30);
+    check_initial_credits();
+    $display("PROGRESS reset_in_test_mode: first request credits sampled at edges %0d and %0d after the reset",
+             u_scoreboard.first_credit_edge[0], u_scoreboard.first_credit_edge[1]);
+
+    // Check CONTROL after the ring reset
+    read_all(REG_CONTROL, values);
+    for (int node = 0; node < BANKS; node++) begin
+      if (values[node] != control_value(WATERMARK_RESET, 1'b0)) begin
+        fail($sformatf("reset_in_test_mode: bank %0d CONTROL reads %08h after the reset", node, values[node]));
+      end
+    end
+
+    // Store and probe it back
+    start = now();
+    first = fixed_store(bank, next_line(), 1, 9, '1);
+    send(0, first);
+    send(0, make_probe(first.addr, 4'd9));
+    wait_quiet();
+    expect_probe_holds(9, first, start, "reset_in_test_mode");
+    fence_and_wait(1, 9, SCOPE_DEVICE, "reset_in_test_mode");
+    expect_fence_latency(9, FENCE_AFTER_DRAIN, "reset_in_test_mode");
+    test_mode = 1'b0;
+    u_scoreboard.reset_bypass = 0;
   endtask
 
   // Check register reads and writes of one node
