@@ -39,8 +39,11 @@ Plan review
        on port 0. The fence must wait, and the probe must return the store's
        bytes. Case ``order_probe_across_ports`` probes a sector on port 0 in
        the cycle after its store on port 1, which waits for a response
-       credit. The probe must wait and return the store's bytes), the
-       message model
+       credit. The probe must wait and return the store's bytes),
+       ``test=fences`` (case ``fence_behind_store``. A fence follows a store
+       or probe of its source, for every source on both ports, and must wait
+       for the store only when it drains the store's scope), the message
+       model
    * - 2
      - Port 0 carries an ack every cycle, so fence completions find no
        response slot, and eight fences whose counts reach zero in one cycle
@@ -71,7 +74,15 @@ Plan review
        fence-marked sector around its drain read. The L2 must end with the
        last store. In ``probe_while_draining`` a probe of a sector waiting
        on the drain port must return it, and the fence must wait for the
-       handshake.)
+       handshake.), ``test=holds`` (case ``allocation_order`` on every bank.
+       Lines are freed by fences and by the watermark while their indices
+       are reused, and each must reach the L2 exactly once),
+       ``test=fences`` (case ``every_line`` on every bank. Every sector of
+       every line index is stored again after an earlier drain of that line,
+       and each store must reach the L2 exactly once), ``test=sharing``
+       (cases ``conflict_release`` and ``every_record`` on every bank. A
+       fence that waits for one conflict record, or for all 16, must wait
+       until the L2 takes the lines)
    * - 4
      - A consumer polls a flag in bank 5 with a probe every cycle and takes the
        read port for ever, so a producer's line there never drains and its
@@ -90,7 +101,9 @@ Plan review
        STATUS must show drain-wait), ``test=sharing`` (sources 6 and 7
        store to one line of bank 3 in turn every 2 cycles while source 2's
        device fence waits on that bank, and the fence must complete while
-       they run)
+       they run. Case ``conflict_rotation`` repeats this on every bank with
+       three lines in conflict and the waiting record on the next line,
+       placed from line index 0, 8, 16 and 22)
    * - 5
      - A credit used at edge 0 returns at edge 4 at the earliest. With 4 queue
        entries and one more crossbar stage a port carries 4 requests in 5
@@ -147,7 +160,8 @@ Plan review
        valid and credit outputs gated by the synchronizer's output, clock
        gates held open in reset.
      - ``test=resets`` (the scoreboard fails any credit, response,
-       fence-done bit or drain valid while the core reset is low), the
+       fence-done bit or drain valid while the core reset is low, and
+       CONTROL is read in every bank after each reset in mid-traffic), the
        four-state reset simulation
    * - 11
      - The crossbar holds 3 credits when a core reset is asserted, and after
@@ -205,7 +219,10 @@ Second review
        cycles later while the line is swept again. Both fences must
        complete, and the L2 must end with the last store. Case
        ``rewrite_during_drain`` checks that a sector rewritten while it waits
-       is sent again.)
+       is sent again.), ``test=holds`` (case ``allocation_order``) and
+       ``test=fences`` (case ``every_line``), which check that each sector
+       reaches the L2 exactly once, and ``test=sharing`` (cases
+       ``conflict_release`` and ``every_record``)
    * - b
      - A drain read dropped for a store collision still ended the sweep, so
        the line was counted as drained while the data was only buffered and a
@@ -252,7 +269,8 @@ Second review
        reset is asserted just before a core edge, at 14 phases after a ring
        edge, once CONTROL has reached the core. CONTROL in the ring, every
        STATUS and the lines that new stores leave under the watermark are
-       checked after each), ``test=ring`` (a core or ring reset at 18
+       checked after each. CONTROL is also read in every bank after each
+       reset in mid-traffic), ``test=ring`` (a core or ring reset at 18
        offsets across a CONTROL write), the clock-domain crossing check in
        sign-off. Simulation shows no metastability, so the runs check the
        handshakes and the crossing check covers the synchronizers.
@@ -286,7 +304,11 @@ Later findings
        fence must complete within its bound, and STATUS must show the bank
        empty with its counts zero. Case ``conflict_during_sweep`` checks that
        a record made during a sweep that keeps the line waits for the next
-       sweep.)
+       sweep.), ``test=sharing`` (cases ``conflict_release`` and
+       ``every_record``, records released only after the L2 takes their
+       lines), ``test=holds`` (case ``allocation_order``) and
+       ``test=fences`` (case ``every_line``), in which every freed line must
+       drain exactly once
    * - f
      - A device fence of source *s* waits at the head of port 1 behind a
        store of *s* that waits for a response credit, and a workgroup fence
@@ -316,8 +338,8 @@ Later findings
        its last read and the next sweep starts in that cycle, so a bank
        drains one sector a cycle across lines. The specification, section
        Drain, lists the hazards of two lines in flight.
-     - ``test=latency`` (case ``drain_rate``, 24 full lines of bank 3 with
-       the L2 always ready drain 96 sectors in 96 cycles, and
+     - ``test=latency`` (case ``drain_rate``, 22 full lines of bank 3 with
+       the L2 always ready drain 88 sectors in 88 cycles, and
        ``FIGURE drain_sectors_per_cycle`` is 1.000), a simulation of the
        bank alone (64 sectors of 16 full lines in 64 cycles, against 94
        before), the bank pipeline model with both sweeps and its variant
@@ -360,7 +382,7 @@ Review of the two-sweep drain
        freed.
      - ``test=fences`` (case ``record_release_order``, this sequence. The
        fence of source 3 must complete 5 cycles after B's last sector is
-       accepted. Case ``record_position`` puts the fence's record at place
-       1 to 4 of one line.) A simulation of the bank alone with this sequence, in
-       which the zero bit of source 3 now rises three cycles earlier, one
+       accepted. Case ``record_position`` puts the fence's record at place 1
+       to 4 of one line.) A simulation of the bank alone with this sequence,
+       in which the zero bit of source 3 now rises three cycles earlier, one
        edge after that acceptance.

@@ -183,11 +183,12 @@ Crossbar
 
 L2 slices
    Each slice takes one sector a cycle over valid/ready and writes only the
-   bytes whose mask bit is set. A bank offers the sectors of one line in
-   consecutive cycles and leaves at least two idle cycles between lines. The
-   slice must accept a transfer with an all-zero mask and the same sector
-   more than once. On a core reset it forgets a transfer that was offered and
-   not taken.
+   bytes whose mask bit is set. A bank offers one sector a cycle, across the
+   end of one line and the start of the next, so a slice that keeps ready high
+   receives up to 32 GB/s. A line with a single valid sector is followed by one
+   idle cycle. The slice must accept a transfer with an all-zero mask and the
+   same sector more than once. On a core reset it forgets a transfer that was
+   offered and not taken.
 
 Register ring
    You send packets only from the fourth ``ring_clk`` edge after

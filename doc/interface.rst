@@ -508,12 +508,12 @@ response cycles show which one happened.
      - The store waits at the head of its port and blocks that port. The
        other port goes on, with its probes and fences to that bank, but its
        requests of the same source wait behind the store. The hold clears
-       as the bank drains. Store-hold is set while the bank has 28 or more
-       valid lines or 12 or more of its 16 conflict records in use
-       (``HOLD_MARGIN`` = 5 at ``LINES`` = 32). A released record stays in
-       use until its table entry is freed, one entry a cycle. A stream of one store a
-       cycle to new lines of one bank therefore fills it to exactly 32 lines
-       before the stores wait.
+       as the bank drains. Store-hold is set while the bank has 26 or more
+       of its 30 lines valid or 12 or more of its 16 conflict records in use
+       (``HOLD_MARGIN`` = 5 at ``LINES`` = 30). A released record stays in
+       use until its table entry is freed, one entry a cycle. A stream of
+       one store a cycle to new lines of one bank therefore fills it to
+       exactly 30 lines before the stores wait.
    * - Response credits of port *P* exhausted
      - A store or probe at the head of port *P* waits for a credit. A fence at
        the head is still dispatched. The other port goes on unless
@@ -623,13 +623,14 @@ CONTROL that are not listed read 0 and ignore writes.
      - Meaning
    * - 5:0
      - watermark
-     - ``LINES`` / 2 (16)
+     - ``LINES`` / 2 (15)
      - The drain takes the oldest line while more lines than this are valid,
        not counting up to two lines being drained (one being read and one
        waiting for the L2 to accept its last sectors). The bank then keeps
-       exactly this many lines once its drains end. Keep it at 27 or less (``LINES`` - ``HOLD_MARGIN``). At 28
-       or more the bank reaches store-hold first, and its stores wait until
-       a fence or a flush drains it.
+       exactly this many lines once its drains end. Keep it at 25 or less
+       (``LINES`` - ``HOLD_MARGIN``). At 26 or more the bank reaches
+       store-hold first, and its stores wait until a fence or a flush drains
+       it.
    * - 8
      - flush
      - 0
@@ -645,10 +646,10 @@ CONTROL that are not listed read 0 and ignore writes.
      - Meaning
    * - 5:0
      - valid lines
-     - Number of valid lines in the bank.
+     - Number of valid lines in the bank, 0 to 30.
    * - 8
      - store-hold
-     - The bank holds stores, because it has 28 or more valid lines or 12 or
+     - The bank holds stores, because it has 26 or more valid lines or 12 or
        more conflict records in use.
    * - 9
      - drain-wait

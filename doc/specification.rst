@@ -226,8 +226,9 @@ The hardest part is the bank's match, allocation and drain loop
 Bank state
 ==========
 
-Each line holds the state below in flops. The tag array is 32 x 30 = 960 flops
-at ``LINES`` = 32.
+A bank holds ``LINES`` = 30 lines of 128 bytes, 3,840 bytes, so the eight
+banks buffer 30,720 bytes. Each line holds the state below in flops, and the
+tag array takes 30 x 30 = 900 flops.
 
 .. list-table:: Line state
    :header-rows: 1
@@ -278,10 +279,11 @@ passes a line to another source, the earlier owner's counts fall by the
 line's scope-dirty bits, and its conflict record holds them instead. The
 table drives 48 held bits, in the same order as the counters. Held bit
 (*s*, *k*) is set while a record of *s* with scope-dirty bit *k* is being
-written or waits for the end of its sweep. A counter can reach 32, so it has
-6 bits, and the counters take 48 x 6 = 288 flops and their zero register 48
-more. Bit (*s*, *k*) of the zero register, at position 3 *s* + *k*, is 1
-while the count is zero and the held bit is clear. It is registered one cycle
+written or waits for the end of its sweep. A counter can reach 30, one for
+each line. It has 6 bits, as the bank's valid line and record counts have,
+and the counters take 48 x 6 = 288 flops and their zero register 48 more.
+Bit (*s*, *k*) of the zero register, at position 3 *s* + *k*, is 1 while the
+count is zero and the held bit is clear. It is registered one cycle
 after the count or the held bit changes. The held bit rises in the cycle the
 count falls for the conflict, so the zero bit never rises between them.
 
@@ -293,8 +295,9 @@ one write port, one read port and a write mask for each bit. The four data
 macros hold a line's 16 words as 4 sectors. Macro *m* holds bytes 8 *m* to
 8 *m* + 7 of each sector, so one sector is written or read in one cycle. The
 fifth macro holds the byte-valid masks, one sector to a word in bits 31:0.
-All five use the word address 4 x line + sector, so at ``LINES`` = 32 every
-word is used, and at 24 the top 32 words are not.
+All five use the word address 4 x line + sector. At ``LINES`` = 30 the bank
+uses words 0 to 119 of the 128, and the 8 words of lines 30 and 31 are never
+addressed.
 
 .. list-table:: Word layout of one sector
    :header-rows: 1
@@ -366,16 +369,17 @@ Response credits
 
 Store-hold
    A bank sets its store-hold bit while its free lines or its free conflict
-   records are fewer than ``HOLD_MARGIN`` = 5. At ``LINES`` = 32 the bit rises
-   at 28 valid lines or 12 record entries in use, where a released record
-   stays in use until its entry is freed. The margin follows from the
-   pipeline. A store allocates at edge 4, the bank registers store-hold from
-   that state one edge later, and the top registers the hold chain one edge
-   after that. The dispatch registered at the next edge sees the hold, so the
-   stores that allocate in the 4 edges after the one that reached 28 lines
-   were already dispatched. One store a cycle then fills the bank to exactly
-   32 lines (or 16 records), and a margin of 4 would overrun it. Background
-   draining starts at the watermark, below that point.
+   records are fewer than ``HOLD_MARGIN`` = 5. At ``LINES`` = 30 the bit rises
+   at 26 valid lines, more than ``LINES`` - ``HOLD_MARGIN`` = 25, or at 12
+   record entries in use, more than ``CONFLICTS`` - ``HOLD_MARGIN`` = 11. A
+   released record stays in use until its entry is freed. The margin follows
+   from the pipeline. A store allocates at edge 4, the bank registers
+   store-hold from that state one edge later, and the top registers the hold
+   chain one edge after that. The dispatch registered at the next edge sees the
+   hold, so the stores that allocate in the 4 edges after the one that reached
+   26 lines were already dispatched. One store a cycle then fills the bank to
+   exactly 30 lines (or 16 records), and a margin of 4 would overrun it.
+   Background draining starts at the watermark, below that point.
 
 Drain-wait
    A bank raises its drain-wait bit for one cycle on the fourth cycle in a row
@@ -431,16 +435,16 @@ Two sweeps in flight
    starts in the meantime.
 
 Drain rate
-   A read is issued every cycle while the two-entry skid and the read in
-   flight have room for its data, and the skid counts an entry that the L2
-   takes in the same cycle as free. The L2 port therefore carries one sector
-   a cycle across lines while ready stays high. With the L2 always ready, 96
-   sectors of 24 full lines drain in 96 cycles in ``test=latency`` (case
-   ``drain_rate``), and a simulation of one bank alone drained 64 sectors of
-   16 full lines in 64 cycles, against 94 with one sweep at a time. A pick made in the
-   cycle that starts a sweep is made again in the next cycle, so a line with
-   a single valid sector is followed by one idle cycle. Lines of two or more
-   sectors follow each other without a gap.
+   A read is issued every cycle while the two-entry skid and the read in flight
+   have room for its data, and the skid counts an entry that the L2 takes in
+   the same cycle as free. The L2 port therefore carries one sector a cycle
+   across lines while ready stays high. With the L2 always ready, 88 sectors of
+   22 full lines drain in 88 cycles in ``test=latency`` (case ``drain_rate``),
+   and a simulation of one bank alone drained 64 sectors of 16 full lines in 64
+   cycles, against 94 with one sweep at a time. A pick made in the cycle that
+   starts a sweep is made again in the next cycle, so a line with a single
+   valid sector is followed by one idle cycle. Lines of two or more sectors
+   follow each other without a gap.
 
 Acceptance
    When the L2 accepts a sector, its in-drain bit clears, its valid bit takes
@@ -663,14 +667,13 @@ cycle.
 Core reset alone
    Clears everything in the core domain: input queues, lanes, line state,
    conflict records, counts, drain skids, fence state and response credits.
-   Stores that the L2 has not accepted are lost. The crossbar's credit
-   counters and outstanding responses, and the L2 ports' state, are cleared
-   with it. The ring keeps running and the ring-side registers keep their
-   values. The bank's core copy of CONTROL returns to its reset value
-   (watermark ``LINES`` / 2, flush 0) and is refreshed from the ring within
-   about 4 ``ring_clk`` cycles after the reset ends, so in that time the bank
-   drains by the reset watermark. STATUS reads 0 until its first refresh after
-   the reset.
+   Stores that the L2 has not accepted are lost. The crossbar's credit counters
+   and outstanding responses, and the L2 ports' state, are cleared with it. The
+   ring keeps running and the ring-side registers keep their values. The bank's
+   core copy of CONTROL returns to its reset value (watermark ``LINES`` / 2 =
+   15, flush 0) and is refreshed from the ring within about 4 ``ring_clk``
+   cycles after the reset ends, so in that time the bank drains by the reset
+   watermark. STATUS reads 0 until its first refresh after the reset.
 
 Ring reset alone
    Clears the ring stages, so packets on the ring are lost, and the CONTROL
@@ -990,7 +993,7 @@ Sizes
      - Macros
    * - ``sb_bank``
      - 24,000
-     - 4,500 (tag array 960, lane and pipeline 1,300, counters 340, drain
+     - 4,500 (tag array 900, lane and pipeline 1,300, counters 340, drain
        skid 650)
      - 5
    * - ``sortie_sb`` own
@@ -1004,8 +1007,35 @@ Sizes
      - 44,000
      - 40
 
-Lines per bank (``LINES``) may be 24 to 32. It is set from the first
-synthesis to bring ``sb_bank`` nearest 24,000 cells, and it is 32 until then.
+Lines per bank (``LINES``) may be 24 to 32, and it is set to bring
+``sb_bank`` nearest 24,000 cells. It is 30, chosen from the first synthesis
+sweep, which synthesized the bank at 28 to 32 lines with the flow's synthesis
+script (run r04, lines per bank from synthesis).
+
+.. list-table:: Bank cells from synthesis (run r04)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``LINES``
+     - Cells
+     - From 24,000
+   * - 28
+     - 23,419
+     - -581
+   * - 29
+     - 23,738
+     - -262
+   * - 30
+     - 24,085
+     - +85
+   * - 31
+     - 24,398
+     - +398
+   * - 32
+     - 24,772
+     - +772
+
+Each line adds about 340 cells of tag, line state, match and drain pick.
 
 Protocol models
 ===============
@@ -1026,10 +1056,10 @@ edge 4 and the SRAM access at edge 5. It has 2 lines, 2 tags, 2 sectors of
 one byte, 2 sources and 2 conflict records, with the sector bits, the
 records and their arming, the counts and their zero register, the drain
 pick, the reading and finishing sweeps, the read in flight, the 2-entry skid,
-the refused-cycle counter and drain-wait, and the SRAM contents. Its inputs at each edge are
-free (the operation entering the lane tap, and L2 ready). Both models check
-ownership (every store that the L2 has not accepted is covered by a count of
-its source and scope), data, order and deadlock.
+the refused-cycle counter and drain-wait, and the SRAM contents. Its inputs at
+each edge are free (the operation entering the lane tap, and L2 ready). Both
+models check ownership (every store that the L2 has not accepted is covered by
+a count of its source and scope), data, order and deadlock.
 
 .. list-table:: Model runs (one ``make model`` on 4 threads)
    :header-rows: 1
@@ -1073,8 +1103,9 @@ which the sections above state:
 * A sweep reads only the sectors valid after its pick, and ends only when the
   L2 has accepted all of them. The pick leaves out the lines of both sweeps in
   flight, or the end of the finishing sweep releases a record armed by a
-  second sweep of its line too early (ownership). With these rules no sector is ever in drain when a sweep reads it, so the in-drain check on the read is kept as a guard and
-  an assertion.
+  second sweep of its line too early (ownership). With these rules no sector
+  is ever in drain when a sweep reads it, so the in-drain check on the read is
+  kept as a guard and an assertion.
 * Drain-wait is needed against a probe every cycle, and store collisions must
   count as refused cycles against stores that alternate with probes.
 * The skid counts an entry that the L2 accepts in the same edge as free, so
@@ -1126,7 +1157,7 @@ sequence and expected outcome in the notes of the models (Sortie-SB models,
 section Testbench cases). Each is a directed case of the testbench under
 the same name, run at the end of the run listed below, together with two
 cases for the second design review (``fence_against_store_stream`` and
-``two_copies_in_drain``) and one for the review of the two-sweep drain
+``two_copies_in_drain``) and two for the review of the two-sweep drain
 (``record_release_order`` and ``record_position``).
 
 .. list-table:: Directed cases of the testbench
@@ -1172,27 +1203,69 @@ run is selected by ``+test=NAME``.
      - Sustained traffic without bank conflicts. Prints
        ``FIGURE sustained_gbps`` and gives the activity for power.
    * - ``test=latency``
-     - Probes without contention at every bank and both ports, fences with
-       acks at full rate, several completing in one cycle, and a drain of 24
-       whole lines of one bank with the L2 always ready (case
-       ``drain_rate``). Prints ``FIGURE probe_latency_max``,
-       ``FIGURE probe_latency_spread``, ``FIGURE fence_latency_max`` and
-       ``FIGURE drain_sectors_per_cycle``.
+     - Probes without contention at every bank and both ports, and fences
+       with acks at full rate, several completing in one cycle. Prints
+       ``FIGURE probe_latency_max``, ``FIGURE probe_latency_spread`` and
+       ``FIGURE fence_latency_max``. Then the directed case below.
+
+       * ``drain_rate`` flushes 22 whole lines of bank 3 with the L2 always
+         ready. The bank must hand the L2 one sector every cycle from the
+         first transfer to the last, and the run prints
+         ``FIGURE drain_sectors_per_cycle``.
    * - ``test=fences``
      - Fences of every scope in random traffic, workgroup fences at full
        rate, fences of one source across the two ports behind a waiting
        device fence and behind a port held for response credits, fences
        that must drain only narrower scopes while the L2 is stopped, and the
-       directed fence cases.
+       directed fence cases of the protocol models. Then the directed cases
+       below.
+
+       * ``fence_scopes`` runs on every bank. A device fence must drain only
+         the lines with a workgroup bit, a system fence only those with a
+         device bit, and a line dirty at system scope alone waits for the
+         flush.
+       * ``every_line`` runs on every bank. In three rounds it stores twice,
+         with two scopes, to every line index and fences, and it reaches the
+         five highest indices in the burst that fills the bank to 30 lines
+         behind its store-hold.
+       * ``fence_behind_store`` sends a fence right behind a store or probe
+         of its source, for every source on both ports. The fence must wait
+         for the store only when it drains the store's scope, and otherwise
+         completes 4 cycles after its request.
+       * ``record_release_order`` runs the sequence of the review of the
+         two-sweep drain on banks 0, 3 and 6. The fence of source 3 must
+         complete 5 cycles after the last sector of its line is accepted.
+       * ``record_position`` puts the fence's conflict record at place 1 to
+         4 of one line, on banks 3, 5, 7 and 1. The fence must complete 5
+         cycles after the line's last sector is accepted.
    * - ``test=sharing``
      - Two sources on one line with its L2 stopped, both ports on one bank,
        two sources storing to one line in turn while a third source's fence
        waits on the same bank, every source on a few lines, and the
-       directed cases of conflict records and sweep ends.
+       directed cases of conflict records and sweep ends from the protocol
+       models. Then the directed cases below, each on every bank.
+
+       * ``conflict_release`` passes a line of source 6 to source 7 with the
+         L2 stopped. The fence of source 6 must wait until the L2 takes the
+         line, and the fence of source 7 then finds nothing to drain.
+       * ``every_record`` fills all 16 conflict records of the bank with the
+         L2 stopped. The earlier owner's fence must wait for every record
+         and complete once the L2 takes the lines.
+       * ``conflict_rotation`` has two sources store in turn to three lines
+         while a third source's record waits on the next line, with the
+         lines placed from index 0, 8, 16 and 22. The third source's fence
+         must complete while the stores go on.
    * - ``test=holds``
-     - A bank filled with background draining off (it takes exactly 32
+     - A bank filled with background draining off (it takes exactly 30
        stores to new lines), probes to the held bank, conflict records filled
-       to store-hold, and traffic near the hold point.
+       to store-hold, and traffic near the hold point. Then the directed case
+       below.
+
+       * ``allocation_order`` runs on every bank. It fills the bank to its
+         watermark of 25 lines, then frees each even index from 22 down,
+         reuses it for a new line and frees that line too. Each line must
+         reach the L2 exactly once, and the lines left must drain oldest
+         first when the watermark drops.
    * - ``test=backpressure``
      - Stores and probes to draining lines while L2 ready is held low for
        long stretches, then the directed drain cases.
@@ -1209,7 +1282,10 @@ run is selected by ``+test=NAME``.
      - Each reset alone and both together, in mid-traffic and on a quiet
        block, at the minimum length, with requests and a ring write driven
        during the reset and a probe as the first request after a core reset.
-       CONTROL, the core's watermark and STATUS are checked after each reset.
+       CONTROL is read in every bank after each reset in mid-traffic, and it
+       must hold its reset value after a ring reset and the written value
+       after a core reset alone. The core's watermark and STATUS are checked
+       after each reset.
        The crossbar model's own logic is then released up to 3 cycles before
        and up to 12 cycles after the block, and each reset is asserted just
        before a core edge at 14 phases of the ring clock.
