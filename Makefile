@@ -15,6 +15,7 @@ help:
 -include flow/sb_bank.mk
 -include flow/sortie_sb.mk
 -include scripts/checks.mk
+-include scripts/signoff.mk
 
 .PHONY: help
 

@@ -22,8 +22,8 @@ step() {
   fi
 }
 
-# Check the locked limits, design files and testbench
-step bench signoff run signoff/sortie_sb.toml -j "${threads}" --out build/ci/bench --only lock,design,bench,mutants
+# Check the locked limits, design files, testbench, mutants and coverage
+step bench signoff run signoff/sortie_sb.toml -j "${threads}" --out build/ci/bench --only lock,design,bench,mutants,coverage
 step bank-design signoff run signoff/sb_bank.toml -j "${threads}" --out build/ci/bank-design --only lock,design
 
 # Simulate the reset in four states, and show the check failing once
@@ -35,9 +35,15 @@ step bank-place make place-sb_bank THREADS="${threads}"
 step bank-floorplan make check-floorplan-sb_bank
 step floorplan-check-fails make check-floorplan-bad
 
+# Shift through every chain of the placed bank, and show the checks failing once
+step bank-scan-shift make check-scan-shift-sb_bank
+step scan-shift-fails make check-scan-shift-bad
+step latency-fails make check-latency-bad
+step layout-figures-fails make check-layout-figures-bad
+
 # Check constraints before routing at both levels
 step bank-early signoff run signoff/sb_bank.toml -j "${threads}" --out build/ci/bank-early --early build/sb_bank/place.odb
-step bank-views make views-sb_bank THREADS="${threads}"
+step bank-views make views-sb_bank SB_BANK_VIEWS_FROM=clock THREADS="${threads}"
 step top-synth make synth-sortie_sb THREADS="${threads}"
 step top-early signoff run signoff/sortie_sb.toml -j "${threads}" --out build/ci/top-early --early build/sortie_sb/synth.v
 
