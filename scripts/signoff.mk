@@ -1,0 +1,154 @@
+# Sign-off of every level and the hand-off views
+
+SIGNOFF_OUT ?= build/signoff_run
+HANDOFF ?= build/handoff
+
+# Flat timing inputs, the final layouts of both levels
+FLAT_TIMING_OUT ?= build/flat_timing
+FLAT_TOP_NETLIST ?= build/sortie_sb/final.v
+FLAT_BANK_NETLIST ?= build/sb_bank/final.v
+FLAT_BUDGETS ?= signoff/sb_bank.toml
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# Parasitics of each level, % standing for the corner
+# FLAT_PARASITICS = none runs without SPEF, on placed databases, and
+# signs off nothing.
+FLAT_PARASITICS ?= spef
+FLAT_TOP_SPEF ?= build/sortie_sb/final_%.spef
+FLAT_BANK_SPEF ?= build/sb_bank/final_%.spef
+flat_spefs = $(if $(filter spef,$(FLAT_PARASITICS)),$(subst %,$(1),$(FLAT_TOP_SPEF)) $(subst %,$(1),$(FLAT_BANK_SPEF)))
+
+FLAT_TIMING_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(call flat_spefs,$(corner))) \
+  constraints/sortie_sb.func.sdc constraints/sortie_sb.shift.sdc $(FLAT_BUDGETS) \
+  scripts/flat_timing.tcl scripts/budgets.tcl scripts/budgets.py
+FLAT_TIMING_MISSING = $(filter-out $(wildcard $(FLAT_TIMING_INPUTS)),$(FLAT_TIMING_INPUTS))
+
+# Convert the bank's port budgets for the timing sessions
+$(FLAT_TIMING_OUT)/budgets.tcl: $(FLAT_BUDGETS) scripts/budgets.py $(if $(FLAT_TIMING_MISSING),FORCE)
+	@mkdir -p $(@D)
+	python3 scripts/budgets.py tcl $(FLAT_BUDGETS) $@
+
+# Time one mode at one corner, and measure the budgets in the same session
+# A session that ends without its verdicts fails here, and the verdicts
+# themselves are judged by the checks below.
+$(FLAT_TIMING_OUT)/%/timing.txt: $(wildcard $(FLAT_TIMING_INPUTS)) $(FLAT_TIMING_OUT)/budgets.tcl \
+  $(if $(FLAT_TIMING_MISSING),FORCE)
+	@if [ -n "$(FLAT_TIMING_MISSING)" ]; then echo "flat timing $*: missing $(FLAT_TIMING_MISSING)"; exit 1; fi
+	@mkdir -p $(@D)
+	@rm -f $(@D)/timing.txt $(@D)/budgets.txt
+	@echo "flat timing $*: running, log in $(@D)/session.log"
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	  MODE=$$mode CORNER=$$corner OUT=$(@D) TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  TOP_SPEF=$(word 1,$(call flat_spefs,$$corner)) BANK_SPEF=$(word 2,$(call flat_spefs,$$corner)) \
+	  BUDGET_FILE=$(FLAT_TIMING_OUT)/budgets.tcl EXTRA_SDC=$(FLAT_EXTRA_SDC) \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(@D)/session.log 2>&1; \
+	  grep "^flat_timing" $(@D)/session.log
+	@grep -q "^verdict" $@ && grep -q "^verdict" $(@D)/budgets.txt || \
+	  { tail -n 20 $(@D)/session.log; echo "flat timing $*: the session ended without its verdicts"; exit 1; }
+
+flat-timing-sessions: $(foreach session,$(FLAT_SESSIONS),$(FLAT_TIMING_OUT)/$(session)/timing.txt)
+
+# Flat timing of both levels in every mode at SS and FF
+check-flat-timing: flat-timing-sessions
+	python3 scripts/flat_timing_report.py $(addprefix $(FLAT_TIMING_OUT)/,$(FLAT_SESSIONS))
+
+# Bank port budgets in all eight placed contexts
+check-budgets: flat-timing-sessions
+	python3 scripts/budgets.py report $(addprefix $(FLAT_TIMING_OUT)/,$(FLAT_SESSIONS))
+
+# Show that flat timing fails with a core clock that no layout meets
+FLAT_BAD_OUT ?= build/flat_timing_bad
+check-flat-timing-bad:
+	@rm -rf $(FLAT_BAD_OUT)
+	@$(MAKE) --no-print-directory FLAT_TIMING_OUT=$(FLAT_BAD_OUT) FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_EXTRA_SDC=tests/cases/flat_timing_fast_clock.sdc flat-timing-sessions
+	@if python3 scripts/flat_timing_report.py $(FLAT_BAD_OUT)/func_SS > $(FLAT_BAD_OUT)/report.log 2>&1; then \
+	  cat $(FLAT_BAD_OUT)/report.log; echo "check-flat-timing-bad: the check passed a 250 ps core clock"; exit 1; \
+	fi
+	@cat $(FLAT_BAD_OUT)/report.log
+	@grep -q "FAIL func SS: setup WNS" $(FLAT_BAD_OUT)/report.log || \
+	  { echo "check-flat-timing-bad: the check failed, but not on setup"; exit 1; }
+	@echo "check-flat-timing-bad: the check failed as it must"
+
+# Show that the budget check fails on a lane budget that the context breaks
+BUDGETS_BAD_OUT ?= build/budgets_bad
+check-budgets-bad:
+	@rm -rf $(BUDGETS_BAD_OUT)
+	@$(MAKE) --no-print-directory FLAT_TIMING_OUT=$(BUDGETS_BAD_OUT) FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_BUDGETS=tests/cases/budgets_tight_lanes.toml flat-timing-sessions
+	@if python3 scripts/budgets.py report $(BUDGETS_BAD_OUT)/func_SS > $(BUDGETS_BAD_OUT)/report.log 2>&1; then \
+	  cat $(BUDGETS_BAD_OUT)/report.log; echo "check-budgets-bad: the check passed lanes budgeted at 50 ps"; exit 1; \
+	fi
+	@grep -E "MISS|FAIL" $(BUDGETS_BAD_OUT)/report.log | head -n 20
+	@grep -q "lane\*.*MISS" $(BUDGETS_BAD_OUT)/report.log || \
+	  { echo "check-budgets-bad: the check failed, but not on the lanes"; exit 1; }
+	@echo "check-budgets-bad: the check failed as it must"
+
+# Build both levels to GDS, run signoff on each and every own check
+# Every step runs even after a failure, so that one run shows every miss.
+# A step whose inputs failed to build then fails on their absence. A level
+# passes only with SIGNOFF PASS, since OPEN leaves items pending.
+SIGNOFF_BANK_STAGES ?= synth floorplan pdn place clock route eco final views
+SIGNOFF_TOP_STAGES ?= synth floorplan pdn place clock route final
+SIGNOFF_CHECKS ?= check-flat-timing check-budgets check-scan-shift check-reset check-latency check-layout-figures
+
+define newline
+
+
+endef
+
+# Run one step and record its result, with an optional line that its log
+# must hold to pass
+define signoff_step
+	@echo "signoff step $(1): started $$(date -u +%H:%M:%S), log in $(SIGNOFF_OUT)/$(1).log"
+	@if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then status=PASS; else status=FAIL; fi; \
+	  $(if $(3),grep -q "$(3)" $(SIGNOFF_OUT)/$(1).log || status=FAIL;) \
+	  echo "$(1) $$status" >> $(SIGNOFF_OUT)/steps.txt; \
+	  echo "signoff step $(1): $$status $$(date -u +%H:%M:%S)"; \
+	  if [ $$status = FAIL ]; then tail -n 15 $(SIGNOFF_OUT)/$(1).log; fi
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/steps.txt
+	$(call signoff_step,build-sb_bank,$(MAKE) --no-print-directory THREADS=$(THREADS) $(addsuffix -sb_bank,$(SIGNOFF_BANK_STAGES)))
+	$(call signoff_step,build-sortie_sb,$(MAKE) --no-print-directory THREADS=$(THREADS) $(addsuffix -sortie_sb,$(SIGNOFF_TOP_STAGES)))
+	$(call signoff_step,signoff-sb_bank,signoff run signoff/sb_bank.toml -j $(THREADS),SIGNOFF PASS)
+	$(call signoff_step,signoff-sortie_sb,signoff run signoff/sortie_sb.toml -j $(THREADS),SIGNOFF PASS)
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))$(newline))
+	@echo "Sign-off steps:"
+	@column -t $(SIGNOFF_OUT)/steps.txt
+	@if grep -q " FAIL$$" $(SIGNOFF_OUT)/steps.txt; then echo "signoff: FAIL"; exit 1; fi
+	@echo "signoff: PASS"
+
+# Hand-off views
+# The manifest gives each file's SHA-256, so that sha256sum -c checks a copy.
+HANDOFF_FILES = \
+  build/sortie_sb/final.gds:sortie_sb.gds \
+  build/sortie_sb/final.v:sortie_sb.v \
+  build/sortie_sb/final_SS.spef:sortie_sb_SS.spef \
+  build/sortie_sb/final_FF.spef:sortie_sb_FF.spef \
+  build/sb_bank/views/sb_bank.lef:sb_bank.lef \
+  build/sb_bank/views/sb_bank.gds:sb_bank.gds \
+  $(foreach corner,SS TT FF,build/sb_bank/views/sb_bank_$(corner).lib:sb_bank_$(corner).lib) \
+  $(foreach corner,SS TT FF,build/sb_bank/views/sb_bank_insertion_$(corner)_ps.txt:sb_bank_insertion_$(corner)_ps.txt) \
+  build/sb_bank/final.v:sb_bank.v \
+  $(foreach corner,SS TT FF,build/sb_bank/final_$(corner).spef:sb_bank_$(corner).spef) \
+  $(foreach sdc,$(wildcard constraints/*.sdc),$(sdc):$(notdir $(sdc)))
+
+handoff:
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@missing=0; \
+	  for pair in $(HANDOFF_FILES); do \
+	    source=$${pair%%:*}; target=$${pair##*:}; \
+	    if [ -f $$source ]; then cp $$source $(HANDOFF)/$$target; echo "handoff: $$target from $$source"; \
+	    else echo "handoff: missing $$source"; missing=1; fi; \
+	  done; \
+	  cd $(HANDOFF) && sha256sum $$(ls | grep -v '^MANIFEST') > MANIFEST.sha256; \
+	  echo "handoff: $$(wc -l < MANIFEST.sha256) files listed in $(HANDOFF)/MANIFEST.sha256"; \
+	  if [ $$missing = 1 ]; then echo "handoff: FAIL, some views are missing"; exit 1; fi
+
+.PHONY: flat-timing-sessions check-flat-timing check-budgets check-flat-timing-bad check-budgets-bad signoff handoff
