@@ -1288,7 +1288,12 @@ run is selected by ``+test=NAME``.
        after each reset.
        The crossbar model's own logic is then released up to 3 cycles before
        and up to 12 cycles after the block, and each reset is asserted just
-       before a core edge at 14 phases of the ring clock.
+       before a core edge at 14 phases of the ring clock. Both resets are
+       last applied in test mode, where the synchronizers pass the reset
+       pins straight through. The first request credit must then come 2
+       edges after the release instead of 4, and a store, its probe and a
+       device fence must behave as after any other reset (case
+       ``reset_in_test_mode``).
    * - ``test=ring``
      - Register reads and writes at every node, STATUS against buffered
        lines and an outstanding fence, the time a watermark or flush write
