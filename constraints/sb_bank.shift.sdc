@@ -26,10 +26,10 @@ set_case_analysis 1 [get_ports test_mode]
 set inputs [get_ports {lane* rsp_in* zero_in* hold_in* drain_ready ring_in_* bank_id* core_rst_n ring_rst_n scan_en test_mode scan_in*}]
 set drain_outputs [get_ports {drain_valid drain_addr* drain_data* drain_mask*}]
 set outputs [get_ports {rsp_out* zero_out* hold_out* ring_out_* scan_out*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+# Leave every port undriven in the timing views, since write_timing_model
+# would count the driver into each arc and the top drives the pins itself
 if {![info exists ::writing_views]} {
-  # Drive the clock ports too, except in the timing views, where
-  # write_timing_model would add this driver to every arc
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
 }
 set_load 10 $outputs

@@ -60,11 +60,41 @@ $(SB_BANK)/clock.hash: $(SB_BANK)/place.odb FORCE
 $(SB_BANK)/clock.odb: $(SB_BANK)/clock.hash
 	$(call sb_bank_run,clock,openroad -no_init -exit flow/sb_bank/clock.tcl)
 
-# Abstract and timing views, one corner a session
-SB_BANK_VIEWS_FROM ?= clock
+# Global and detailed routing with repair at global route
+$(SB_BANK)/route.hash: $(SB_BANK)/clock.odb FORCE
+	$(call sb_bank_stamp,THREADS=$(THREADS),$(SB_BANK)/clock.odb $(SB_BANK_FLOW) flow/sb_bank/route.tcl $(SB_BANK_SDC))
 
-$(SB_BANK)/views.hash: $(SB_BANK)/$(SB_BANK_VIEWS_FROM).odb FORCE
-	$(call sb_bank_stamp,THREADS=$(THREADS) FROM=$(SB_BANK_VIEWS_FROM) CORNERS=SS TT FF,$(SB_BANK)/$(SB_BANK_VIEWS_FROM).odb $(SB_BANK_FLOW) flow/sb_bank/views.tcl $(SB_BANK_SDC))
+$(SB_BANK)/route.odb: $(SB_BANK)/route.hash
+	$(call sb_bank_run,route,openroad -no_init -exit flow/sb_bank/route.tcl)
+
+# Timing ECO on the routed database, judged on its extracted wires
+$(SB_BANK)/eco.hash: $(SB_BANK)/route.odb FORCE
+	$(call sb_bank_stamp,THREADS=$(THREADS),$(SB_BANK)/route.odb $(SB_BANK_FLOW) flow/sb_bank/extract.tcl flow/sb_bank/eco.tcl $(SB_BANK_SDC))
+
+$(SB_BANK)/eco.odb: $(SB_BANK)/eco.hash
+	$(call sb_bank_run,eco_extract,EXTRACT_STAGE=route openroad -no_init -exit flow/sb_bank/extract.tcl)
+	$(call sb_bank_run,eco,openroad -no_init -exit flow/sb_bank/eco.tcl)
+
+# Fill, extraction, netlist, timing in both modes, picture and GDS
+# The GDS comes last, so that a failed step leaves the stage to be redone.
+$(SB_BANK)/final.hash: $(SB_BANK)/eco.odb FORCE
+	$(call sb_bank_stamp,THREADS=$(THREADS),$(SB_BANK)/eco.odb $(SB_BANK_FLOW) flow/sb_bank/final.tcl flow/sb_bank/timing.tcl flow/sb_bank/gds.py $(SB_BANK_SDC))
+
+$(SB_BANK)/final.gds: $(SB_BANK)/final.hash
+	$(call sb_bank_run,final,openroad -gui -no_init -exit flow/sb_bank/final.tcl)
+	$(call sb_bank_run,final_func,TIMING_MODE=func openroad -no_init -exit flow/sb_bank/timing.tcl)
+	$(call sb_bank_run,final_shift,TIMING_MODE=shift openroad -no_init -exit flow/sb_bank/timing.tcl)
+	$(call sb_bank_run,gds,FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/sb_bank/gds.py)
+
+# Abstract and timing views, one corner a session
+# They come from the final database, with each corner's extraction, once
+# it exists or is among the goals, and from the clock tree before that.
+SB_BANK_VIEWS_FROM ?= $(if $(or $(wildcard $(SB_BANK)/final.gds),$(filter final-sb_bank,$(MAKECMDGOALS))),final,clock)
+SB_BANK_VIEWS_INPUTS := $(SB_BANK)/$(SB_BANK_VIEWS_FROM).odb \
+  $(if $(filter final,$(SB_BANK_VIEWS_FROM)),$(SB_BANK)/final.gds $(SB_BANK)/final_SS.spef $(SB_BANK)/final_TT.spef $(SB_BANK)/final_FF.spef)
+
+$(SB_BANK)/views.hash: $(SB_BANK)/$(SB_BANK_VIEWS_FROM).odb $(if $(filter final,$(SB_BANK_VIEWS_FROM)),$(SB_BANK)/final.gds) FORCE
+	$(call sb_bank_stamp,THREADS=$(THREADS) FROM=$(SB_BANK_VIEWS_FROM) CORNERS=SS TT FF,$(SB_BANK_VIEWS_INPUTS) $(SB_BANK_FLOW) flow/sb_bank/views.tcl $(SB_BANK_SDC))
 
 $(SB_BANK)/views/sb_bank.lef: $(SB_BANK)/views.hash
 	$(call sb_bank_run,views_SS,VIEW_CORNER=SS VIEW_SOURCE=$(SB_BANK_VIEWS_FROM) openroad -no_init -exit flow/sb_bank/views.tcl)
@@ -76,6 +106,9 @@ floorplan-sb_bank: $(SB_BANK)/floorplan.odb
 pdn-sb_bank: $(SB_BANK)/pdn.odb
 place-sb_bank: $(SB_BANK)/place.odb
 clock-sb_bank: $(SB_BANK)/clock.odb
+route-sb_bank: $(SB_BANK)/route.odb
+eco-sb_bank: $(SB_BANK)/eco.odb
+final-sb_bank: $(SB_BANK)/final.gds
 views-sb_bank: $(SB_BANK)/views/sb_bank.lef
 
 # Constraints and taps before routing
@@ -99,5 +132,6 @@ check-floorplan-bad:
 
 FORCE:
 
-.PHONY: FORCE synth-sb_bank floorplan-sb_bank pdn-sb_bank place-sb_bank clock-sb_bank views-sb_bank early-sb_bank \
+.PHONY: FORCE synth-sb_bank floorplan-sb_bank pdn-sb_bank place-sb_bank clock-sb_bank route-sb_bank eco-sb_bank \
+  final-sb_bank views-sb_bank early-sb_bank \
   check-floorplan-sb_bank check-floorplan-bad

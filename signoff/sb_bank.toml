@@ -4,7 +4,8 @@ design = "designs/sb_bank.json"
 
 [files]
 synth = "build/sb_bank/synth.v"
-odb = "build/sb_bank/place.odb"
+odb = "build/sb_bank/final.odb"
+gds = "build/sb_bank/final.gds"
 
 [[mode]]
 name = "func"

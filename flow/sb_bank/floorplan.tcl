@@ -87,20 +87,52 @@ set pair_channel [expr {0.38 * $free}]
 set gaps [list $halo $pair_channel [expr {2 * $halo}] $pair_channel [expr {2 * $halo}]]
 set orients {MY R0 MY R0 MY}
 
-# Stand the row 8 um up, on a row whose M4 tracks meet the macro pins
-# The pins lie at 0.048 + 0.144 k from the macro's origin, M4 tracks at
-# 0.012 + 0.048 k from the die's.
-set row [expr {int(round(8.0 / $row_height))}]
-set offset [expr {fmod($margin + $row * $row_height + 0.036, 0.048)}]
-while {min($offset, 0.048 - $offset) > 1e-6} {
-  incr row
-  set offset [expr {fmod($margin + $row * $row_height + 0.036, 0.048)}]
+# Stand the row about 8 um up, on the nearest row whose M4 tracks run
+# through the pins' centres
+# The pins are 24 nm squares starting at multiples of 48 nm from the
+# macro's origin, and M4 tracks lie at 0.012 + 0.048 k from the die's, so
+# the origin must sit on a multiple of 48 nm. A row 12 nm off put every
+# track on the pins' lower edges, and detailed routing stalled at about
+# 4,600 markers at the pins (M4 rect-only, spacing and end-of-line).
+set nearest [expr {int(round(8.0 / $row_height))}]
+for {set step 0} {$step < 8} {incr step} {
+  set row [expr {$nearest - $step}]
+  set offset [expr {fmod($margin + $row * $row_height, 0.048)}]
+  if {min($offset, 0.048 - $offset) < 1e-6} {
+    break
+  }
+  set row [expr {$nearest + $step}]
+  set offset [expr {fmod($margin + $row * $row_height, 0.048)}]
+  if {min($offset, 0.048 - $offset) < 1e-6} {
+    break
+  }
 }
 set macro_y [expr {$margin + $row * $row_height}]
+set pin_box [[[[lindex $macros 0] getMaster] findMTerm wclk] getBBox]
+set pin_width [expr {double([$pin_box dx]) / $dbu}]
+set m5_tracks [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridX]
 set x $margin
 foreach inst $macros gap $gaps orient $orients {
   set x [expr {$x + $gap}]
   set x [expr {$margin + $site_width * ceil(($x - $margin) / $site_width - 1e-9)}]
+
+  # Step east until no M5 track crosses the pin edge
+  # With a track over the pins, the router reached each pin by a via up,
+  # all onto that one track, and found no way on from there (DRT-0255).
+  # The macros whose pins fall between two tracks routed clean.
+  while 1 {
+    set pin_left [expr {$orient eq "MY" ? $x + $macro_width - $pin_width : $x}]
+    set crossed 0
+    foreach track $m5_tracks {
+      if {$track >= round($pin_left * $dbu) && $track <= round(($pin_left + $pin_width) * $dbu)} {
+        set crossed 1
+      }
+    }
+    if {!$crossed} {
+      break
+    }
+    set x [expr {$x + $site_width}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orient -exact
   odb::dbBox_create $inst [expr {round($halo * $dbu)}] [expr {round($halo * $dbu)}] \
     [expr {round($halo * $dbu)}] [expr {round($halo * $dbu)}]
