@@ -107,7 +107,9 @@ report_stage global_route_repair
 unset_case_analysis [get_ports scan_en]
 
 # Route in detail
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+# The first full run held one or two markers from the 6th to the 57th
+# iteration, so the search stops at 20 and the pass below reroutes them.
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 -droute_end_iter 20
 set violations [detailed_route_num_drvs]
 puts "Detailed route violations: $violations"
 
