@@ -1258,7 +1258,7 @@ run is selected by ``+test=NAME``.
    * - ``test=holds``
      - A bank filled with background draining off (it takes exactly 30
        stores to new lines), probes to the held bank, conflict records filled
-       to store-hold, and traffic near the hold point. Then the directed case
+       to store-hold, and traffic near the hold point. Then the directed cases
        below.
 
        * ``allocation_order`` runs on every bank. It fills the bank to its
@@ -1266,6 +1266,14 @@ run is selected by ``+test=NAME``.
          reuses it for a new line and frees that line too. Each line must
          reach the L2 exactly once, and the lines left must drain oldest
          first when the watermark drops.
+       * ``age_reuse`` runs on every bank. It fills the bank to all 30 lines
+         with background draining off, frees lines at the young end and in
+         the middle of the age order through fences of their own sources,
+         and lets new lines take the freed indices at the tail. Some of
+         those lines are freed in turn, with the oldest line. When the
+         watermark drops to 0, the lines left must reach the L2 in exactly
+         their allocation order, and a full bank of 30 lines is then
+         drained by age in exact order as well.
    * - ``test=backpressure``
      - Stores and probes to draining lines while L2 ready is held low for
        long stretches, then the directed drain cases.

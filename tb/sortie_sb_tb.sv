@@ -753,6 +753,124 @@ module sortie_sb_tb;
     expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "allocation_order: bank empty");
   endtask
 
+  // Free one buffered line through a fence of its own source
+  task automatic free_by_fence(int bank, ref request_t age[$], input int position, string what);
+    request_t freed;
+    logic [34:0] sectors[$];
+    int mark;
+    freed = age[position];
+    mark = transfer_mark(bank);
+    fence_and_wait(position % 2, freed.source, SCOPE_DEVICE, what);
+    sectors.push_back(freed.addr[39:5]);
+    expect_transfers(bank, mark, sectors, 0, $sformatf("%s: line at age %0d", what, position));
+    age.delete(position);
+  endtask
+
+  // Drain a bank by age after lines left the middle of the order
+  // The bank is filled to all 30 lines behind its store-hold. Lines are
+  // then freed at the young end and in the middle, their indices are taken
+  // again by new lines at the tail, and some of those are freed in turn.
+  // One new line takes index 24 at age 25, just behind index 25 at age 24.
+  // Lines that stay belong to source 14, each freed line to a source of its
+  // own. When the watermark drops, the lines left must reach the L2 in
+  // exactly their allocation order, which no longer follows their indices.
+  // A full bank is then drained by age as well.
+  task automatic case_age_reuse(int bank);
+    request_t age[$];
+    logic [34:0] sectors[$];
+    int mark;
+    int freed_source;
+    $display("PROGRESS cycle %0d: case age_reuse on bank %0d", now(), bank);
+    l2_mode[bank] = L2_READY;
+    set_control(bank, 63, 1'b0);
+    expect_status(bank, 32'h0000_013f, 32'h0000_0000, "age_reuse: bank empty");
+
+    // Fill every line, with own sources at the ages freed below
+    freed_source = 1;
+    for (int i = 0; i < LINES; i++) begin
+      int source;
+      source = 14;
+      if (i == 0 || i == 3 || i == 9 || i == 16 || i == 20 || i >= 26 || i == 24) begin
+        source = freed_source;
+        freed_source++;
+      end
+      age.push_back(fixed_store(bank, next_line(), i % 4, source, '1));
+      send(0, age[i]);
+    end
+    wait_quiet();
+    tick(20);
+    expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "age_reuse: bank full");
+
+    // Free the young end
+    free_by_fence(bank, age, 27, "age_reuse");
+    free_by_fence(bank, age, 27, "age_reuse");
+    free_by_fence(bank, age, 26, "age_reuse");
+    free_by_fence(bank, age, 26, "age_reuse");
+    free_by_fence(bank, age, 24, "age_reuse");
+    expect_status(bank, 32'h0000_013f, 32'(age.size()), "age_reuse: young end freed");
+
+    // Reuse index 24 behind index 25 and free it again
+    age.push_back(fixed_store(bank, next_line(), 1, 13, '1));
+    send(1, age[age.size() - 1]);
+    wait_quiet();
+    free_by_fence(bank, age, age.size() - 1, "age_reuse");
+
+    // Free four lines in the middle
+    free_by_fence(bank, age, 20, "age_reuse");
+    free_by_fence(bank, age, 16, "age_reuse");
+    free_by_fence(bank, age, 9, "age_reuse");
+    free_by_fence(bank, age, 3, "age_reuse");
+    expect_status(bank, 32'h0000_013f, 32'(age.size()), "age_reuse: middle freed");
+
+    // Reuse the freed indices at the tail
+    for (int i = 0; i < 4; i++) begin
+      age.push_back(fixed_store(bank, next_line(), i % 4, i % 2 == 1 ? 9 + i / 2 : 14, '1));
+      send(0, age[age.size() - 1]);
+    end
+    wait_quiet();
+
+    // Free reused lines and the oldest, then reuse again
+    free_by_fence(bank, age, age.size() - 1, "age_reuse");
+    free_by_fence(bank, age, age.size() - 2, "age_reuse");
+    free_by_fence(bank, age, 0, "age_reuse");
+    for (int i = 0; i < 3; i++) begin
+      age.push_back(fixed_store(bank, next_line(), i % 4, 14, '1));
+      send(0, age[age.size() - 1]);
+    end
+    wait_quiet();
+    expect_status(bank, 32'h0000_003f, 32'(age.size()), "age_reuse: lines kept");
+
+    // Drain the rest by age
+    mark = transfer_mark(bank);
+    set_control(bank, 0, 1'b0);
+    wait_source_drained(14, 3000, "age_reuse");
+    tick(ACCEPT_WAIT);
+    foreach (age[i]) begin
+      sectors.push_back(age[i].addr[39:5]);
+    end
+    expect_transfers(bank, mark, sectors, 1, "age_reuse: watermark drain");
+
+    // Fill every line again and drain all of them by age
+    age.delete();
+    sectors.delete();
+    set_control(bank, 63, 1'b0);
+    for (int i = 0; i < LINES; i++) begin
+      age.push_back(fixed_store(bank, next_line(), (i + 1) % 4, 14, '1));
+      send(0, age[i]);
+      sectors.push_back(age[i].addr[39:5]);
+    end
+    wait_quiet();
+    tick(20);
+    expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "age_reuse: bank full again");
+    mark = transfer_mark(bank);
+    set_control(bank, 0, 1'b0);
+    wait_source_drained(14, 3000, "age_reuse");
+    tick(ACCEPT_WAIT);
+    expect_transfers(bank, mark, sectors, 1, "age_reuse: drain of a full bank");
+    set_control(bank, WATERMARK_RESET, 1'b0);
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "age_reuse: bank empty at the end");
+  endtask
+
   // Store twice to every line index of a bank, with two scopes
   // Each round allocates every index with one scope and hits it with a
   // second scope in another sector, then fences. The five highest indices
@@ -2189,6 +2307,11 @@ module sortie_sb_tb;
     // Drain every bank by its watermark in allocation order
     for (int bank = 0; bank < BANKS; bank++) begin
       case_allocation_order(bank);
+    end
+
+    // Drain every bank by age after reusing freed lines
+    for (int bank = 0; bank < BANKS; bank++) begin
+      case_age_reuse(bank);
     end
     expect_drained_status();
   endtask
