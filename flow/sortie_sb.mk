@@ -6,13 +6,21 @@ SORTIE_SB_RTL ?= $(shell python3 -c "import json; print(' '.join(f for f in json
 SORTIE_SB_LIBRARY := flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/scan.tcl
 SORTIE_SB_SETUP := flow/sortie_sb/setup.tcl $(SORTIE_SB_LIBRARY) constraints/sortie_sb.func.sdc
 SORTIE_SB_BANK_VIEWS = $(wildcard $(SORTIE_SB_VIEWS)/sb_bank.lef $(SORTIE_SB_VIEWS)/sb_bank_*.lib)
-SORTIE_SB_ENV = BUILD_DIR=$(SORTIE_SB_BUILD) BANK_VIEWS=$(SORTIE_SB_VIEWS) THREADS=$(THREADS)
+SORTIE_SB_BANK_INSERTION = $(wildcard $(SORTIE_SB_VIEWS)/sb_bank_insertion_*_ps.txt)
+SORTIE_SB_ENV = BUILD_DIR=$(SORTIE_SB_BUILD) BANK_VIEWS=$(SORTIE_SB_VIEWS) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
+SORTIE_SB_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Inputs of each stage, whose content decides whether it runs again
 SORTIE_SB_synth_INPUTS = $(SORTIE_SB_RTL) flow/synth.tcl flow/sortie_sb.mk
 SORTIE_SB_floorplan_INPUTS = $(SORTIE_SB_BUILD)/synth.v flow/sortie_sb/floorplan.tcl flow/sortie_sb/pdn.tcl \
   $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS)
 SORTIE_SB_place_INPUTS = $(SORTIE_SB_BUILD)/floorplan.odb flow/sortie_sb/place.tcl $(SORTIE_SB_SETUP) \
+  $(SORTIE_SB_BANK_VIEWS)
+SORTIE_SB_clock_INPUTS = $(SORTIE_SB_BUILD)/place.odb flow/sortie_sb/clock.tcl flow/lib/top_clock.tcl \
+  $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
+SORTIE_SB_route_INPUTS = $(SORTIE_SB_BUILD)/clock.odb flow/sortie_sb/route.tcl $(SORTIE_SB_SETUP) \
+  $(SORTIE_SB_BANK_VIEWS)
+SORTIE_SB_final_INPUTS = $(SORTIE_SB_BUILD)/route.odb flow/sortie_sb/final.tcl $(SORTIE_SB_SETUP) \
   $(SORTIE_SB_BANK_VIEWS)
 
 # Stamp each stage with the hash of its inputs
@@ -27,12 +35,15 @@ $(SORTIE_SB_BUILD)/%.hash: FORCE
 # Bring each stage's database up to date before its content is hashed
 $(SORTIE_SB_BUILD)/floorplan.hash: $(SORTIE_SB_BUILD)/synth.v
 $(SORTIE_SB_BUILD)/place.hash: $(SORTIE_SB_BUILD)/floorplan.odb
+$(SORTIE_SB_BUILD)/clock.hash: $(SORTIE_SB_BUILD)/place.odb
+$(SORTIE_SB_BUILD)/route.hash: $(SORTIE_SB_BUILD)/clock.odb
+$(SORTIE_SB_BUILD)/final.hash: $(SORTIE_SB_BUILD)/route.odb
 
 # Run a stage and keep its log, printing the end of the log if it fails
 define sortie_sb_run
 	@echo "sortie_sb $(1): running, log in $(SORTIE_SB_BUILD)/$(1).log"
-	@$(2) > $(SORTIE_SB_BUILD)/$(1).log 2>&1 || { tail -n 40 $(SORTIE_SB_BUILD)/$(1).log; exit 1; }
-	@echo "sortie_sb $(1): done"
+	@start=$$(date +%s); $(2) > $(SORTIE_SB_BUILD)/$(1).log 2>&1 || { tail -n 40 $(SORTIE_SB_BUILD)/$(1).log; exit 1; }; \
+	  echo "sortie_sb $(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(SORTIE_SB_BUILD)/$(1).log
 endef
 
 # Synthesize the top's own logic from the RTL that the design description lists
@@ -49,9 +60,56 @@ $(SORTIE_SB_BUILD)/place.odb: $(SORTIE_SB_BUILD)/place.hash
 	$(call sortie_sb_run,place,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/place.tcl)
 	@grep -E "^(setup_wns_ns|setup_tns_ns|utilization_pct|count_cells) " $(SORTIE_SB_BUILD)/place.rpt
 
+# Build the H-tree and the register and ring trees, with hold repair at SS and FF
+$(SORTIE_SB_BUILD)/clock.odb: $(SORTIE_SB_BUILD)/clock.hash
+	$(call sortie_sb_run,clock,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/clock.tcl)
+	@grep -E "_pin_skew_ps|_top_minus_bank_ps" $(SORTIE_SB_BUILD)/clock_pins.rpt
+
+# Route globally, repair, and route in detail
+$(SORTIE_SB_BUILD)/route.odb: $(SORTIE_SB_BUILD)/route.hash
+	$(call sortie_sb_run,route,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/route.tcl)
+	@grep -E "^(setup_wns_ns|setup_tns_ns|hold_wns_ns|route_violations) " $(SORTIE_SB_BUILD)/route.rpt
+
+# Fill, write the database, netlist and layout, and extract at each corner
+$(SORTIE_SB_BUILD)/final.odb: $(SORTIE_SB_BUILD)/final.hash
+	$(call sortie_sb_run,final,$(SORTIE_SB_ENV) openroad -gui -exit -no_init -threads $(THREADS) flow/sortie_sb/final.tcl)
+
+$(SORTIE_SB_BUILD)/final.v $(SORTIE_SB_BUILD)/final.def $(SORTIE_SB_BUILD)/final_SS.spef $(SORTIE_SB_BUILD)/final_FF.spef \
+  $(SORTIE_SB_BUILD)/final_TT.spef $(SORTIE_SB_BUILD)/final.png: $(SORTIE_SB_BUILD)/final.odb
+
+# Time each mode on the extracted layout at SS and FF
+$(SORTIE_SB_BUILD)/timing_%.rpt: $(SORTIE_SB_BUILD)/final.odb constraints/sortie_sb.%.sdc flow/sortie_sb/timing.tcl
+	$(call sortie_sb_run,timing_$*,$(SORTIE_SB_ENV) MODE=$* openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/timing.tcl)
+
+# Stream the layout with the kit's cells and the bank's own layout
+# KLayout finds the LEF files relative to the DEF's folder, so the
+# technology file is written there.
+SORTIE_SB_LEFS = $(SORTIE_SB_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(SORTIE_SB_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SORTIE_SB_PLATFORM)/lef/fakeregfile_128x64.lef $(SORTIE_SB_VIEWS)/sb_bank.lef
+SORTIE_SB_GDS_CELLS = $(foreach vt,L SL R,$(SORTIE_SB_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SORTIE_SB_BUILD)/final.gds: $(SORTIE_SB_BUILD)/final.def $(SORTIE_SB_VIEWS)/sb_bank.gds
+	@echo "sortie_sb gds: running, log in $(SORTIE_SB_BUILD)/gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SORTIE_SB_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(SORTIE_SB_BUILD)/final.lyt --reference-dir $(SORTIE_SB_BUILD) --lef-files $(SORTIE_SB_LEFS)
+	@GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=sortie_sb -rd in_def=$(SORTIE_SB_BUILD)/final.def \
+	  -rd in_files="$(SORTIE_SB_GDS_CELLS) $(SORTIE_SB_VIEWS)/sb_bank.gds" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(SORTIE_SB_BUILD)/final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SORTIE_SB_BUILD)/gds.log 2>&1 || { tail -n 20 $(SORTIE_SB_BUILD)/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $(SORTIE_SB_BUILD)/gds.log || true
+	@echo "sortie_sb gds: done"
+
 synth-sortie_sb: $(SORTIE_SB_BUILD)/synth.v
 floorplan-sortie_sb: $(SORTIE_SB_BUILD)/floorplan.odb
+
+# The power grid is built in the floorplan session
+pdn-sortie_sb: floorplan-sortie_sb
 place-sortie_sb: $(SORTIE_SB_BUILD)/place.odb
+clock-sortie_sb: $(SORTIE_SB_BUILD)/clock.odb
+route-sortie_sb: $(SORTIE_SB_BUILD)/route.odb
+final-sortie_sb: $(SORTIE_SB_BUILD)/final.odb $(SORTIE_SB_BUILD)/final.gds \
+  $(SORTIE_SB_BUILD)/timing_func.rpt $(SORTIE_SB_BUILD)/timing_shift.rpt
 
 # Check the constraints before routing
 # The placed database is judged once it exists, else the netlist.
@@ -61,4 +119,5 @@ early-sortie_sb: $(SORTIE_SB_BUILD)/synth.v
 
 FORCE:
 
-.PHONY: synth-sortie_sb floorplan-sortie_sb place-sortie_sb early-sortie_sb FORCE
+.PHONY: synth-sortie_sb floorplan-sortie_sb pdn-sortie_sb place-sortie_sb clock-sortie_sb route-sortie_sb final-sortie_sb \
+  early-sortie_sb FORCE

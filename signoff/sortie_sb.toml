@@ -6,10 +6,15 @@ design = "designs/sortie_sb.json"
 # About 207,000 cells flat with eight hardened banks
 patience = 6
 
+# The layout is read from the top flow's build folder, which a trial run can
+# name instead with -D build=FOLDER
+[vars]
+build = "build/sortie_sb"
+
 [files]
-synth = "build/sortie_sb/synth.v"
-odb = "build/sortie_sb/final.odb"
-gds = "build/sortie_sb/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,161 +1,143 @@
 # sortie_sb clock trees
 
 source flow/sortie_sb/setup.tcl
-open_stage place
+source flow/lib/top_clock.tcl
+open_stage place {SS FF}
 
 # Leave scan_en and test_mode free, as in placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Estimate clock wires on M5, which has under half the platform's clock resistance
+set_wire_rc -clock -layer M5
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set centre_line [expr {double([$die xMax]) / $dbu / 2}]
+set core_area [$block getCoreArea]
+set centre_x [expr {[$die xMax] / 2}]
 
-# Mean insertion of the bank's own tree, from its clock pin to its registers
-# The bank flow writes it beside its views; the top's registers are clocked
-# at the H-tree's arrival at the bank pins plus this.
-set insertion_file $bank_views/sb_bank_insertion_${corner}_ps.txt
-if {![file exists $insertion_file]} {
-  error "no $insertion_file: the bank's tree must be built before the top's"
+# Read the bank's register latency behind each clock pin
+# The core figure is the mean that the bank flow writes beside its views.
+# The ring has no such figure, so the midpoint of the view's shortest and
+# longest ring clock path stands in for it.
+foreach corner {SS FF} {
+  set insertion(core_clk,$corner) [bank_insertion $corner]
+  set insertion(ring_clk,$corner) [view_clock_tree_path ring_clk $corner]
 }
-set file [open $insertion_file]
-set bank_insertion [string trim [read $file]]
-close $file
+if {$insertion(core_clk,SS) <= 0} {
+  error "the bank views carry no clock latency ($insertion(core_clk,SS) ps at SS)"
+}
 
-# Find the clock pins of the banks and of the top's own sinks
-set core_net [[$block findBTerm core_clk] getNet]
-set top_pins {}
-foreach pin [get_pins -of_objects [get_nets [$core_net getName]] -filter "direction == input"] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "sb_bank"} {
-    lappend top_pins $pin
+# Find the band rows above and below the bank row
+set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "sb_bank" ? $inst : [continue]}}]
+set bank_box [[lindex $banks 0] getBBox]
+set north_band_y [expr {([$bank_box yMax] + [$core_area yMax]) / 2}]
+set south_band_y [expr {([$core_area yMin] + [$bank_box yMin]) / 2}]
+
+# Take the bank clock pins off both clocks
+# The tree builder then balances the top's own registers, gated and free,
+# and the banks get the H-trees below.
+foreach bank $banks {
+  foreach pin {core_clk ring_clk} {
+    [$bank findITerm $pin] disconnect
   }
 }
 
-# Insert a tree buffer before some loads of a net and return its name
-# insert_buffer appends a number to the names that it is given.
-proc tree_buffer {net loads x y name} {
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads \
-    -location [list $x $y] -buffer_name $name -net_name $name]
-  return [get_full_name $buffer]
+# Build the top's register trees
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_enable \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Put the core H-tree's root beside the clock pin
+# The top's register tree moves below the root, beside the two trunks.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+lassign [root_buffer core_clock_root core_clk [$pin_box xCenter] $north_band_y] core_root core_registers
+lassign [draw_htree core_clock core_clk [[$core_root findITerm Y] getNet] \
+  [expr {[$bank_box yMax] - 2 * $dbu}] $north_band_y] core_tree core_trunks
+
+# Bring the ring clock from the west edge to the centre of the south band
+# Repeaters stand about every 90 um along the band, and the ring H-tree's
+# root at the centre line feeds the top's ring registers beside the trunks.
+set pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_steps [expr {int(ceil(double($centre_x) / (90 * $dbu)))}]
+set ring_feed {}
+lassign [root_buffer ring_clock_feed_0 ring_clk [expr {[$pin_box xMax] + 2 * $dbu}] $south_band_y] feed ring_registers
+lappend ring_feed $feed
+for {set step 1} {$step < $ring_steps} {incr step} {
+  set next [tree_buffer ring_clock_feed_$step [expr {$centre_x * $step / $ring_steps}] $south_band_y]
+  [$next findITerm A] connect [[$feed findITerm Y] getNet]
+  lappend ring_feed $next
+  set feed $next
 }
-
-# Draw the H-tree on each side
-# The buffers stand in the north band over their branch points. The first
-# branch point of the west side is in the channel between banks 1 and 2,
-# 200 um from the clock pin, and the second ones are in the channels between
-# banks 0 and 1 and between banks 2 and 3, 39 um from the bank pins that
-# each feeds. The east side is the mirror image, so all eight bank pins see
-# the same wire and the same buffers.
-set tree_y 143.9
-set root_net [$core_net getName]
-set channel_x {}
-foreach {west east} {u_bank0 u_bank1 u_bank1 u_bank2 u_bank2 u_bank3} {
-  set west_box [[$block findInst $west] getBBox]
-  set east_box [[$block findInst $east] getBBox]
-  lappend channel_x [expr {double([$west_box xMax] + [$east_box xMin]) / 2 / $dbu}]
+set ring_root [tree_buffer ring_clock_root $centre_x $south_band_y]
+[$ring_root findITerm A] connect [[$feed findITerm Y] getNet]
+foreach iterm $ring_registers {
+  $iterm disconnect
+  $iterm connect [[$ring_root findITerm Y] getNet]
 }
+lassign [draw_htree ring_clock ring_clk [[$ring_root findITerm Y] getNet] \
+  [expr {[$bank_box yMin] + 2 * $dbu}] $south_band_y] ring_tree ring_trunks
 
-set tree {}
-set trunks {}
-foreach side {west east} banks {{u_bank0 u_bank1 u_bank2 u_bank3} {u_bank7 u_bank6 u_bank5 u_bank4}} {
-  lassign [lmap x $channel_x {expr {$side eq "west" ? $x : 2 * $centre_line - $x}}] outer middle inner
-
-  # Insert the second branch points, each over two bank pins
-  set outer_buffer [tree_buffer $root_net [get_pins [lmap bank [lrange $banks 0 1] {string cat $bank /core_clk}]] \
-    $outer $tree_y clock_${side}_outer]
-  set inner_buffer [tree_buffer $root_net [get_pins [lmap bank [lrange $banks 2 3] {string cat $bank /core_clk}]] \
-    $inner $tree_y clock_${side}_inner]
-
-  # Insert the first branch point between them
-  set branch_buffer [tree_buffer $root_net [get_pins [list $outer_buffer/A $inner_buffer/A]] \
-    $middle $tree_y clock_${side}_branch]
-
-  # Repeat the 200 um trunk halfway
-  set trunk_buffer [tree_buffer $root_net [get_pins $branch_buffer/A] \
-    [expr {($middle + $centre_line) / 2}] $tree_y clock_${side}_trunk]
-  lappend tree $outer_buffer $inner_buffer $branch_buffer $trunk_buffer
-  lappend trunks $trunk_buffer
-}
-
-# Split the root between the two sides and the top's own registers
-set top_buffer [tree_buffer $root_net $top_pins $centre_line [expr {$tree_y - 4.0}] clock_top]
-set root_buffer [tree_buffer $root_net [get_pins [list {*}[lmap buffer $trunks {string cat $buffer /A}] $top_buffer/A]] \
-  $centre_line $tree_y clock_root]
-lappend tree $root_buffer
-
-# Hold the trunk in place and on wide, spaced wires
-# Double width and spacing on M6 and M7 keep the trunk's RC low and its
-# coupling small over the lanes that share those layers.
+# Legalize the trees and hold them in place
+set tree [concat $core_root $core_tree $ring_feed $ring_root $ring_tree]
 detailed_placement
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
 foreach buffer $tree {
-  set inst [$block findInst $buffer]
-  $inst setPlacementStatus FIRM
-  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+  $buffer setPlacementStatus FIRM
 }
-set top_net [get_full_name [get_nets -of_objects [get_pins $top_buffer/Y]]]
 
-# Build the trees of the top's own registers and of the ring clock
-# Nets behind the clock gates are listed too, so that they get a tree. The
-# ring clock runs from the west edge along the south band to each bank's
-# ring clock pin and to the top's ring node. The names go as one plain
-# string, since their escaped brackets would gain braces in a Tcl list.
-set tree_nets [list $top_net [[[$block findBTerm ring_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+# Mark the trees' nets as clock nets
+# They keep the default width and spacing, since under congestion over the
+# banks the global router drops a wide rule one net at a time and restarts.
+foreach buffer $tree {
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
 }
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+estimate_parasitics -placement
+report_register_spread core_clk SS
+
+# Bring the gated branches and the free ones to one latency
+# The tree builder left up to 130 ps between its earliest and latest leaves
+# at SS, which cost several hold buffers on every input port.
+# Legalizing moves the new buffers, so the leaves are measured again after.
+puts "core_clk: [level_leaves core_clk SS 3] leveling buffers"
+detailed_placement
+puts "core_clk: [level_leaves core_clk SS 1] more leveling buffers"
+detailed_placement
+estimate_parasitics -placement
+report_register_spread core_clk SS
 
 # Clock the top's registers at the mean arrival of the banks' registers
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+puts "core_clk: [balance_tree core_clk $insertion(core_clk,SS) $core_registers $core_trunks] delay steps"
+puts "ring_clk: [balance_tree ring_clk $insertion(ring_clk,SS) $ring_registers $ring_trunks] delay steps"
+detailed_placement
 estimate_parasitics -placement
-proc bank_arrival {} {
-  set total 0.0
-  set pins [get_pins u_bank*/core_clk]
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
+report_register_spread core_clk SS
+report_register_spread core_clk FF
 
-# Delay whichever side is early, the top's tap or both trunks alike
-set target [expr {[bank_arrival] + $bank_insertion}]
-set delays 0
-while {abs([mean_clock_arrival core_clk] - $target) > 10 && $delays < 20} {
-  if {[mean_clock_arrival core_clk] < $target} {
-    set early [list $top_buffer]
-  } else {
-    set early $trunks
-  }
-  foreach buffer $early {
-    set pin [get_pins $buffer/A]
-    lassign [inst_centre [$block findInst $buffer]] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_delay -net_name clock_delay
-  }
-  incr delays
-  detailed_placement
-  estimate_parasitics -placement
-  set target [expr {[bank_arrival] + $bank_insertion}]
-}
-puts [format "bank registers %.1f ps, top registers %.1f ps, %d delay steps" \
-  $target [mean_clock_arrival core_clk] $delays]
-
-# Repair against the built tree
-# The budgets follow the tree, so the constraints are read again first.
+# Time the port budgets and the banks' pins against the built tree
+set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.01
+set insertions [dict create]
+foreach clock {core_clk ring_clk} {
+  foreach corner {SS FF} {
+    dict set insertions $clock $corner $insertion($clock,$corner)
+  }
+}
+report_clock_pins $build_dir/clock_pins.rpt $insertions
+
+# Repair setup, then hold at both corners
+# The bank pins' own hold needs come from their Liberty views, so the
+# margin stays small.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
+report_register_spread core_clk SS
+report_register_spread core_clk FF
 save_stage clock
 report_stage clock
-report_clock_skew >> $build_dir/clock.rpt
+report_clock_pins $build_dir/clock_pins.rpt $insertions

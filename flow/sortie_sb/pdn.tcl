@@ -51,15 +51,15 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [format %.3f $m8_pitch] -offset [format %.3f [expr {$south_first - $core_bottom}]]
 
 # Lay M9 straps under the bumps
-# VDD and VSS bumps stand in alternating columns 40 um apart, symmetric about
-# the centre line, with VDD at 20 um east of it. M9 straps alternate every
-# 8 um, so a strap of the bump's own net runs under the centre of every bump.
-set bump_pitch 40.0
-set m9_width 1.6
+# The bump columns stand at x = 16 + 40 i um from the die's west edge, VSS in
+# the even columns and VDD in the odd ones, so VSS straps sit on multiples of
+# 16 um and VDD straps 8 um east of them. The straps are near the deck's
+# 2 um width limit, since M9 carries each bump's current along the strip.
+set m9_width 1.8
 set m9_pitch 16.0
-set first_vdd [expr {[ord::dbu_to_microns [$die xMax]] / 2 + $bump_pitch / 2}]
+set first_vdd 8.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
-  -pitch $m9_pitch -offset [format %.3f [expr {fmod($first_vdd, $m9_pitch)}]] -starts_with POWER
+  -pitch $m9_pitch -offset [format %.3f [expr {$first_vdd - [ord::dbu_to_microns [$core xMin]]}]] -starts_with POWER
 
 # Stack vias down the grid
 # Cut pitches keep the V7 and V8 arrays at the deck's spacing.

@@ -80,10 +80,125 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # slices and the ring see one small load and the budgets start at the edge.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Give every lane bit its own height across the banks
+# Each side broadcasts 666 lane wires over its four banks, and M6 is the
+# only horizontal layer there. Left to the router they all run at the
+# height of the lane registers, about 30 um of the 142 um bank, which
+# overflows M6 many times over. So each bit gets a repeater at the
+# centre's edge and one in each channel, all at the bit's own height, and
+# the wire between them runs at that height and rises to each bank's pin
+# on M7. The heights spread evenly over the channels' rows, outside the M8
+# straps, whose via stacks down to the banks' M5 straps block M6 there.
+set dbu [$block getDbUnitsPerMicron]
+
+# List the heights that no M8 strap covers, with a track of margin
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"} {
+        lappend straps [list [expr {[$wire yMin] - 64}] [expr {[$wire yMax] + 64}]]
+      }
+    }
+  }
+}
+set straps [lsort -unique -integer -index 0 $straps]
+
+# Return the height a fraction of the way through the free heights between two ends
+proc free_height {straps low high fraction} {
+  set free {}
+  set start $low
+  foreach strap $straps {
+    lassign $strap bottom top
+    if {$top <= $start || $bottom >= $high} {
+      continue
+    }
+    if {$bottom > $start} {
+      lappend free [list $start $bottom]
+    }
+    set start [expr {max($start, $top)}]
+  }
+  if {$start < $high} {
+    lappend free [list $start $high]
+  }
+  set total [tcl::mathop::+ {*}[lmap span $free {expr {[lindex $span 1] - [lindex $span 0]}}]]
+  set left [expr {$fraction * $total}]
+  foreach span $free {
+    lassign $span bottom top
+    if {$left <= $top - $bottom} {
+      return [expr {round($bottom + $left)}]
+    }
+    set left [expr {$left - ($top - $bottom)}]
+  }
+  return [lindex $free end 1]
+}
+
+set repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set lane_repeaters {}
+foreach side {west east} group {{3 2 1 0} {4 5 6 7}} {
+  set side_banks [lmap position $group {$block findInst u_bank$position}]
+
+  # Find the centre's edge and the channels, inner to outer
+  set inner_box [[lindex $side_banks 0] getBBox]
+  set stops [list [expr {$side eq "west" ? [$inner_box xMax] + 3 * $dbu : [$inner_box xMin] - 3 * $dbu}]]
+  foreach inner [lrange $side_banks 0 2] outer [lrange $side_banks 1 3] {
+    set inner_box [$inner getBBox]
+    set outer_box [$outer getBBox]
+    set gap_start [expr {min([$outer_box xMax], [$inner_box xMax])}]
+    set gap_end [expr {max([$outer_box xMin], [$inner_box xMin])}]
+    lappend stops [expr {($gap_start + $gap_end) / 2}]
+  }
+  set low [expr {[$inner_box yMin] + 3 * $dbu}]
+  set high [expr {[$inner_box yMax] - 2 * $dbu}]
+
+  # Order the lane pins along the inner bank's edge
+  set pins {}
+  foreach iterm [[lindex $side_banks 0] getITerms] {
+    if {[string match lane* [[$iterm getMTerm] getName]]} {
+      lappend pins [list [[$iterm getBBox] xCenter] [[$iterm getMTerm] getName]]
+    }
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set count [llength $pins]
+
+  # Chain each bit through its repeaters, one bank pin a stop
+  set index 0
+  foreach item $pins {
+    set pin [lindex $item 1]
+    set y [free_height $straps $low $high [expr {($index + 0.5) / $count}]]
+    set net [[[lindex $side_banks 0] findITerm $pin] getNet]
+    foreach bank $side_banks {
+      [$bank findITerm $pin] disconnect
+    }
+    set hop 0
+    foreach x $stops bank $side_banks {
+      set buffer [odb::dbInst_create $block $repeater lane_${side}_${index}_$hop]
+      $buffer setLocation [expr {$x - [$repeater getWidth] / 2}] $y
+      $buffer setPlacementStatus FIRM
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block lane_${side}_${index}_$hop]
+      [$buffer findITerm Y] connect $net
+      [$bank findITerm $pin] connect $net
+      lappend lane_repeaters $buffer
+      incr hop
+    }
+    incr index
+  }
+  puts "$side lanes: $count bits from [ord::dbu_to_microns $low] to [ord::dbu_to_microns $high] um"
+}
+global_connect
+
 # Place for timing
 # The banks and their halos are blocked, so the top's cells go to the
-# centre, the bands and the channels.
+# centre, the bands and the channels. The lane repeaters stay put, so that
+# the lane registers gather at the centre's edges.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+foreach buffer $lane_repeaters {
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and long wires

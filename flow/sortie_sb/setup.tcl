@@ -28,10 +28,15 @@ proc open_netlist {} {
   set_platform_dont_use
 }
 
-# Open the previous stage's database
-proc open_stage {stage} {
-  global build_dir corner bank_libs func_sdc
-  read_platform_libs $corner [dict create $corner $bank_libs]
+# Open the previous stage's database at one corner or several
+# The first corner named is the one that the stage's figures are quoted at.
+proc open_stage {stage {corners SS}} {
+  global build_dir bank_views func_sdc
+  set views [dict create]
+  foreach corner $corners {
+    dict set views $corner [glob -nocomplain $bank_views/sb_bank_${corner}.lib]
+  }
+  read_platform_libs $corners $views
   read_db $build_dir/$stage.odb
   set_platform_rc
   read_sdc $func_sdc

@@ -1,0 +1,296 @@
+# Top clock tree procedures
+
+# Read the bank's mean register latency behind its clock pin, in ps
+# The bank flow writes one figure a corner beside its views.
+proc bank_insertion {corner} {
+  global bank_views
+  set name $bank_views/sb_bank_insertion_${corner}_ps.txt
+  if {![file exists $name]} {
+    error "no $name: the bank's tree must be built before the top's"
+  }
+  set file [open $name]
+  set insertion [string trim [read $file]]
+  close $file
+  return $insertion
+}
+
+# Place a tree buffer at x and y in dbu, driving a new net of its own name
+proc tree_buffer {name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect [odb::dbNet_create $block $name]
+  global_connect
+  return $buffer
+}
+
+# Put a delay buffer in front of input pins of one net, beside the first
+# pin's instance, and return the buffer's own input
+proc delay_buffer {iterms name} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${name}_$index] ne "NULL"} {
+    incr index
+  }
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master ${name}_$index]
+  set net [[lindex $iterms 0] getNet]
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  global_connect
+  return [$buffer findITerm A]
+}
+
+# Arrival of a clock's rising edge at a pin, in ps, midway between early and late
+# The search is brought up to date first, since a pin's paths are read as they stand.
+proc pin_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    error "$clock does not reach $pin at $corner"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc bank_pins {clock} {
+  return [lsort -dictionary [lmap pin [get_pins u_bank*/$clock] {get_full_name $pin}]]
+}
+
+proc bank_pin_mean {clock corner} {
+  set pins [bank_pins $clock]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin $clock $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Write the arrival at every bank clock pin, and the skew and mean insertion
+# of each clock and corner, with the bank and top register means
+# The insertion dict gives each clock's bank latency behind its pin.
+proc report_clock_pins {report insertion} {
+  set file [open $report w]
+  set corners [dict keys [dict get $insertion core_clk]]
+  puts $file [format "%-18s %s" pin [join [lmap corner $corners {format "%10s" $corner}] " "]]
+  foreach clock {core_clk ring_clk} {
+    foreach pin [bank_pins $clock] {
+      set times [lmap corner $corners {format "%10.1f" [pin_arrival $pin $clock $corner]}]
+      puts $file [format "%-18s %s" $pin [join $times " "]]
+    }
+  }
+  puts $file ""
+  foreach clock {core_clk ring_clk} {
+    foreach corner $corners {
+      set times [lmap pin [bank_pins $clock] {pin_arrival $pin $clock $corner}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set banks_at [expr {[bank_pin_mean $clock $corner] + [dict get $insertion $clock $corner]}]
+      set top_at [mean_clock_arrival $clock $corner]
+      puts $file [format "%s_%s_pin_skew_ps %.1f" $clock $corner [expr {$high - $low}]]
+      puts $file [format "%s_%s_pin_insertion_ps %.1f" $clock $corner [bank_pin_mean $clock $corner]]
+      puts $file [format "%s_%s_bank_registers_ps %.1f" $clock $corner $banks_at]
+      puts $file [format "%s_%s_top_registers_ps %.1f" $clock $corner $top_at]
+      puts $file [format "%s_%s_top_minus_bank_ps %.1f" $clock $corner [expr {$top_at - $banks_at}]]
+    }
+  }
+  close $file
+  set file [open $report]
+  puts [read $file]
+  close $file
+}
+
+# Draw an H-tree from a root net to one clock pin of every bank
+# On each side the first branch point is in the channel between banks 1
+# and 2 (6 and 5), with a repeater in the band halfway along the trunk
+# from the centre line, and the second branch points are in the channels
+# between banks 0 and 1 and between banks 2 and 3 (7 and 6, 5 and 4), each
+# halfway between the two pins that it feeds. The east side mirrors the
+# west, so all eight pins see the same wires and buffers. Returns the
+# tree's buffers and the two trunk buffers.
+proc draw_htree {name pin root_net channel_y band_y} {
+  set block [ord::get_db_block]
+  set centre_x [expr {[[$block getDieArea] xMax] / 2}]
+  set buffers {}
+  set trunks {}
+  foreach side {west east} group {{0 1 2 3} {7 6 5 4}} {
+    set side_banks [lmap position $group {$block findInst u_bank$position}]
+    set channels {}
+    foreach outer [lrange $side_banks 0 2] inner [lrange $side_banks 1 3] {
+      set outer_box [$outer getBBox]
+      set inner_box [$inner getBBox]
+      set gap_start [expr {min([$outer_box xMax], [$inner_box xMax])}]
+      set gap_end [expr {max([$outer_box xMin], [$inner_box xMin])}]
+      lappend channels [expr {($gap_start + $gap_end) / 2}]
+    }
+    lassign $channels outer_channel branch_channel inner_channel
+
+    set trunk [tree_buffer ${name}_${side}_trunk [expr {($branch_channel + $centre_x) / 2}] $band_y]
+    [$trunk findITerm A] connect $root_net
+    set branch [tree_buffer ${name}_${side}_branch $branch_channel $channel_y]
+    [$branch findITerm A] connect [[$trunk findITerm Y] getNet]
+    foreach leaf_name {outer inner} x [list $outer_channel $inner_channel] \
+      pair [list [lrange $side_banks 0 1] [lrange $side_banks 2 3]] {
+      set leaf [tree_buffer ${name}_${side}_$leaf_name $x $channel_y]
+      [$leaf findITerm A] connect [[$branch findITerm Y] getNet]
+      foreach bank $pair {
+        [$bank findITerm $pin] connect [[$leaf findITerm Y] getNet]
+      }
+      lappend buffers $leaf
+    }
+    lappend buffers $trunk $branch
+    lappend trunks $trunk
+  }
+  return [list $buffers $trunks]
+}
+
+# Move the loads of a port's net behind a new root buffer at x and y
+# Returns the root buffer and the loads that were moved.
+proc root_buffer {name port x y} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set root [tree_buffer $name $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$root findITerm Y] getNet]
+  }
+  [$root findITerm A] connect $net
+  return [list $root $loads]
+}
+
+# Delay whichever is early, the top's registers or the banks' registers,
+# one buffer a step at the slow corner, until they are within half a buffer
+# The top's registers are delayed by buffers ahead of their tree's roots,
+# the banks by a buffer ahead of each trunk. A buffer moves either side by
+# about 16 ps, so the two end within 9 ps. Returns the number of steps.
+proc balance_tree {clock insertion register_roots trunks} {
+  set steps 0
+  while {$steps < 40} {
+    set banks_at [expr {[bank_pin_mean $clock SS] + $insertion}]
+    set top_at [mean_clock_arrival $clock SS]
+    puts [format "%s: bank registers %.1f ps, top registers %.1f ps at SS" $clock $banks_at $top_at]
+    if {abs($banks_at - $top_at) <= 9.0} {
+      break
+    }
+    if {$top_at < $banks_at} {
+      set register_roots [list [delay_buffer $register_roots ${clock}_delay_top]]
+    } else {
+      foreach trunk $trunks {
+        delay_buffer [list [$trunk findITerm A]] ${clock}_delay_[$trunk getName]
+      }
+    }
+    incr steps
+    estimate_parasitics -placement
+  }
+  return $steps
+}
+
+# Read the midpoint of a bank clock pin's clock tree paths at a corner, in
+# ps, from the bank's Liberty view
+proc view_clock_tree_path {pin corner} {
+  global bank_views
+  set file [open $bank_views/sb_bank_${corner}.lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin)" $text]
+  }
+  if {$start < 0} {
+    error "no pin $pin in the bank's $corner view"
+  }
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)"\)} $text -> value]} {
+      error "no $kind for $pin in the bank's $corner view"
+    }
+    lappend paths $value
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
+# Delay the early leaves of a clock's register tree towards its late ones
+# Each leaf net's registers are averaged at the slow corner, and a leaf
+# that is early by more than half a buffer gets buffers ahead of its
+# driver, so that the gated and free branches end alike. The target is
+# the latest leaf but a tenth of the registers, which keeps a few long
+# branches from setting it. Returns the buffers added.
+proc level_leaves {clock corner rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend leaves [$net getName] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    set means {}
+    dict for {name times} $leaves {
+      lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $name [llength $times]]
+    }
+    set means [lsort -real -index 0 $means]
+    set total [tcl::mathop::+ {*}[lmap item $means {lindex $item 2}]]
+    set counted 0
+    set target [lindex $means end 0]
+    foreach item [lreverse $means] {
+      incr counted [lindex $item 2]
+      if {$counted > $total / 10} {
+        set target [lindex $item 0]
+        break
+      }
+    }
+    set step 16.0
+    set delayed 0
+    foreach item $means {
+      lassign $item mean name
+      set count [expr {int(($target - $mean) / $step + 0.5)}]
+      if {$count < 1} {
+        continue
+      }
+      set driver [[$block findNet $name] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set input [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
+      set iterm [[$driver getInst] findITerm $input]
+      for {set i 0} {$i < $count} {incr i} {
+        set iterm [delay_buffer [list $iterm] ${clock}_level]
+        incr added
+      }
+      incr delayed
+    }
+    puts [format "%s leaves: %d from %.1f to %.1f ps at %s, target %.1f, %d delayed" $clock [llength $means] \
+      [lindex $means 0 0] [lindex $means end 0] $corner $target $delayed]
+    if {$delayed == 0} {
+      break
+    }
+  }
+  return $added
+}
+
+# Print the spread of a clock's register latencies at a corner, in 10 ps bins
+proc report_register_spread {clock corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend times [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  set bins [dict create]
+  foreach time $times {
+    dict incr bins [expr {int($time / 10) * 10}]
+  }
+  puts [format "%s registers at %s: %d from %.1f to %.1f ps, by 10 ps: %s" $clock $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [lsort -integer -stride 2 -index 0 $bins]]
+}
