@@ -50,12 +50,12 @@ proc snap_up {value step} {
   return [expr {(($value + $step - 1) / $step) * $step}]
 }
 
+# Snap each later bank down onto the grid, so that no channel exceeds 12 um
 set west_origins {}
-set x $margin
+set x [snap_up $margin $pitch]
 for {set position 0} {$position < 4} {incr position} {
-  set x [snap_up $x $pitch]
   lappend west_origins $x
-  set x [expr {$x + $bank_width + $channel}]
+  set x [expr {($x + $bank_width + $channel) / $pitch * $pitch}]
 }
 set inner_edge [expr {[lindex $west_origins 3] + $bank_width}]
 set die_width [expr {(2 * $inner_edge + $centre) / $pitch * $pitch + $pitch / 2}]
