@@ -39,3 +39,9 @@ test=holds follow through ``LINES`` in the testbench's package.
 
 At the first landing the bank had 23,926 cells at 32 lines, before the drain
 and record changes, and 32 was then the nearest.
+
+The counts above are all cells of the synthesized netlist, as the flow's
+synthesis report gives them. The sign-off command's size check counts logic
+cells only, without buffers and ties, and read 22,304 for the bank at 30 lines
+(run r09). By that count 32 lines would lie nearer 24,000. The choice here
+follows the synthesized netlist's full cell count.

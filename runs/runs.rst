@@ -5,8 +5,9 @@ Each row is one run of the flow that decided something. WNS, TNS and hold
 are at the SS corner (0.63 V, 100 C) in functional mode, with the 5% derates,
 30 ps setup and 8 ps hold uncertainty, scan flops and clock gates in, and
 ideal clocks unless the stage is ``clock``. Overflow is the global router's
-(or the placer's congestion report at placement). No run has reached
-detailed routing, so there is no DRC count yet.
+(or the placer's congestion report at placement). DRC is the detailed
+router's marker count. Rows from r07 on are on the frozen RTL (d034095,
+``LINES`` = 30); earlier rows are at 32 lines.
 
 .. list-table::
    :header-rows: 1
@@ -71,5 +72,70 @@ detailed routing, so there is no DRC count yet.
      - not routed
      - 26,137
      - 115,362 die
+   * - `r07 <r07-bank-route.rst>`_
+     - sb_bank
+     - global route, repaired
+     - -0.0293
+     - -0.599
+     - +0.0053 (FF +0.0050)
+     - 0
+     - not routed
+     - 27,227 and 1,957 taps
+     - 10,024 die
+   * - `r07 <r07-bank-route.rst>`_
+     - sb_bank
+     - route (57 iterations)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 (short at a register file pin)
+     - 27,227 and 1,957 taps
+     - 10,024 die
+   * - `r09 <r09-bank-signoff.rst>`_
+     - sb_bank
+     - final, extracted, rerouted, no ECO
+     - -0.0232 (signoff -0.0122)
+     - -0.483
+     - +0.0079 (FF +0.0034, signoff TT -0.0061)
+     - 0
+     - 0
+     - 27,227 and 1,957 taps
+     - 10,024 die
+   * - `r08 <r08-top-clock-route.rst>`_
+     - sortie_sb
+     - clock
+     - +0.0001
+     - 0
+     - +0.0142 (FF +0.0051)
+     - not run
+     - not routed
+     - 37,320
+     - 115,362 die
+   * - `r08 <r08-top-clock-route.rst>`_
+     - sortie_sb
+     - global route, repaired
+     - +0.0165
+     - 0
+     - FF +0.0011
+     - about 23k in FastRoute; CUGR not reported
+     - not routed
+     - 37,414
+     - 115,362 die
+   * - `r08 <r08-top-clock-route.rst>`_
+     - sortie_sb
+     - 4 detailed iterations, extracted
+     - -0.0402
+     - -0.318
+     - -0.0693 (FF -0.0453)
+     - not measured
+     - 7,575
+     - 37,414
+     - 115,362 die
 
-The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_.
+The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
+choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
+release in `r05 <r05-drain-rate.rst>`_ and the later mutant and coverage runs
+in `r06 <r06-mutants.rst>`_.
+
+The RTL is frozen at commit d034095.
