@@ -71,3 +71,9 @@ Causes and next fixes, as read from the reports:
   must buffer every port.
 * IR drop. The worst point lies in the logic above register file 1, far from
   the M5 supply pins; more M5 straps or pins are needed there.
+
+The top's floorplan stage was then run alone on the routed bank's abstract
+(70.584 x 142.020 um), in a scratch build folder. With each later bank's
+origin snapped down onto the 48 nm grid, the six plain channels are 11.976 um
+wide (12.024 um before), the centre 100.008 um, and the strip 748.536 x
+153.630 um, 4.9:1. This is the outline fixed at the RTL freeze.
