@@ -29,9 +29,15 @@ Every other check passed: size, structure, design, grid, placement, macros,
 parasitics, corners, equivalence, LVS (metal and vias traced to the cells'
 pins, since the kit has no LVS deck), routing (0 markers), bench (every bank
 copy tested where it stands), crossings, DRC (36 of 120 windows, stock
-classes not judged), power, coverage and gate-level simulation. The mutant
-check was still running when this record was written. Antennas are N/A, as
-the kit has no antenna rules.
+classes not judged), power, coverage, gate-level simulation, the final
+netlist against the RTL, mutants (the bank's own draw), clocks, constraints,
+exceptions and the SDC checks. Antennas are N/A, as the kit has no antenna
+rules. The record check stopped with an error, because ``runs/signoff.csv``
+has no row yet; the run was not made with ``--record``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL sb_bank (not signed off): 24 passed; failed: ir, slack, electrical, record
 
 .. list-table::
    :header-rows: 1

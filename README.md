@@ -43,7 +43,7 @@ below come from the commit that carries this README, and each names its run.
 | Static IR drop | <= 3% per rail (1.0% bank, 2.0% top) | bank: see runs/r09; top not run | runs/r09 |
 | Flat timing across both levels | met | not run on final files (the top is not routed) | |
 | Partition budgets in all eight contexts | met | not run on final files | |
-| `signoff` at both levels | SIGNOFF PASS | bank SIGNOFF FAIL; top not run | runs/r09 |
+| `signoff` at both levels | SIGNOFF PASS | bank SIGNOFF FAIL (24 checks pass; ir, slack, electrical and record fail); top not run | runs/r09 |
 
 ## Using the repository
 
@@ -117,3 +117,5 @@ Open, in the order they will be taken:
   stage's renamed nets.
 * Four mutant survivors, three of which the specification cannot expose
   (runs/r06).
+* The sign-off record (`runs/signoff.csv`), written by the next full run
+  with `--record`.
