@@ -14,6 +14,15 @@ proc progress {message} {
   puts [format "flat_timing %s: %s (%d s)" $session $message [expr {[clock seconds] - $started}]]
 }
 
+# Use the library's conditional arcs in place of its default ones in shift mode
+# Beside its checks on D under !SE, the kit's scan flop has an
+# unconditional one, which OpenSTA applies even with SE held at 1, where D
+# is not selected. In run r14 those checks failed hold by up to 44.1 ps at
+# FF on D pins between the clocks inside the banks.
+if {$mode eq "shift"} {
+  set sta_cond_default_arcs_enabled 0
+}
+
 # Read the kit's views of this corner
 source flow/lib/platform.tcl
 suppress_msg 1212
