@@ -72,15 +72,26 @@ $(SB_BANK)/route.odb: $(SB_BANK)/route.hash
 # The edits leave no globally routed database when nothing needs repair,
 # and the routed one then stands.
 $(SB_BANK)/eco.hash: $(SB_BANK)/route.odb FORCE
-	$(call sb_bank_stamp,THREADS=$(THREADS),$(SB_BANK)/route.odb $(SB_BANK_FLOW) flow/sb_bank/extract.tcl flow/sb_bank/eco.tcl flow/sb_bank/eco_route.tcl flow/lib/eco_route.tcl $(SB_BANK_SDC))
+	$(call sb_bank_stamp,THREADS=$(THREADS),$(SB_BANK)/route.odb $(SB_BANK_FLOW) flow/sb_bank/extract.tcl flow/sb_bank/eco.tcl flow/sb_bank/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl $(SB_BANK_SDC))
 
 $(SB_BANK)/eco.odb: $(SB_BANK)/eco.hash
 	$(call sb_bank_run,eco_extract,EXTRACT_STAGE=route openroad -no_init -exit flow/sb_bank/extract.tcl)
 	$(call sb_bank_run,eco,openroad -no_init -exit flow/sb_bank/eco.tcl)
 	@if [ -f $(SB_BANK)/eco_global.odb ]; then $(MAKE) --no-print-directory THREADS=$(THREADS) sb_bank-eco-route; fi
 
+# Route only the changed nets first, and every net from the guides if that
+# fails
 sb_bank-eco-route:
-	$(call sb_bank_run,eco_route,openroad -no_init -exit flow/sb_bank/eco_route.tcl)
+	@echo "eco_route: started, log in $(SB_BANK)/eco_route.log"
+	@start=$$(date +%s); \
+	  if ! BUILD_DIR=$(SB_BANK) THREADS=$(THREADS) TMPDIR=/tmp ECO_ROUTE=keep openroad -no_init -exit flow/sb_bank/eco_route.tcl \
+	      > $(SB_BANK)/eco_route.log 2>&1; then \
+	    tail -n 5 $(SB_BANK)/eco_route.log; \
+	    echo "eco_route: routing from the guides, log in $(SB_BANK)/eco_route_guides.log"; \
+	    BUILD_DIR=$(SB_BANK) THREADS=$(THREADS) TMPDIR=/tmp ECO_ROUTE=guides openroad -no_init -exit flow/sb_bank/eco_route.tcl \
+	      > $(SB_BANK)/eco_route_guides.log 2>&1 || { tail -n 40 $(SB_BANK)/eco_route_guides.log; exit 1; }; \
+	  fi; \
+	  echo "eco_route: $$(( $$(date +%s) - start )) s"
 
 # Fill, extraction, netlist, timing in both modes, picture and GDS
 # The GDS comes last, so that a failed step leaves the stage to be redone.

@@ -29,7 +29,7 @@ proc violations {} {
     incr electrical [regexp -all -line {\(VIOLATED\)} $found]
   }
   puts [format "Setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" $setup $hold $electrical]
-  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+  return [expr {$hold < 0 || $electrical > 0}]
 }
 
 # Leave the routed database as it is when nothing needs repair
@@ -77,21 +77,21 @@ foreach bterm [$block getBTerms] {
 }
 set held_cells [get_cells $held]
 
-# Repair slew, setup, then hold at every corner
+# Repair slew, then hold at every corner, and leave setup as routed
 # The incremental router starts before the first edit, so that it takes
 # every net that the repairs change. Nets that the repairs touch carry only
 # estimated wires here, and in run r13 three long nets came out of the
-# final extraction up to 17 ps over the slew limit and one register path
-# 1 ps short, so slew keeps 15% and setup 10 ps in hand. Setup repair may
-# take out buffers here, since the port buffers are held, and the chains
-# through the partition came out of routing with placement buffers left
-# beside their port buffers.
+# final extraction up to 17 ps over the slew limit, so slew keeps 15% in
+# hand. Setup repair here upsized loads of the 84-load lane-match net,
+# whose new wires then took the worst path from -9.4 ps at the route
+# stage to -53.5 ps in run r14 and -70.3 ps when only the changed nets
+# were routed again, so a setup miss alone leaves the routed database as
+# it stands.
 global_route -start_incremental
 set_dont_touch $held_cells
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 10
 unset_dont_touch $held_cells
-repair_hold_and_setup 10 10
+repair_hold -hold_margin 10
 
 # Legalize only new and resized cells
 # Every other placed cell is locked while the placer runs, so that its
