@@ -148,17 +148,23 @@ foreach inst [$block getInsts] {
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_hold -hold_margin 5
 
-# Repair hold in shift mode
+# Repair hold in shift mode, with 15 ps in hand
+# The flow extracts with the platform's rules, which hold one corner, so
+# at FF it reads the slow corner's wires and sees hold better than
+# sign-off does: in run r14 the top's scan input to u_bank0's scan_in[3]
+# kept +1.2 ps here and missed by 6.9 ps at sign-off. Shift setup has over
+# 1.6 ns to give.
+set shift_hold_margin 15
 shift_mode
-repair_hold -hold_margin 5
+repair_hold -hold_margin $shift_hold_margin
 
 # Mend by hand the hold misses that repair leaves
 # Repair inserts nothing ahead of some bank pins and does not take removal
 # checks, so each such pin gets delay cells of its own until it meets hold
-# with its 5 ps margin, unless the pin has under 100 ps of functional setup
+# with the shift margin, unless the pin has under 100 ps of functional setup
 # slack to give. Pins are named first, since an edit ends the paths that
 # the search returned. The SDC's times are in ps.
-set short_pins [lmap path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 200 -endpoint_path_count 1] {
+set short_pins [lmap path_end [find_timing_paths -path_delay min -slack_max $shift_hold_margin -group_path_count 200 -endpoint_path_count 1] {
   get_full_name [$path_end pin]
 }]
 func_mode
@@ -176,7 +182,7 @@ foreach name $short_pins {
   }
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-  for {set count 0} {$count < 4 && [get_property $pin slack_min] < 5} {incr count} {
+  for {set count 0} {$count < 4 && [get_property $pin slack_min] < $shift_hold_margin} {incr count} {
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
       -location $location -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_out
     incr mended
