@@ -16,6 +16,7 @@ help:
 -include flow/sortie_sb.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk
+-include scripts/ir.mk
 
 .PHONY: help
 

@@ -1015,6 +1015,13 @@ IR check covers.
 Under this model most of the top's drop at a bank lies on the bank's own pins
 and the stacks nearest that height. The run records give the figures.
 
+The project's own IR check (``make check-ir-spread``) spreads each bank's
+23.4 mW evenly along its 13 VDD and 13 VSS pins, in 1 um sinks, and feeds
+the same bump points. It counts the top's own cells at the timer's power
+with default activity, which is higher than the workload's. Its figure is
+the one judged against the 2.0% while the sign-off command keeps the
+one-node model.
+
 Timing budgets
 ==============
 
