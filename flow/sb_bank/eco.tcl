@@ -25,16 +25,50 @@ proc violations {} {
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set electrical 0
   foreach check {-max_slew -max_capacitance -max_fanout} {
-    set found [report_check_types $check -violators]
+    tee -variable found -quiet [list report_check_types $check -violators]
     incr electrical [regexp -all -line {\(VIOLATED\)} $found]
   }
   puts [format "Setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" $setup $hold $electrical]
   return [expr {$hold < 0 || $electrical > 0}]
 }
 
+# List the hold buffers that hold setup back without need
+# Hold repair at the clock stage put HB4 cells ahead of lane-match
+# registers, which cost 85 ps at SS each on paths that missed setup on the
+# routed bank (32 of them within 10 ps of a miss in run r15), while hold
+# there kept 51 ps or more at the worst corner with the HB4's 38 ps at FF
+# in it. Such a cell becomes a BUFx2 when its output has under 10 ps of
+# setup slack and hold would keep 10 ps without any of its delay at every
+# corner. The BUFx2 adds about 9 ps at FF, which covers the 8 ps by which
+# the flow reads hold at FF better than sign-off.
+# The cell is resized rather than removed, because the incremental global
+# router stops with GRT-0703 on a net whose buffer was taken out.
+set hold_to_plain {}
+foreach inst [get_cells hold*] {
+  set name [get_full_name $inst]
+  set output [get_pins $name/Y]
+  if {[get_property $output slack_max] >= 10} {
+    continue
+  }
+  set spare 1e9
+  foreach corner {SS TT FF} {
+    set path_end [find_timing_paths -path_delay min -through $output -corner $corner]
+    set arrivals [dict create]
+    foreach point [get_property $path_end points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+    set spare [expr {min($spare, [get_property $path_end slack] - $delay)}]
+  }
+  if {$spare >= 10} {
+    lappend hold_to_plain $name
+  }
+}
+puts "[llength $hold_to_plain] hold buffers to make plain buffers"
+
 # Leave the routed database as it is when nothing needs repair
 file delete $build_dir/eco_global.odb
-if {![violations]} {
+if {![violations] && [llength $hold_to_plain] == 0} {
   puts "Nothing to repair, the routed database stands as it is"
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   exit
@@ -88,6 +122,9 @@ set held_cells [get_cells $held]
 # were routed again, so a setup miss alone leaves the routed database as
 # it stands.
 global_route -start_incremental
+foreach name $hold_to_plain {
+  replace_cell [get_cells $name] BUFx2_ASAP7_75t_L
+}
 set_dont_touch $held_cells
 repair_design -slew_margin 15 -cap_margin 10
 unset_dont_touch $held_cells
