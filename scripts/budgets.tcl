@@ -139,9 +139,7 @@ proc bounded_by_max_delay {bank_pin port} {
   return [dict get $max_delay_bounds $key]
 }
 
-# Measure the mean clock arrival at each bank's registers
-# Each is midway between the early and late arrival of the active edge, as
-# the bank's own sign-off counts its port budgets from.
+# Measure the clock arrivals at each bank's registers
 set register_latency [dict create]
 foreach clock_pin [all_registers -clock_pins -rise_clock [all_clocks]] {
   set name [get_full_name $clock_pin]
@@ -160,15 +158,26 @@ foreach clock_pin [all_registers -clock_pins -rise_clock [all_clocks]] {
     $paths finish
   }
 }
-set reference [dict create]
+# Average the early and the late arrivals apart
+# The constraints count a port's delay from the reference pin's late
+# arrival on max paths and from its early arrival on min paths, so late
+# margins count from the late mean and early margins from the early mean.
+set early_arrivals [dict create]
+set late_arrivals [dict create]
 dict for {key times} $register_latency {
   lassign [split $key ,] bank clock
-  dict lappend reference $bank,$clock [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  dict lappend early_arrivals $bank,$clock [tcl::mathfunc::min {*}$times]
+  dict lappend late_arrivals $bank,$clock [tcl::mathfunc::max {*}$times]
 }
-dict for {key values} $reference {
+set reference [dict create]
+set early_reference [dict create]
+dict for {key values} $late_arrivals {
   lassign [split $key ,] bank clock
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   dict set reference $key $mean
+  set early_values [dict get $early_arrivals $key]
+  set early_mean [expr {[tcl::mathop::+ {*}$early_values] / [llength $early_values]}]
+  dict set early_reference $key $early_mean
 
   # Read the clock at the bank's pin, at the first cells inside
   set pin_times {}
@@ -186,9 +195,9 @@ dict for {key values} $reference {
     }
   }
   set pin [expr {[llength $pin_times] ? ([tcl::mathfunc::min {*}$pin_times] + [tcl::mathfunc::max {*}$pin_times]) / 2.0 : 0.0}]
-  puts $budget_out [format "reference %s %s mean %.1f ps pin %.1f ps" $bank $clock $mean $pin]
-  puts [format "budgets %s: %s %s at the pin %.1f ps, at the registers %.1f ps on average over %d" \
-    $session $bank $clock $pin $mean [llength $values]]
+  puts $budget_out [format "reference %s %s late %.1f ps early %.1f ps pin %.1f ps" $bank $clock $mean $early_mean $pin]
+  puts [format "budgets %s: %s %s at the pin %.1f ps, at the registers %.1f ps late and %.1f ps early on average over %d" \
+    $session $bank $clock $pin $mean $early_mean [llength $values]]
 }
 progress "measured the mean clock arrival at every bank's registers"
 
@@ -253,7 +262,7 @@ foreach bank $banks {
         set late_side late
       }
       lassign $early clock arrival required
-      set early_margin [expr {$arrival - [dict get $reference $bank_name,$clock] - $low}]
+      set early_margin [expr {$arrival - [dict get $early_reference $bank_name,$clock] - $low}]
     } else {
       set late [worst_path [dict get $pins inside_drivers] max]
       set early [worst_path [dict get $pins outside_loads] min]
@@ -272,7 +281,7 @@ foreach bank $banks {
       set late_side late
       lassign $early clock arrival required
       set clock_entry [clock_budget $clock]
-      set ref [dict get $reference $bank_name,$clock]
+      set ref [dict get $early_reference $bank_name,$clock]
       set early_margin [expr {$ref + [dict get $clock_entry hold] - $low - $required}]
     }
 

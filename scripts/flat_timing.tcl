@@ -14,15 +14,6 @@ proc progress {message} {
   puts [format "flat_timing %s: %s (%d s)" $session $message [expr {[clock seconds] - $started}]]
 }
 
-# Use the library's conditional arcs in place of its default ones in shift mode
-# Beside its checks on D under !SE, the kit's scan flop has an
-# unconditional one, which OpenSTA applies even with SE held at 1, where D
-# is not selected. In run r14 those checks failed hold by up to 44.1 ps at
-# FF on D pins between the clocks inside the banks.
-if {$mode eq "shift"} {
-  set sta_cond_default_arcs_enabled 0
-}
-
 # Read the kit's views of this corner
 source flow/lib/platform.tcl
 suppress_msg 1212
@@ -84,6 +75,16 @@ if {$mode eq "shift"} {
   set scan_enables [get_pins -of_objects [all_registers -cells] -filter "direction == input && lib_pin_name == SE"]
   set_case_analysis 1 $scan_enables
   progress "held SE at [llength $scan_enables] scan flops instead of scan_en"
+
+  # Leave the scan flops' D pins unchecked while SE is held
+  # The flop takes SI whenever SE is 1, so nothing on D is sampled in this
+  # mode. The kit's view has checks on D under !SE and an unconditional one
+  # beside them, which OpenSTA applies whatever SE holds. In run r14 those
+  # checks failed hold by up to 44.1 ps at FF between the clocks inside the
+  # banks.
+  set scan_data [get_pins -of_objects [get_cells -of_objects $scan_enables] -filter "lib_pin_name == D"]
+  set_false_path -to $scan_data
+  progress "left [llength $scan_data] D pins of scan flops unchecked"
 }
 
 # Count the loaded nets that the SPEF files leave out, whole or in part
