@@ -126,6 +126,27 @@ foreach clock {core_clk ring_clk} prefix {core_clock ring_clock} {
 # One net missed the slew limit at sign-off in run r11 (0.467 ns at SS), and
 # the worst pin after an ECO on run r13's routes kept only 4 ps, so slew
 # keeps 10% in hand.
+# Hold the port nets and port buffers as they are
+# The detailed router lost the connection to three off-track input pins
+# (DRT-0206) when a repair had changed their nets and only the changed nets
+# were routed again, so repair works behind the port buffers.
+set port_nets {}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL"} {
+    continue
+  }
+  lappend port_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    lappend port_buffers [[$iterm getInst] getName]
+  }
+}
+set held_nets [get_nets $port_nets]
+set held_cells [get_cells [lsort -unique $port_buffers]]
+set_dont_touch $held_nets
+set_dont_touch $held_cells
+
 legalize_new
 set names_before_repair [dict create]
 foreach inst [$block getInsts] {
@@ -190,6 +211,8 @@ foreach name $short_pins {
   puts [format "%s: hold slack %s ps after %d delay cells" $name [get_property $pin slack_min] $count]
 }
 puts "hold mended with $mended delay cells"
+unset_dont_touch $held_nets
+unset_dont_touch $held_cells
 func_mode
 legalize_new
 check_placement -verbose
