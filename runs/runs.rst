@@ -292,6 +292,46 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 34,026
      - 115,362 die
+   * - `r15 <r15-eco.rst>`_
+     - sb_bank
+     - ECO, final, sign-off extraction
+     - -0.0070 (outputs; registers met)
+     - -0.041
+     - +0.0110 at FF
+     - 0
+     - 0
+     - 29,036 and 1,957 taps
+     - 10,024 die
+   * - `r15 <r15-eco.rst>`_
+     - sortie_sb
+     - place
+     - +0.0816
+     - 0
+     - not timed
+     - not reported
+     - not routed
+     - 30,315
+     - 115,362 die
+   * - `r15 <r15-eco.rst>`_
+     - sortie_sb
+     - clock
+     - +0.0006
+     - 0
+     - +0.0051 at FF
+     - not run
+     - not routed
+     - 34,022
+     - 115,362 die
+   * - `r15 <r15-eco.rst>`_
+     - sortie_sb
+     - route, ECO, final, extracted
+     - +0.0277
+     - 0
+     - +0.0051 at FF (shift +0.0128)
+     - 70 (CUGR)
+     - 0
+     - 34,436
+     - 115,362 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
