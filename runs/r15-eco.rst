@@ -194,6 +194,14 @@ Slack failed only on the pending row for shift hold, which no longer fails:
    OPEN  levels       sb_bank: .../signoff-bank-r15b/report.json says OPEN
    SIGNOFF FAIL sortie_sb (not signed off): 25 passed; failed: slack; open: ir, electrical, levels
 
+With that row taken off the pending list, a second full run
+(``signoff run signoff/sortie_sb.toml -j 10 --out build/signoff-top-r15b``,
+41 minutes) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sortie_sb (not signed off): 27 passed; open: ir, electrical, levels
+
 In r14 the worst slew was 0.431 ns on lane_west_237_2/A. The three hops
 that still miss are driven by repeaters whose output pins overlap the M6
 pads of the supply stacks: lane_east_192_1 and lane_west_192_1 have their
@@ -253,3 +261,6 @@ columns alone (``make check-ir-spread-bad``, on r14's top: 842 mV), and
 with each bank's current put back on one node per pin it read 17.9 mV on
 VDD and 14.2 mV on VSS on r14's top, within 0.6 mV of the sign-off command.
 ``make check-budgets-bad`` still fails as it must after the budget change.
+
+CI (``.ci/run`` on a fresh clone of commit da8d990, empty home folder)
+passed all 14 steps.

@@ -26,10 +26,12 @@ pins, reads 1.07% and 1.06%. Flat timing misses functional hold at SS by
 3.3 ps on one top register, and the partition budgets miss in 68 port
 groups.
 
-The top's first sign-off run ended in SIGNOFF FAIL only on the pending row
-for shift hold, which no longer fails. The bank's first run likewise failed
-only on its pending row for register setup; with that row removed, a second
-full run ended in SIGNOFF OPEN (27 checks pass; open: slack).
+The first sign-off run of each level ended in SIGNOFF FAIL only on a
+pending row that no longer fails (the top's shift hold, the bank's register
+setup). With those rows removed, a second full run of each ended in SIGNOFF
+OPEN: the bank with 27 checks passing and slack open, the top with 27
+passing and ir, electrical and levels open. CI (`.ci/run` on a fresh clone
+of commit da8d990) passed all 14 steps.
 
 ## Targets and results
 
@@ -60,7 +62,7 @@ full run ended in SIGNOFF OPEN (27 checks pass; open: slack).
 | Four-state reset check | no unknown control output | pass | r15 |
 | Flat timing across both levels | met | func setup met (+3.5 ps SS, +226.7 ps FF), hold -3.3 ps SS (one top register), +5.1 ps FF; shift met (hold +20.4 ps SS, +5.1 ps FF) | r15 |
 | Partition budgets in all eight contexts | met | 68 port groups miss | r15 |
-| `signoff` at both levels | SIGNOFF PASS | bank SIGNOFF OPEN (27 checks pass; slack open); top SIGNOFF OPEN (see the run record; ir, electrical and levels open) | r15 |
+| `signoff` at both levels | SIGNOFF PASS | bank SIGNOFF OPEN (27 checks pass; slack open); top SIGNOFF OPEN (27 checks pass; ir, electrical and levels open) | r15 |
 
 ## Using the repository
 
