@@ -71,7 +71,10 @@ set_output_delay {*}$core -min 0 $chain_outputs
 # buffer and its wire down the south band take about 60 ps more, so
 # drain_ready arrives at the bank 410 ps after the clock.
 set_input_delay {*}$core -max 410 [get_ports drain_ready]
-set_input_delay {*}$core -min 0 [get_ports drain_ready]
+# Allow drain_ready to change up to 20 ps before the registers' early mean,
+# since it comes from the top's port buffer on the top's own tree, which
+# can run a few ps ahead of the bank's at the fast corner.
+set_input_delay {*}$core -min -20 [get_ports drain_ready]
 # Leave the drain outputs the same 410 ps outside the bank, 350 ps for
 # the L2 slice beyond the top's pins and 60 ps for the top's buffer and wire.
 set_output_delay {*}$core -max 410 $drain_outputs
@@ -85,17 +88,24 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core -max 500 $core_scan
 set_input_delay {*}$core -min 0 $core_scan
 set_output_delay {*}$core -max 500 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring -max 4250 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[3]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -max 4250 [get_ports {scan_out[3]}]
+# Hold each scan output 60 ps past the registers' early mean
+# A chain's next register sits in the neighbouring bank or the top, whose
+# late clock at SS runs up to 70 ps behind this bank's early mean.
+set_output_delay {*}$core -min -60 $core_scan_out
+set_output_delay {*}$ring -min -60 [get_ports {scan_out[3]}]
 
 # Register ring
-set_input_delay {*}$ring -max 4000 [get_ports ring_in_*]
+# The top's 4 ns at its ring pins, plus 250 ps for its port buffer and the
+# wire along the strip to the end bank
+set_input_delay {*}$ring -max 4250 [get_ports ring_in_*]
 set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
-set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
-set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+set_output_delay {*}$ring -max 4250 [get_ports ring_out_*]
+# Hold ring_out 30 ps past the registers' early mean, since the next
+# bank's ring stage is clocked late by up to the tree's spread
+set_output_delay {*}$ring -min -30 [get_ports ring_out_*]
 
 # Bound the bank number strap
 # bank_id is tied at the top and differs between the eight instances, so case

@@ -40,24 +40,44 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# Scan chains and every core port at the 100 MHz tester budget
-# Chain 3 holds the ring domain's flops, so its ports count from the ring clock.
-set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] rsp_in* zero_in* hold_in* drain_ready}]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] rsp_out* zero_out* hold_out* drain_valid drain_addr* drain_data* drain_mask*}]
-set_input_delay {*}$core -max 4000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+# Chains and core ports at the 100 MHz tester budget
+set chain_inputs [get_ports {rsp_in* zero_in* hold_in*}]
+set chain_outputs [get_ports {rsp_out* zero_out* hold_out*}]
+set_input_delay {*}$core -max 4000 $chain_inputs
+set_input_delay {*}$core -min 0 $chain_inputs
+set_output_delay {*}$core -max 4000 $chain_outputs
+set_output_delay {*}$core -min 0 $chain_outputs
 set_input_delay {*}$core -max 4000 [get_ports lane*]
 # Expect no lane to change sooner than 25 ps after the clock, as in the
 # functional mode, since the top's lane registers shift on the same tree.
 set_input_delay {*}$core -min 25 [get_ports lane*]
-set_output_delay {*}$core -max 4000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
 
-# Register ring and its chain
-set_input_delay {*}$ring -max 4000 [get_ports {ring_in_* scan_in[3]}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_* scan_in[3]}]
-set_output_delay {*}$ring -max 4000 [get_ports {ring_out_* scan_out[3]}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out_* scan_out[3]}]
+# Drain port, with 150 ps for the top's port buffer and wire
+set_input_delay {*}$core -max 4150 [get_ports drain_ready]
+set_input_delay {*}$core -min -20 [get_ports drain_ready]
+set_output_delay {*}$core -max 4150 $drain_outputs
+set_output_delay {*}$core -min 0 $drain_outputs
+
+# Scan ports, with 500 ps for the top's port buffers and its wires along the
+# strip, which reach from the west edge to the inner banks
+# Chain 3 holds the ring domain's flops, so its ports count from the ring
+# clock. Each output holds 60 ps, as in the functional mode.
+set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core -max 4500 $core_scan
+set_input_delay {*}$core -min 0 $core_scan
+set_output_delay {*}$core -max 4500 $core_scan_out
+set_output_delay {*}$core -min -60 $core_scan_out
+set_input_delay {*}$ring -max 4500 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring -max 4500 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min -60 [get_ports {scan_out[3]}]
+
+# Register ring, as in the functional mode
+set_input_delay {*}$ring -max 4250 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 4250 [get_ports ring_out_*]
+set_output_delay {*}$ring -min -30 [get_ports ring_out_*]
 
 # Bound the bank number strap
 # bank_id is tied at the top and differs between the eight instances, so case

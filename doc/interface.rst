@@ -896,14 +896,24 @@ fence against it, and drives its response chain idle.
    * - Path
      - Budget
    * - Lane inputs
-     - arrive by 0.55 ns
+     - arrive by 0.55 ns, change no sooner than 25 ps
    * - Own register to ``rsp_out``, ``zero_out``, ``hold_out``
      - out by 0.25 ns (outer context)
    * - ``rsp_in``, ``zero_in``, ``hold_in`` to their outputs
      - 0.15 ns combinational
    * - Drain ports
-     - 350 ps input and output delay
+     - 410 ps input and output delay; ``drain_ready`` may change 20 ps
+       before the clock
    * - Ring ports
+     - 4.25 ns input and output delay; ``ring_out`` holds 30 ps
+   * - Scan ports, functional mode
+     - 500 ps (chains 0 to 2) and 4.25 ns (chain 3, ``ring_clk``); each
+       ``scan_out`` holds 60 ps
+   * - Scan ports, shift mode
+     - 4.5 ns input and output delay; each ``scan_out`` holds 60 ps
+   * - Drain ports, shift mode
+     - 4.15 ns input and output delay
+   * - Other ports, shift mode
      - 4 ns input and output delay
 
 A single input and output delay cannot hold on the chains in every context,
@@ -911,3 +921,11 @@ because the arrival at a chain input grows by one partition crossing at each
 bank. The outer context sets the own-register budget, and the feedthrough has
 its own budget. With 0.02 ns for each channel, four banks give
 0.25 + 3 x 0.17 = 0.76 ns at the center register.
+
+The drain, ring and scan budgets are the top's budgets at its pins plus the
+delay of the top's port buffer and its wire to the bank: 60 ps to a drain
+port under the bank, 250 ps along the strip to an end bank's ring port and
+500 ps from the west edge to a scan port of an inner bank. A hold figure is
+how long after the bank's early mean clock arrival the output stays
+unchanged. It covers the next register's clock, in the neighbouring bank or
+the top, which at SS runs up to 70 ps behind that mean.

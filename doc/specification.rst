@@ -1057,6 +1057,14 @@ the bank's position. With 0.02 ns for each channel, four banks give
 0.25 + 3 x 0.17 = 0.76 ns at the center register. The project's flat timing
 checks each budget in all eight contexts.
 
+The bank's drain, ring and scan budgets add the top's port buffer and wire
+to the top's own budgets: 60 ps for a drain port, 250 ps for a ring port at
+an end bank and 500 ps for a scan port in shift mode. Outputs whose next
+register is clocked on another tree, the ring and scan outputs, hold for a
+stated time after the bank's early mean arrival (30 ps and 60 ps), since that
+register's late clock runs up to 70 ps behind it at SS. The interface
+specification lists every partition budget.
+
 Threshold voltage
 =================
 

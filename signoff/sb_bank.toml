@@ -81,25 +81,43 @@ load_ff = 10
 [[timing.port]]
 name = "drain_*"
 modes = ["func"]
-input_ns = [0.0, 0.41]
+input_ns = [-0.02, 0.41]
 output_ns = [0.0, 0.41]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Register ring
+# Register ring, with 250 ps beyond the top's 4 ns for its port buffer and
+# the wire along the strip, and ring_out held past the next stage's clock
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [-0.03, 4.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Scan ports, which shift only in shift mode
+# Chain 3 counts from the ring clock with 4.25 ns in the functional mode,
+# which this entry's 0.5 ns bounds from below.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.06, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 # Scan shift at 100 MHz, with the lanes as in the functional mode
 [[timing.port]]
@@ -111,11 +129,48 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["scan_in*", "rsp_in*", "zero_in*", "hold_in*", "drain_ready", "ring_in_*"]
+name = ["rsp_in*", "zero_in*", "hold_in*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Scan, drain and ring ports, with room for the top's port buffers and wires
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.06, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "drain_*"
+modes = ["shift"]
+input_ns = [-0.02, 4.15]
+output_ns = [0.0, 4.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [-0.03, 4.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 # Resets, each through its own synchronizer of DFFASRHQNx1 stages
 [[crossing]]

@@ -29,7 +29,7 @@ proc violations {} {
     incr electrical [regexp -all -line {\(VIOLATED\)} $found]
   }
   puts [format "Setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" $setup $hold $electrical]
-  return [expr {$hold < 0 || $electrical > 0}]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
 # List the hold buffers that hold setup back without need
@@ -111,16 +111,15 @@ foreach bterm [$block getBTerms] {
 }
 set held_cells [get_cells $held]
 
-# Repair slew, then hold at every corner, and leave setup as routed
+# Repair slew, then hold at every corner
 # The incremental router starts before the first edit, so that it takes
 # every net that the repairs change. Nets that the repairs touch carry only
 # estimated wires here, and in run r13 three long nets came out of the
 # final extraction up to 17 ps over the slew limit, so slew keeps 15% in
-# hand. Setup repair here upsized loads of the 84-load lane-match net,
+# hand. Full setup repair here upsized loads of the 84-load lane-match net,
 # whose new wires then took the worst path from -9.4 ps at the route
 # stage to -53.5 ps in run r14 and -70.3 ps when only the changed nets
-# were routed again, so a setup miss alone leaves the routed database as
-# it stands.
+# were routed again, so setup gets sizing alone, below.
 global_route -start_incremental
 foreach name $hold_to_plain {
   replace_cell [get_cells $name] BUFx2_ASAP7_75t_L
@@ -129,6 +128,26 @@ set_dont_touch $held_cells
 repair_design -slew_margin 15 -cap_margin 10
 unset_dont_touch $held_cells
 repair_hold -hold_margin 10
+
+# Resize the cells of the paths that still miss setup
+# Only sizing runs, and the cells on nets of more than 32 loads are held
+# with the port buffers, so that the lane-match net keeps its pins and
+# wires. In run r15 this left the chains from rsp_in to rsp_out 7 ps short,
+# on a mux whose NAND2x2 drove the output buffer's wire with a 57 ps slew.
+set wide_net_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 32} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lappend wide_net_cells [[$iterm getInst] getName]
+  }
+}
+set sizing_held [get_cells [lsort -unique [concat $held $wide_net_cells]]]
+set_dont_touch $sizing_held
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -setup_margin 2
+unset_dont_touch $sizing_held
+violations
 
 # Legalize only new and resized cells
 # Every other placed cell is locked while the placer runs, so that its
