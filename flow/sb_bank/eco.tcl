@@ -140,10 +140,14 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    lappend wide_net_cells [[$iterm getInst] getName]
+    lappend wide_net_cells [string map {\\ {}} [[$iterm getInst] getName]]
   }
 }
 set sizing_held [get_cells [lsort -unique [concat $held $wide_net_cells]]]
+puts "[llength $sizing_held] cells held while sizing"
+if {[llength $sizing_held] < [llength [lsort -unique [concat $held $wide_net_cells]]]} {
+  error "some cells to hold were not found"
+}
 set_dont_touch $sizing_held
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -setup_margin 2
 unset_dont_touch $sizing_held

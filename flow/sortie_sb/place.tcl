@@ -96,7 +96,15 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # block M6 at every M5 strap along the strip.
 set dbu [$block getDbUnitsPerMicron]
 
-# List the heights that no M6 pad of the supply stacks covers, with a track of margin
+# List the repeater heights that keep a cell clear of the M6 pads of the supply stacks
+# A height is the cell's lower edge, and the repeater's pins span nearly
+# its whole row, so each pad blocks the row below it as well. The margin
+# covers M6's wide-metal spacing and half a row, since legalizing moves a
+# repeater to the nearest row. In run r15 three hops whose repeaters' output
+# pins lay under the pads were routed round a bank and missed the slew limit.
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set row_height [$repeater getHeight]
+set pad_margin [expr {100 + $row_height / 2}]
 set straps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -109,7 +117,7 @@ foreach net [$block getNets] {
       }
       set via [$wire getBlockVia]
       if {"M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
-        lappend straps [list [expr {[$wire yMin] - 64}] [expr {[$wire yMax] + 64}]]
+        lappend straps [list [expr {[$wire yMin] - $row_height - $pad_margin}] [expr {[$wire yMax] + $pad_margin}]]
       }
     }
   }
@@ -149,14 +157,15 @@ proc free_height {straps low high fraction} {
 # Each hop carries about 33 fF of wire and pin. In run r13 a BUFx4f took 56
 # to 68 ps a hop with 110 to 127 ps of slew, and a lane to bank 7 missed
 # flat timing by 30 ps. A BUFx12f a hop brought that lane 90 ps earlier.
-set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set lane_repeaters {}
 foreach side {west east} group {{3 2 1 0} {4 5 6 7}} {
   set side_banks [lmap position $group {$block findInst u_bank$position}]
 
   # Find the centre's edge and the channels, inner to outer
   set inner_box [[lindex $side_banks 0] getBBox]
-  set stops [list [expr {$side eq "west" ? [$inner_box xMax] + 3 * $dbu : [$inner_box xMin] - 3 * $dbu}]]
+  # Keep the first stop's four columns inside the centre's rows, which start
+  # 1 um from the bank with an end cap
+  set stops [list [expr {$side eq "west" ? [$inner_box xMax] + 4 * $dbu : [$inner_box xMin] - 4 * $dbu}]]
   foreach inner [lrange $side_banks 0 2] outer [lrange $side_banks 1 3] {
     set inner_box [$inner getBBox]
     set outer_box [$outer getBBox]
@@ -185,10 +194,17 @@ foreach side {west east} group {{3 2 1 0} {4 5 6 7}} {
   # repeaters take four columns 1.2 um apart at each stop. Stacked in one
   # column, the fixed BUFx12f cells overlapped and global placement
   # diverged (GPL-0305).
+  set row_base [[lindex [$block getRows] 0] getOrigin]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  }
   set index 0
   foreach item $pins {
     set pin [lindex $item 1]
     set y [free_height $straps $low $high [expr {($index + 0.5) / $count}]]
+    set y [expr {[lindex $row_base 1] + round(double($y - [lindex $row_base 1]) / $row_height) * $row_height}]
     set column [expr {round((($index % 4) - 1.5) * 1.2 * $dbu)}]
     set net [[[lindex $side_banks 0] findITerm $pin] getNet]
     foreach bank $side_banks {
@@ -198,7 +214,10 @@ foreach side {west east} group {{3 2 1 0} {4 5 6 7}} {
     set hop_nets {}
     foreach x $stops bank $side_banks {
       set buffer [odb::dbInst_create $block $repeater lane_${side}_${index}_$hop]
-      $buffer setLocation [expr {$x + $column - [$repeater getWidth] / 2}] $y
+      set left [expr {$x + $column - [$repeater getWidth] / 2}]
+      set left [expr {[lindex $row_base 0] + round(double($left - [lindex $row_base 0]) / $site_width) * $site_width}]
+      $buffer setOrient [dict get $row_orient $y]
+      $buffer setLocation $left $y
       $buffer setPlacementStatus FIRM
       [$buffer findITerm A] connect $net
       set net [odb::dbNet_create $block lane_${side}_${index}_${hop}_out]
@@ -220,11 +239,10 @@ global_connect
 # Place for timing
 # The banks and their halos are blocked, so the top's cells go to the
 # centre, the bands and the channels. The lane repeaters stay put, so that
-# the lane registers gather at the centre's edges.
+# the lane registers gather at the centre's edges. They stay fixed in every
+# later legalization too, on rows and sites, since in run r15 legalizing
+# moved 57 of those at the centre's edges back under the supply pads.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
-foreach buffer $lane_repeaters {
-  $buffer setPlacementStatus PLACED
-}
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and long wires
