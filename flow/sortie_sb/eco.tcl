@@ -166,8 +166,33 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold
+# The bank pins that a port buffer drives get 10 ps more, in a minimum
+# delay that stands in for their hold check while repair runs. Such a path
+# is the port buffer and its wire alone, and in run r16 the route of one to
+# u_bank0's ring_in_addr[6] took it from +5.1 ps here to -0.8 ps at FF.
 repair_timing -setup -repair_tns 100 -setup_margin 5
+set port_fed_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getInst] getName] in $port_buffers} {
+        lappend port_fed_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+set port_fed_pins [get_pins $port_fed_pins]
+puts "[llength $port_fed_pins] bank pins fed by port buffers hold 10 ps longer"
+set_min_delay 10 -to $port_fed_pins
 repair_hold -hold_margin 5
+unset_path_exceptions -hold -to $port_fed_pins
 
 # Repair hold in shift mode, with 15 ps in hand
 # The flow extracts with the platform's rules, which hold one corner, so
