@@ -332,6 +332,56 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 34,436
      - 115,362 die
+   * - `r16 <r16-budgets.rst>`_
+     - sb_bank
+     - place
+     - -0.0094
+     - not reported
+     - not timed
+     - 0
+     - not routed
+     - 27,103
+     - 10,024 die
+   * - `r16 <r16-budgets.rst>`_
+     - sb_bank
+     - route, ECO, final, sign-off extraction
+     - -0.0076 (outputs; registers met)
+     - -0.046
+     - +0.0116 at FF
+     - 0
+     - 0
+     - 29,040
+     - 10,024 die
+   * - `r16 <r16-budgets.rst>`_
+     - sortie_sb
+     - place
+     - +0.0739
+     - 0
+     - not timed
+     - not reported
+     - not routed
+     - 30,389
+     - 115,000 die
+   * - `r16 <r16-budgets.rst>`_
+     - sortie_sb
+     - clock
+     - +0.0014
+     - 0
+     - +0.0050 at FF
+     - not run
+     - not routed
+     - 35,243
+     - 115,000 die
+   * - `r16 <r16-budgets.rst>`_
+     - sortie_sb
+     - route, ECO, final, sign-off extraction
+     - +0.0215
+     - 0
+     - +0.0051 at FF (shift +0.0051)
+     - 64 (CUGR)
+     - 0
+     - 35,546
+     - 115,000 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record

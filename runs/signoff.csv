@@ -5,35 +5,35 @@ sb_bank,bench_fence_latency_max,5
 sb_bank,bench_probe_latency_max,8
 sb_bank,bench_probe_latency_spread,0
 sb_bank,bench_sustained_gbps,64
-sb_bank,cell_area_um2,4316.02
+sb_bank,cell_area_um2,4312.92
 sb_bank,core_area_um2,9561.39
 sb_bank,die_area_um2,10024.3
 sb_bank,excepted_endpoints,428
 sb_bank,exceptions,20
-sb_bank,hold_slack_ns,0.010995
+sb_bank,hold_slack_ns,0.011598
 sb_bank,max_delays_ns,1
 sb_bank,period_ns,1
-sb_bank,power_mw,51.0712
-sb_bank,setup_slack_ns,-0.006967
+sb_bank,power_mw,51.0669
+sb_bank,setup_slack_ns,-0.007588
 sb_bank,synth_cells,24080
 sb_bank,timed_endpoints,20849
-sb_bank,wire_length_um,256473
+sb_bank,wire_length_um,256069
 sortie_sb,bench_cycles,8083
 sortie_sb,bench_drain_sectors_per_cycle,1
 sortie_sb,bench_fence_latency_max,5
 sortie_sb,bench_probe_latency_max,8
 sortie_sb,bench_probe_latency_spread,0
 sortie_sb,bench_sustained_gbps,64
-sortie_sb,cell_area_um2,6413.09
+sortie_sb,cell_area_um2,6515.54
 sortie_sb,core_area_um2,114587
 sortie_sb,die_area_um2,114998
 sortie_sb,excepted_endpoints,114
 sortie_sb,exceptions,15
-sortie_sb,hold_slack_ns,0.005065
+sortie_sb,hold_slack_ns,0.005098
 sortie_sb,max_delays_ns,5
 sortie_sb,period_ns,1
-sortie_sb,power_mw,215.893
-sortie_sb,setup_slack_ns,0.027652
+sortie_sb,power_mw,216.273
+sortie_sb,setup_slack_ns,0.021478
 sortie_sb,synth_cells,20232
 sortie_sb,timed_endpoints,52008
-sortie_sb,wire_length_um,1.21811e+06
+sortie_sb,wire_length_um,1.21674e+06
