@@ -78,6 +78,14 @@ front of a held port buffer:
    [ERROR RSZ-3006] Failed to insert buffer before loads for net drain_addr[3]2177
 
 That build was set aside and this run kept the 100 ps chain input budget.
+After this run, the same ECO was tried on that build's routed database
+with the port nets held instead of the port buffers, so that slew repair
+may buffer ahead of a port buffer (a scratch copy of the ECO script, not
+committed). It got through: 140 slew misses repaired and sizing to +2.2 ps
+on estimated wires, 175 nets routed again with 0 markers. Extracted after
+routing, the bank read -117.6 ps at SS (TNS -9.0 ns) on lane paths such as
+``lane`` to ``tap_data[209]``, so the 70 ps budget needs a better ECO
+before it can replace the 100 ps one.
 
 The bank
 --------
@@ -319,4 +327,5 @@ What was not run or stays open
 * The IR items stay pending against the tool; ``make check-ir-spread``
   stands in.
 * The bank's utilization once placed (57.34%).
-* The protocol models (``make model``) were not run in this run.
+* The protocol models (``make model``) were not run in this run. CI
+  (``.ci/run`` on a fresh clone of commit 054dae1) passed all 14 steps.

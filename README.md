@@ -24,7 +24,8 @@ sign-off command's static IR figure (2.65% VDD, 2.11% VSS against 2.0%),
 which is listed against the tool, and on the bank. The project's own IR
 check, which spreads each bank's current along its pins, reads 1.22% and
 1.07%. Flat timing across both levels passes in both modes at SS and FF.
-The partition budgets miss in 17 port groups (68 in run r15).
+The partition budgets miss in 17 port groups (68 in run r15). CI
+(`.ci/run` on a fresh clone of commit 054dae1) passed all 14 steps.
 
 ## Targets and results
 
