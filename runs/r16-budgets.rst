@@ -83,8 +83,8 @@ with the port nets held instead of the port buffers, so that slew repair
 may buffer ahead of a port buffer (a scratch copy of the ECO script, not
 committed). It got through: 140 slew misses repaired and sizing to +2.2 ps
 on estimated wires, 175 nets routed again with 0 markers. Extracted after
-routing, the bank read -117.6 ps at SS (TNS -9.0 ns) on lane paths such as
-``lane`` to ``tap_data[209]``, so the 70 ps budget needs a better ECO
+routing, the bank read -117.6 ps at SS (TNS -9.0 ns) on paths from the
+lane inputs, the worst ending at ``tap_data[209]``, so the 70 ps budget needs a better ECO
 before it can replace the 100 ps one.
 
 The bank

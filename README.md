@@ -130,10 +130,11 @@ Open, in the order they will be taken:
   750 ps output budgets leave after the uncertainty. A 70 ps input budget
   would give it the 150 ps that the specification states for it; a trial
   build with it placed at 56.19% and routed at -13.7 ps, but its ECO
-  stopped (next item). Until the bank passes, the top's levels check stays
-  open too.
+  stopped (next item), and with that fixed its routed lane paths missed by
+  117.6 ps. Until the bank passes, the top's levels check stays open too.
 * The bank's ECO stops with RSZ-3006 when slew repair wants a buffer in
-  front of a port buffer that it holds.
+  front of a port buffer that it holds. Holding the port nets instead lets
+  it finish (tried on a scratch copy, runs/r16).
 * The partition budgets: 17 port groups miss. The chain outputs of banks 3
   and 4 miss their early side at their capture registers (up to 94.6 ps at
   SS): the top's 75 ps of extra hold there was judged against the bank
