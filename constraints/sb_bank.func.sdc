@@ -59,9 +59,11 @@ set_input_delay {*}$core -min 25 [get_ports lane*]
 # chain input grows by one partition crossing at each bank. The own register
 # to each chain output is budgeted for the outer context (out by 250 ps), and
 # the feedthrough from each chain input to its output gets its own 150 ps.
+# The 30 ps setup uncertainty is taken once, at the top's center register,
+# so the inputs arrive at 70 ps and leave the feedthrough its whole 150 ps.
 set chain_inputs [get_ports {rsp_in* zero_in* hold_in*}]
 set chain_outputs [get_ports {rsp_out* zero_out* hold_out*}]
-set_input_delay {*}$core -max 100 $chain_inputs
+set_input_delay {*}$core -max 70 $chain_inputs
 set_input_delay {*}$core -min 0 $chain_inputs
 set_output_delay {*}$core -max 750 $chain_outputs
 set_output_delay {*}$core -min 0 $chain_outputs

@@ -2,7 +2,7 @@
 
 SB_BANK := build/sb_bank
 SB_BANK_FLOW := flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/sb_bank/setup.tcl
-SB_BANK_SDC := constraints/sb_bank.func.sdc constraints/sb_bank.shift.sdc
+SB_BANK_SDC := constraints/sb_bank.func.sdc constraints/sb_bank.flow.sdc constraints/sb_bank.shift.sdc
 
 # RTL as the design description lists it, models of macros aside
 SB_BANK_RTL ?= $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('designs/sb_bank.json'))['files'] if not f.startswith('rtl/models/')))")

@@ -49,7 +49,7 @@ load_ff = 10
 [[timing.port]]
 name = ["rsp_in*", "zero_in*", "hold_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.10]
+input_ns = [0.0, 0.07]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -125,7 +125,43 @@ foreach name $hold_to_plain {
   replace_cell [get_cells $name] BUFx2_ASAP7_75t_L
 }
 set_dont_touch $held_cells
-repair_design -slew_margin 15 -cap_margin 10
+# A net whose only load is a held port buffer cannot take a buffer ahead of
+# it, and repair_design then stops with RSZ-3006, as it did on the bank
+# built with a 70 ps chain input budget. The port buffer of the net that the
+# error names is freed, so that repair can size it or buffer in front of it,
+# and repair runs again from where it stopped. Every freed buffer is listed.
+set freed {}
+for {set attempt 1} {1} {incr attempt} {
+  set log_file $build_dir/eco_repair_design_$attempt.log
+  if {![catch {tee -file $log_file [list repair_design -slew_margin 15 -cap_margin 10]} message]} {
+    break
+  }
+  set text [read [set handle [open $log_file]]][close $handle]
+  if {$attempt > 20 || ![regexp {Failed to insert buffer before loads for net (\S+)} $text -> net_name]} {
+    error "repair_design stopped: $message"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+  }
+  if {$net eq "NULL"} {
+    error "repair_design stopped on net $net_name, which is not in the database"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && $name in $held} {
+      lappend loads $name
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "repair_design stopped on net $net_name, which has no held load"
+  }
+  puts "repair_design stopped on net $net_name: freeing port buffers $loads"
+  unset_dont_touch [get_cells $loads]
+  lappend freed {*}$loads
+}
+puts "[llength $freed] port buffers freed for repair_design: $freed"
 unset_dont_touch $held_cells
 repair_hold -hold_margin 10
 

@@ -9,7 +9,19 @@ set_thread_count $::env(THREADS)
 
 set design sb_bank
 set corner SS
-set func_sdc constraints/sb_bank.func.sdc
+
+# The flow's functional constraints: sign-off's, then the flow's own margins
+set func_sdc $build_dir/sb_bank.flow.sdc
+file mkdir $build_dir
+set flow_sdc [open $func_sdc.[pid] w]
+foreach part {constraints/sb_bank.func.sdc constraints/sb_bank.flow.sdc} {
+  set handle [open $part]
+  puts $flow_sdc "# $part"
+  puts -nonewline $flow_sdc [read $handle]
+  close $handle
+}
+close $flow_sdc
+file rename -force $func_sdc.[pid] $func_sdc
 
 # Give each signal port that meets logic a buffer of its own by its pin
 # The top sees one buffer's pin at each port and nothing else. Clock ports

@@ -1,0 +1,10 @@
+# sb_bank implementation margins
+# The flow reads this file after the functional constraints, in one file
+# that its setup writes into the build folder. Sign-off reads only the
+# functional constraints, so each margin here tightens the flow alone.
+
+# Chain inputs 30 ps later than their budget
+# The feedthrough from each chain input to its output has 150 ps. Place,
+# route and the ECO see 120 ps, so the feedthrough keeps 30 ps in hand
+# for the routed wires: run r16 routed it at 122 ps.
+set_input_delay {*}$core -max 100 $chain_inputs
