@@ -308,3 +308,71 @@ proc report_register_spread {clock corner} {
   puts [format "%s registers at %s: %d from %.1f to %.1f ps, by 10 ps: %s" $clock $corner [llength $times] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [lsort -integer -stride 2 -index 0 $bins]]
 }
+
+# Give each bank output's clock arc the shortest delay that its budget allows
+# A bank's timing view carries one clock-to-output arc, its longest, which
+# hold repair at the top would take for the earliest change too. The
+# partition budgets promise only that an output holds until the bank's mean
+# register arrival, plus the 8 ps hold uncertainty and the output's stated
+# hold time: nothing more for the chain and drain outputs, 30 ps for
+# ring_out and 60 ps for scan_out. Each arc's minimum is set to that
+# promise at each corner, so that hold repair meets the budgets and not the
+# view. The promise counts from the view's mean register latency, which the
+# 5% early derate still scales. In run r16's flat timing the banks' early
+# register mean came up to 10 ps sooner than that at SS and 7 ps at FF, so
+# each promise is taken 15 ps sooner still.
+# insertions: dict of clock, corner and the bank's mean register latency (ps)
+proc assign_bank_output_holds {insertions} {
+  set block [ord::get_db_block]
+  set budgets {
+    {rsp_out* core_clk 0}
+    {zero_out* core_clk 0}
+    {hold_out* core_clk 0}
+    {drain_* core_clk 0}
+    {scan_out\[[012]\] core_clk 60}
+    {scan_out\[3\] ring_clk 60}
+    {ring_out_* ring_clk 30}
+  }
+  set count 0
+  set unclocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sb_bank"} {
+      continue
+    }
+    set bank [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      foreach budget $budgets {
+        lassign $budget pattern clock hold
+        if {![string match $pattern $pin]} {
+          continue
+        }
+        set from [get_pins $bank/$clock]
+        set to [get_pins $bank/$pin]
+        if {[llength [get_timing_edges -from $from -to $to]] == 0} {
+          lappend unclocked $pin
+          break
+        }
+        foreach corner [dict keys [dict get $insertions $clock]] {
+          set value [expr {[dict get $insertions $clock $corner] + 8 + $hold - 15}]
+          set_assigned_delay -cell -min -scene $corner -from $from -to $to $value
+        }
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no bank output took a hold budget"
+  }
+  # Outputs that the view gives no arc from their clock, such as those
+  # driven only from chain inputs, keep their view's timing
+  set unclocked [lsort -unique $unclocked]
+  if {[llength $unclocked]} {
+    puts "[llength $unclocked] bank outputs without a clock arc in the view: $unclocked"
+  }
+  return $count
+}

@@ -131,54 +131,20 @@ foreach clock {core_clk ring_clk} {
 }
 report_clock_pins $build_dir/clock_pins.rpt $insertions
 
-# Hold the chains' capture registers 75 ps longer
-# The banks' chain outputs only hold until their registers' early mean
-# clock arrival, while these registers are clocked at the banks' late mean,
-# up to 70 ps after it at SS. The bank's view also carries a single
-# clock-to-output arc, its longest, which at SS was 28 ps slower than the
-# shortest path that flat timing reads in run r15. The chains keep over
-# 500 ps of setup slack at SS, so the delay goes on them here. A minimum
-# delay on the D pins takes the place of their hold check while repair
-# runs, and leaves the scan inputs alone.
-proc capture_registers {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
-      lappend found [$inst getName]
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[capture_registers [$output getNet] [expr {$depth - 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-set capture_pins {}
-foreach bank {u_bank3 u_bank4} {
-  foreach iterm [[$block findInst $bank] getITerms] {
-    if {[regexp {^(rsp|zero|hold)_out} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      foreach name [capture_registers [$iterm getNet] 2] {
-        lappend capture_pins [string map {\\ {}} $name]/D
-      }
-    }
-  }
-}
-set capture_pins [get_pins [lsort -unique $capture_pins]]
-set_min_delay 75 -to $capture_pins
-puts "[llength $capture_pins] chain capture registers hold 75 ps longer"
+# Hold every bank output against its budget rather than its view
+# In run r16 the chain outputs of u_bank3 and u_bank4 met hold at the top
+# against the views' clock-to-output arcs, but missed their budgets by up
+# to 94.6 ps at SS and 24.8 ps at FF, since the top's capture registers are
+# clocked at the banks' late mean, up to 70 ps after the early one at SS.
+# The chains keep over 450 ps of setup slack at SS, so the delay goes on
+# them here.
+puts "[assign_bank_output_holds $insertions] bank outputs hold against their budgets"
 
 # Repair setup, then hold at both corners
 # The bank pins' own hold needs come from their Liberty views, so the
 # margin stays small.
 repair_timing -setup -repair_tns 100
 repair_hold -hold_margin 5
-unset_path_exceptions -hold -to $capture_pins
 detailed_placement
 check_placement -verbose
 global_connect

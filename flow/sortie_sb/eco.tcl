@@ -166,11 +166,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold
-# The bank pins that a port buffer drives get 10 ps more, in a minimum
+# The bank pins that a port buffer drives get 20 ps more, in a minimum
 # delay that stands in for their hold check while repair runs. Such a path
-# is the port buffer and its wire alone, and in run r16 the route of one to
-# u_bank0's ring_in_addr[6] took it from +5.1 ps here to -0.8 ps at FF.
+# is the port buffer and its wire alone: in run r16 the route of one to
+# u_bank0's ring_in_addr[6] took it from +5.1 ps here to -0.8 ps at FF, and
+# a trial with 10 ps more read -0.8 ps there again. Only pins with a clocked
+# hold check take it, since on a port without a clock, as the scan inputs
+# are in the functional mode, the minimum delay counts the bank's whole
+# clock latency and took about 1 ns of delay cells in run r16.
+# Bank outputs hold against their budgets here as at the clock stage.
 repair_timing -setup -repair_tns 100 -setup_margin 5
+puts "[assign_bank_output_holds $insertions] bank outputs hold against their budgets"
 set port_fed_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -188,9 +194,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set port_fed_pins [get_pins $port_fed_pins]
-puts "[llength $port_fed_pins] bank pins fed by port buffers hold 10 ps longer"
-set_min_delay 10 -to $port_fed_pins
+set clocked_pins {}
+foreach pin [get_pins $port_fed_pins] {
+  set slack [get_property $pin slack_min]
+  if {[string is double -strict $slack] && abs($slack) < 1e6} {
+    lappend clocked_pins $pin
+  }
+}
+set port_fed_pins $clocked_pins
+if {[llength $port_fed_pins] == 0} {
+  error "no bank pin fed by a port buffer has a clocked hold check"
+}
+puts "[llength $port_fed_pins] bank pins fed by port buffers hold 20 ps longer"
+set_min_delay 20 -to $port_fed_pins
 repair_hold -hold_margin 5
 unset_path_exceptions -hold -to $port_fed_pins
 

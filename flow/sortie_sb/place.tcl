@@ -176,14 +176,23 @@ foreach side {west east} group {{3 2 1 0} {4 5 6 7}} {
   set low [expr {[$inner_box yMin] + 3 * $dbu}]
   set high [expr {[$inner_box yMax] - 2 * $dbu}]
 
-  # Order the lane pins along the inner bank's edge
+  # Order the lane pins from the stops outwards
+  # Each stop stands in the channel on the centre's side of its bank, and
+  # the pins lie along the bank's north edge, so a bit's last wire runs
+  # across the bank from the stop to the pin and up from its height to the
+  # edge. The pins nearest the stop take the lowest heights, so that the
+  # long runs across the bank end with short rises. In run r16 the west
+  # side took its heights in the east side's order, which gave the pins
+  # furthest from the stops the lowest heights too: the hop to u_bank0's
+  # lane1_mask[2] ran about 70 um across and 128 um up, took 80 ps of wire
+  # with 243 ps of slew, and its lane missed its budget by 38.8 ps at SS.
   set pins {}
   foreach iterm [[lindex $side_banks 0] getITerms] {
     if {[string match lane* [[$iterm getMTerm] getName]]} {
       lappend pins [list [[$iterm getBBox] xCenter] [[$iterm getMTerm] getName]]
     }
   }
-  set pins [lsort -integer -index 0 $pins]
+  set pins [lsort -integer -index 0 [expr {$side eq "west" ? "-decreasing" : "-increasing"}] $pins]
   set count [llength $pins]
 
   # Chain each bit through its repeaters, one bank pin a stop
