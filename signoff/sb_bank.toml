@@ -30,7 +30,7 @@ reason = "scan flops replace the plain ones at floorplan, and the four chains ar
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.025, 0.10]
+input_ns = [0.025, 0.07]
 output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

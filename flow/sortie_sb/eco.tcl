@@ -147,6 +147,42 @@ set held_cells [get_cells [lsort -unique $port_buffers]]
 set_dont_touch $held_nets
 set_dont_touch $held_cells
 
+# Repair hold, freeing a held port buffer where a hold buffer must go before it
+# A bank output that drives an output port's buffer directly, as the drain
+# outputs do, can only take its hold buffer between the bank pin and the
+# port buffer, and with that buffer held repair_hold stops with RSZ-3009
+# (run r17's first ECO, on u_bank1's drain_addr[2]). The port buffer of
+# the driver pin that the error names is freed and repair runs again; the
+# port net itself stays held. Every freed buffer is listed.
+set freed_port_buffers {}
+proc repair_hold_freeing {margin setup_margin} {
+  global build_dir port_buffers freed_port_buffers
+  for {set attempt 1} {1} {incr attempt} {
+    set log_file $build_dir/eco_repair_hold_[pid]_$attempt.log
+    if {![catch {tee -file $log_file [list repair_hold -hold_margin $margin -setup_margin $setup_margin]} message]} {
+      return
+    }
+    set text [read [set handle [open $log_file]]][close $handle]
+    if {$attempt > 40 || ![regexp {insert_buffer failed on drvr_pin '([^']+)'} $text -> driver]} {
+      error "repair_hold stopped: $message"
+    }
+    set net [get_nets -of_objects [get_pins $driver]]
+    set freed {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set name [get_full_name [get_cells -of_objects $load]]
+      if {$name in $port_buffers && $name ni $freed_port_buffers} {
+        lappend freed $name
+      }
+    }
+    if {[llength $freed] == 0} {
+      error "repair_hold stopped on $driver, whose net has no held port buffer left"
+    }
+    puts "repair_hold stopped on $driver: freeing port buffers $freed"
+    unset_dont_touch [get_cells $freed]
+    lappend freed_port_buffers {*}$freed
+  }
+}
+
 legalize_new
 set names_before_repair [dict create]
 foreach inst [$block getInsts] {
@@ -207,7 +243,7 @@ if {[llength $port_fed_pins] == 0} {
 }
 puts "[llength $port_fed_pins] bank pins fed by port buffers hold 20 ps longer"
 set_min_delay 20 -to $port_fed_pins
-repair_hold -hold_margin 5
+repair_hold_freeing 5 30
 unset_path_exceptions -hold -to $port_fed_pins
 
 # Repair hold in shift mode, with 15 ps in hand
@@ -216,9 +252,30 @@ unset_path_exceptions -hold -to $port_fed_pins
 # sign-off does: in run r14 the top's scan input to u_bank0's scan_in[3]
 # kept +1.2 ps here and missed by 6.9 ps at sign-off. Shift setup has over
 # 1.6 ns to give.
+# Functional setup is guarded from both repairs. In run r17's first ECO a
+# hold buffer went ahead of req1_valid's port buffer, which also feeds a
+# clock gate's enable, and functional setup there fell to -27.5 ps at SS
+# once routed. Functional hold repair keeps 30 ps of setup slack, and shift
+# hold repair leaves alone the nets of functional paths with under 60 ps;
+# what it cannot reach there is mended at the capture pins below, where
+# functional setup allows.
 set shift_hold_margin 15
+set critical_nets {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 60 -group_path_count 20000 -endpoint_path_count 1] {
+  foreach point [lrange [get_property $path_end points] 1 end] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {[llength $net]} {
+      lappend critical_nets [get_full_name $net]
+    }
+  }
+}
+set critical_nets [get_nets [lsort -unique $critical_nets]]
+puts "[llength $critical_nets] nets on functional paths with under 60 ps of setup slack are held in shift repair"
+set_dont_touch $critical_nets
 shift_mode
-repair_hold -hold_margin $shift_hold_margin
+repair_hold_freeing $shift_hold_margin 0
+unset_dont_touch $critical_nets
+set_dont_touch $held_nets
 
 # Mend by hand the hold misses that repair leaves
 # Repair inserts nothing ahead of some bank pins and does not take removal
@@ -252,6 +309,7 @@ foreach name $short_pins {
   puts [format "%s: hold slack %s ps after %d delay cells" $name [get_property $pin slack_min] $count]
 }
 puts "hold mended with $mended delay cells"
+puts "[llength $freed_port_buffers] port buffers freed for hold repair: $freed_port_buffers"
 unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 func_mode
