@@ -382,6 +382,46 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 35,546
      - 115,000 die
+   * - `r17 <r17-budgets.rst>`_
+     - sb_bank
+     - route, ECO, final, sign-off extraction (databases as r16)
+     - +0.0066
+     - 0
+     - +0.0116 at FF
+     - 0
+     - 0
+     - 29,040
+     - 10,024 die
+   * - `r17 <r17-budgets.rst>`_
+     - sortie_sb
+     - place
+     - +0.0860
+     - 0
+     - not timed
+     - not reported
+     - not routed
+     - 30,376
+     - 115,000 die
+   * - `r17 <r17-budgets.rst>`_
+     - sortie_sb
+     - clock
+     - +0.0320
+     - 0
+     - +0.0049 at FF
+     - not run
+     - not routed
+     - 38,762
+     - 115,000 die
+   * - `r17 <r17-budgets.rst>`_
+     - sortie_sb
+     - route, ECO, final, sign-off extraction
+     - +0.0389
+     - 0
+     - +0.0028 at FF (shift +0.0028)
+     - 91 (CUGR)
+     - 0
+     - 39,085
+     - 115,000 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record

@@ -14,7 +14,7 @@ sb_bank,hold_slack_ns,0.011598
 sb_bank,max_delays_ns,1
 sb_bank,period_ns,1
 sb_bank,power_mw,51.0669
-sb_bank,setup_slack_ns,-0.007588
+sb_bank,setup_slack_ns,0.006602
 sb_bank,synth_cells,24080
 sb_bank,timed_endpoints,20849
 sb_bank,wire_length_um,256069
@@ -24,16 +24,16 @@ sortie_sb,bench_fence_latency_max,5
 sortie_sb,bench_probe_latency_max,8
 sortie_sb,bench_probe_latency_spread,0
 sortie_sb,bench_sustained_gbps,64
-sortie_sb,cell_area_um2,6515.54
+sortie_sb,cell_area_um2,6872.87
 sortie_sb,core_area_um2,114587
 sortie_sb,die_area_um2,114998
 sortie_sb,excepted_endpoints,114
 sortie_sb,exceptions,15
-sortie_sb,hold_slack_ns,0.005098
+sortie_sb,hold_slack_ns,0.002813
 sortie_sb,max_delays_ns,5
 sortie_sb,period_ns,1
-sortie_sb,power_mw,216.273
-sortie_sb,setup_slack_ns,0.021478
+sortie_sb,power_mw,216.134
+sortie_sb,setup_slack_ns,0.038915
 sortie_sb,synth_cells,20232
 sortie_sb,timed_endpoints,52008
-sortie_sb,wire_length_um,1.21674e+06
+sortie_sb,wire_length_um,1.20735e+06
