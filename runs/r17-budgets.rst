@@ -241,9 +241,14 @@ core clock pins lie within 11.0 ps at SS and 7.2 ps at FF (insertion 237.6
 and 149.1 ps), and the top's registers are clocked 15.0 ps after the banks'
 at SS and 23.6 ps before them at FF.
 
-The row was removed and the top signed off again (``signoff run
-signoff/sortie_sb.toml -j 14 --record --out build/signoff-top-r17``); its
-result is in the table of runs and below.
+The row was removed and the top signed off again on the same database
+(``signoff run signoff/sortie_sb.toml -j 14 --record --out
+build/signoff-top-r17``, 41 minutes), with the same figures:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN sortie_sb (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks
 ----------

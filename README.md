@@ -13,12 +13,13 @@ ring's top node.
 
 The design is **not signed off** at the top. The RTL is frozen at commit
 d034095. Both levels were built again in run r17 (recorded in `runs/`, with
-the bank's scripts and constraints of commit 603d8fe and the top's scripts
-of commit 5c9c4de up to the route stage and of 9010c83 from the ECO on;
-every figure below comes from it unless a row names another run). The bank
+the bank's scripts and constraints of commit 603d8fe and its sign-off
+configuration of 9010c83, and the top's scripts of commit 5c9c4de up to the
+route stage and of 9010c83 from the ECO on; every figure below comes from
+it unless a row names another run). The bank
 is **SIGNOFF PASS** (27 checks): its chain feedthrough now has the 150 ps
 that the interface states, the flow keeping 30 ps of it in hand. The top
-ends in SIGNOFF OPEN: it meets setup, hold and slew in both modes at every
+ends in SIGNOFF OPEN with 28 checks passing: it meets setup, hold and slew in both modes at every
 corner, routing, DRC, LVS, equivalence and the bank level, and stays open
 only on the sign-off command's static IR figure (2.65% VDD, 2.11% VSS
 against 2.0%), which is listed against the tool. The project's own IR
@@ -57,7 +58,7 @@ the run's record.
 | Four-state reset check | no unknown control output | pass | r17 |
 | Flat timing across both levels | met | met: func setup +6.6 ps SS, +231.0 ps FF, hold +4.6 ps SS, +5.0 ps FF; shift hold +16.2 ps SS, +5.0 ps FF | r17 |
 | Partition budgets in all eight contexts | met | 25 port groups miss (17 in r16, none of them among these) | r17 |
-| `signoff` at both levels | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); top SIGNOFF OPEN (ir open, pending against the tool) | r17 |
+| `signoff` at both levels | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); top SIGNOFF OPEN (28 checks pass; ir open, pending against the tool) | r17 |
 
 ## Using the repository
 
@@ -96,7 +97,7 @@ that shows it failing on a bad input from `tests/cases/`.
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register file's simulation model |
 | `tb/` | the self-checking testbench, twelve runs |
 | `model/` | reference model and the Murphi protocol models |
-| `constraints/` | SDC of both levels in functional and shift modes |
+| `constraints/` | SDC of both levels in functional and shift modes, and the bank flow's margins (`sb_bank.flow.sdc`), which sign-off does not read |
 | `flow/` | Tcl flow library and the per-level setup, floorplan, power, placement, clock, route, ECO and final scripts |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `scripts/` | the project's own checks |
