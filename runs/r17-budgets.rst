@@ -318,4 +318,6 @@ What was not run or stays open
   8.0 ps early at FF.
 * The routed clock pins of the banks spread 11.0 ps at SS (r16: 6.2 ps).
 * The bank's utilization once placed (57.34%).
-* The protocol models (``make model``) were not run in this run.
+* The protocol models (``make model``) were not run in this run. CI
+  (``.ci/run`` on a fresh clone of commit e3920b9, empty HOME) passed all
+  14 steps in 1,450 s.

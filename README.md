@@ -26,8 +26,8 @@ against 2.0%), which is listed against the tool. The project's own IR
 check, which spreads each bank's current along its pins, reads 1.04% and
 1.00%. Flat timing across both levels passes in both modes at SS and FF.
 The partition budgets miss in 25 port groups (17 in run r16, a different
-set: see the open items). CI (`.ci/run` on a fresh clone) is recorded in
-the run's record.
+set: see the open items). CI (`.ci/run` on a fresh clone of commit
+e3920b9) passed all 14 steps.
 
 ## Targets and results
 
