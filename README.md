@@ -151,8 +151,9 @@ Open, in the order they will be taken:
     leaves them out of that repair, or the bank's budget gives them a
     stated hold time as the ring and scan outputs have.
   * `zero_out[0]` of banks 3 and 4 changes early, by 52.5 ps at SS and
-    8.3 ps at FF: the bank's view has no clock-to-output arc for that bit,
-    so the top's repair kept the view's timing there.
+    8.3 ps at FF: the bank's view drives that bit only from `zero_in[0]`
+    and has no clock-to-output arc for it, so the top's repair kept the
+    view's timing there, while the budget holds it to the bank's promise.
   * One lane into bank 4 (`lane1_data[98]`) changes 8.0 ps early at FF.
 * Top IR drop in the sign-off command: 2.65% on VDD and 2.11% on VSS against
   2.0%. The command draws each bank's whole current at one node in the
