@@ -89,10 +89,17 @@ else
 	$(call sortie_sb_run,eco,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/eco.tcl)
 	@grep -E "_pin_skew_ps|_top_minus_bank_ps" $(SORTIE_SB_BUILD)/route_clock_pins.rpt
 	@echo "sortie_sb eco_route: running, log in $(SORTIE_SB_BUILD)/eco_route.log"
-	@start=$$(date +%s); \
-	  if ! $(SORTIE_SB_ENV) ECO_ROUTE=keep openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/eco_route.tcl \
-	      > $(SORTIE_SB_BUILD)/eco_route.log 2>&1; then \
-	    tail -n 5 $(SORTIE_SB_BUILD)/eco_route.log; \
+	@start=$$(date +%s); pins=; routed=; \
+	  for attempt in 1 2 3 4 5 6; do \
+	    if ECO_UNROUTE_PINS="$$pins" $(SORTIE_SB_ENV) ECO_ROUTE=keep openroad -exit -no_init -threads $(THREADS) \
+	        flow/sortie_sb/eco_route.tcl > $(SORTIE_SB_BUILD)/eco_route.log 2>&1; then routed=1; break; fi; \
+	    tail -n 5 $(SORTIE_SB_BUILD)/eco_route.log; cp $(SORTIE_SB_BUILD)/eco_route.log $(SORTIE_SB_BUILD)/eco_route_$$attempt.log; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(SORTIE_SB_BUILD)/eco_route.log | head -n 1); \
+	    if [ -z "$$pin" ]; then break; fi; \
+	    echo "sortie_sb eco_route: no access point at $$pin, routing its net again"; \
+	    pins="$$pins $$pin"; \
+	  done; \
+	  if [ -z "$$routed" ]; then \
 	    echo "sortie_sb eco_route: routing from the guides, log in $(SORTIE_SB_BUILD)/eco_route_guides.log"; \
 	    $(SORTIE_SB_ENV) ECO_ROUTE=guides openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/eco_route.tcl \
 	      > $(SORTIE_SB_BUILD)/eco_route_guides.log 2>&1 || { tail -n 40 $(SORTIE_SB_BUILD)/eco_route_guides.log; exit 1; }; \

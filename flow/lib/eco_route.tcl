@@ -5,20 +5,35 @@
 # the pin of a flop that no edit had touched, in the editing session and
 # in a session of its own alike. From the guides alone the top routed
 # clean in about 25 minutes at 8 threads, three runs out of three.
+# The clock nets keep their wires, since the ECO balanced the trees on
+# them. Routed again from the guides in run r18's first ECO, the ring
+# clock's pins at the banks spread from 7.9 ps at the ECO to 22.0 ps at SS,
+# and the ring inputs into u_bank0 missed hold by up to 14.3 ps at FF
+# (0.101 ns in all) in the flow's final timing.
+# A clock net that the ECO edited has no wire left and is routed here.
 proc route_eco_from_guides {} {
   global build_dir
   set block [ord::get_db_block]
 
-  # Take the wires off every net but the supplies
+  # Take the wires off every net but the supplies and the clock nets
   set cleared 0
+  set kept 0
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr cleared
   }
-  puts "Took the wires off $cleared nets"
+  if {$kept == 0} {
+    error "no clock net has a wire to keep"
+  }
+  puts "Took the wires off $cleared nets and kept those of $kept clock nets"
 
   # Route in detail
   # A marker or two can stand for dozens of iterations, so the search stops

@@ -7,8 +7,35 @@
 # routed clean in 4 iterations. In run r13 it had stopped with DRT-1231 on
 # a flop pin that no edit had touched, so the flow falls back to routing
 # from the guides when this fails.
+# A pin that stopped an earlier attempt with DRT-1231 (no access point) is
+# named in ECO_UNROUTE_PINS: its net loses its wires and is routed again
+# with the ECO's nets. In run r18 the top's ECO stopped so at the SE pin
+# of a flop that no edit had touched.
 proc route_eco_keeping_wires {} {
   global build_dir
+  set block [ord::get_db_block]
+  if {[info exists ::env(ECO_UNROUTE_PINS)]} {
+    foreach name [regexp -all -inline {\S+} $::env(ECO_UNROUTE_PINS)] {
+      set slash [string last / $name]
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "no instance $inst_name for the pin $name"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "the pin $name has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "Took the wires off [$net getName] at $name, which had no access point"
+    }
+  }
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 30 -verbose 1
   set left [detailed_route_num_drvs]
   puts "incremental detailed route: $left violations"

@@ -314,13 +314,20 @@ proc report_register_spread {clock corner} {
 # hold repair at the top would take for the earliest change too. The
 # partition budgets promise only that an output holds until the bank's mean
 # register arrival, plus the 8 ps hold uncertainty and the output's stated
-# hold time: nothing more for the chain and drain outputs, 30 ps for
-# ring_out and 60 ps for scan_out. Each arc's minimum is set to that
+# hold time: nothing more for the chain outputs, 30 ps for ring_out and
+# 60 ps for scan_out. Each arc's minimum is set to that
 # promise at each corner, so that hold repair meets the budgets and not the
 # view. The promise counts from the view's mean register latency, which the
 # 5% early derate still scales. In run r16's flat timing the banks' early
 # register mean came up to 10 ps sooner than that at SS and 7 ps at FF, so
 # each promise is taken 15 ps sooner still.
+# The drain outputs keep their views' arcs. Held to the promise in run
+# r17, the L2 slice's hold at the drain ports took delay cells between the
+# bank pins and the port buffers: at SS such a cell took more than the
+# 60 ps that the bank's 410 ps drain budget leaves the top, and the drain
+# outputs of all eight banks missed their late budget by up to 64.0 ps. On
+# the views' arcs, in run r16, they met their early budget by 19.6 ps or
+# more without them.
 # insertions: dict of clock, corner and the bank's mean register latency (ps)
 proc assign_bank_output_holds {insertions} {
   set block [ord::get_db_block]
@@ -328,7 +335,6 @@ proc assign_bank_output_holds {insertions} {
     {rsp_out* core_clk 0}
     {zero_out* core_clk 0}
     {hold_out* core_clk 0}
-    {drain_* core_clk 0}
     {scan_out\[[012]\] core_clk 60}
     {scan_out\[3\] ring_clk 60}
     {ring_out_* ring_clk 30}
@@ -373,6 +379,48 @@ proc assign_bank_output_holds {insertions} {
   set unclocked [lsort -unique $unclocked]
   if {[llength $unclocked]} {
     puts "[llength $unclocked] bank outputs without a clock arc in the view: $unclocked"
+  }
+  return $count
+}
+
+# Give each bank lane input's hold check the earliest arrival that its
+# budget allows
+# A lane may change no sooner than 25 ps after the bank's mean register
+# arrival, while the view's hold check at a lane pin asks only for what the
+# bank's own port buffer and first register need: about 100 ps after the
+# clock pin at FF, against the mean latency of 153.7 ps. In run r17 one
+# lane into u_bank4 met the view's check and missed its budget by 8.0 ps
+# at FF. Each lane pin's hold check is set to the mean latency plus 25 ps
+# at each corner, and the 8 ps hold uncertainty comes on top of it. Only
+# the lanes have a budget that starts after the clock; the other inputs'
+# budgets start at it or sooner.
+# insertions: dict of clock, corner and the bank's mean register latency (ps)
+proc assign_bank_lane_holds {insertions} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sb_bank"} {
+      continue
+    }
+    set bank [$inst getName]
+    set from [get_pins $bank/core_clk]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![string match lane* $pin]} {
+        continue
+      }
+      set to [get_pins $bank/$pin]
+      if {[llength [get_timing_edges -from $from -to $to]] == 0} {
+        continue
+      }
+      dict for {corner latency} [dict get $insertions core_clk] {
+        set_assigned_check -hold -scene $corner -from $from -to $to [expr {$latency + 25}]
+      }
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no bank lane input took a hold budget"
   }
   return $count
 }

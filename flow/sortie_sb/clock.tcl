@@ -139,6 +139,7 @@ report_clock_pins $build_dir/clock_pins.rpt $insertions
 # The chains keep over 450 ps of setup slack at SS, so the delay goes on
 # them here.
 puts "[assign_bank_output_holds $insertions] bank outputs hold against their budgets"
+puts "[assign_bank_lane_holds $insertions] bank lane inputs hold against their budgets"
 
 # Repair setup, then hold at both corners
 # The bank pins' own hold needs come from their Liberty views, so the

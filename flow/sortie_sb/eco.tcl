@@ -210,9 +210,11 @@ foreach inst [$block getInsts] {
 # hold check take it, since on a port without a clock, as the scan inputs
 # are in the functional mode, the minimum delay counts the bank's whole
 # clock latency and took about 1 ns of delay cells in run r16.
-# Bank outputs hold against their budgets here as at the clock stage.
+# Bank outputs and lane inputs hold against their budgets here as at the
+# clock stage.
 repair_timing -setup -repair_tns 100 -setup_margin 5
 puts "[assign_bank_output_holds $insertions] bank outputs hold against their budgets"
+puts "[assign_bank_lane_holds $insertions] bank lane inputs hold against their budgets"
 set port_fed_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
