@@ -422,6 +422,56 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 39,085
      - 115,000 die
+   * - `r18 <r18-budgets-met.rst>`_
+     - sb_bank
+     - timing views written again (layout as r17)
+     - as r17
+     - as r17
+     - as r17
+     - as r17
+     - as r17
+     - 29,040
+     - 10,024 die
+   * - `r18 <r18-budgets-met.rst>`_
+     - sortie_sb
+     - clock
+     - +0.0320
+     - 0
+     - +0.0050 at FF
+     - not run
+     - not routed
+     - 36,297
+     - 115,000 die
+   * - `r18 <r18-budgets-met.rst>`_
+     - sortie_sb
+     - route, ECO, final, sign-off extraction
+     - +0.0337
+     - 0
+     - -0.0008 at FF (shift -0.0008)
+     - 101 (CUGR)
+     - 0
+     - 36,841
+     - 115,000 die
+   * - `r19 <r19-bank-outline-trial.rst>`_
+     - sb_bank
+     - place (larger core, trial)
+     - -0.0063
+     - -0.3462
+     - +0.0085
+     - not reported
+     - not routed
+     - 27,051
+     - 10,605 die
+   * - `r19 <r19-bank-outline-trial.rst>`_
+     - sb_bank
+     - route, ECO, final, sign-off slack (trial)
+     - -0.0363
+     - -1.317
+     - +0.0099
+     - 0
+     - 0
+     - 28,859
+     - 10,605 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record

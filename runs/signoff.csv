@@ -24,16 +24,16 @@ sortie_sb,bench_fence_latency_max,5
 sortie_sb,bench_probe_latency_max,8
 sortie_sb,bench_probe_latency_spread,0
 sortie_sb,bench_sustained_gbps,64
-sortie_sb,cell_area_um2,6872.87
+sortie_sb,cell_area_um2,6643.81
 sortie_sb,core_area_um2,114587
 sortie_sb,die_area_um2,114998
 sortie_sb,excepted_endpoints,114
 sortie_sb,exceptions,15
-sortie_sb,hold_slack_ns,0.002813
+sortie_sb,hold_slack_ns,-0.000769
 sortie_sb,max_delays_ns,5
 sortie_sb,period_ns,1
-sortie_sb,power_mw,216.134
-sortie_sb,setup_slack_ns,0.038915
+sortie_sb,power_mw,216.06
+sortie_sb,setup_slack_ns,0.033739
 sortie_sb,synth_cells,20232
 sortie_sb,timed_endpoints,52008
-sortie_sb,wire_length_um,1.20735e+06
+sortie_sb,wire_length_um,1.20701e+06
