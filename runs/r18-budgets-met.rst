@@ -206,4 +206,5 @@ What was not run or stays open
 * The bank's utilization once placed (57.34%); the larger outline of
   trial r19 was not adopted.
 * The protocol models (``make model``) were not run. CI (``.ci/run`` on a
-  fresh clone of commit 0275c7e, empty HOME) passed all 14 steps in 1,638 s.
+  fresh clone of commit 0275c7e, empty HOME) passed all 14 steps in 1,638 s,
+  and on a fresh clone of commit 654a02b, which adds this record, in 1,554 s.

@@ -29,7 +29,7 @@ level pass, and the static IR figure stays open against the
 tool as in r17 (2.65% VDD, 2.11% VSS against 2.0%; the project's own
 check reads 1.04% and 1.00%). Run r17 had ended SIGNOFF OPEN, on the IR
 figure alone, with the budgets missing. CI (`.ci/run` on a fresh clone of
-commit 0275c7e) passed all 14 steps in 1,638 s.
+commit 654a02b, which records r18) passed all 14 steps in 1,554 s.
 
 ## Targets and results
 
