@@ -18,12 +18,15 @@ SORTIE_SB_place_INPUTS = $(SORTIE_SB_BUILD)/floorplan.odb flow/sortie_sb/place.t
   $(SORTIE_SB_BANK_VIEWS)
 SORTIE_SB_clock_INPUTS = $(SORTIE_SB_BUILD)/place.odb flow/sortie_sb/clock.tcl flow/lib/top_clock.tcl \
   $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
-SORTIE_SB_route_INPUTS = $(SORTIE_SB_BUILD)/clock.odb flow/sortie_sb/route.tcl $(SORTIE_SB_SETUP) \
-  $(SORTIE_SB_BANK_VIEWS)
+SORTIE_SB_route_INPUTS = $(SORTIE_SB_BUILD)/clock.odb flow/sortie_sb/route.tcl flow/lib/top_clock.tcl \
+  flow/lib/top_budgets.tcl $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
+SORTIE_SB_ECO_ROUTE := flow/sortie_sb/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl
 SORTIE_SB_eco_INPUTS = $(SORTIE_SB_BUILD)/route.odb flow/sortie_sb/extract.tcl flow/sortie_sb/eco.tcl \
-  flow/sortie_sb/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl flow/lib/top_clock.tcl $(SORTIE_SB_SETUP) constraints/sortie_sb.shift.sdc \
-  $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
-SORTIE_SB_final_INPUTS = $(SORTIE_SB_BUILD)/eco.odb flow/sortie_sb/final.tcl $(SORTIE_SB_SETUP) \
+  flow/lib/top_eco.tcl flow/lib/top_clock.tcl flow/lib/top_budgets.tcl $(SORTIE_SB_ECO_ROUTE) $(SORTIE_SB_SETUP) \
+  constraints/sortie_sb.shift.sdc $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
+SORTIE_SB_eco_hold_INPUTS = $(SORTIE_SB_BUILD)/eco.odb flow/sortie_sb/extract.tcl flow/sortie_sb/eco_hold.tcl \
+  flow/lib/top_eco.tcl $(SORTIE_SB_ECO_ROUTE) $(SORTIE_SB_SETUP) constraints/sortie_sb.shift.sdc $(SORTIE_SB_BANK_VIEWS)
+SORTIE_SB_final_INPUTS = $(SORTIE_SB_BUILD)/eco_hold.odb flow/sortie_sb/final.tcl $(SORTIE_SB_SETUP) \
   $(SORTIE_SB_BANK_VIEWS)
 
 # Stamp each stage with the hash of its inputs
@@ -32,7 +35,7 @@ SORTIE_SB_final_INPUTS = $(SORTIE_SB_BUILD)/eco.odb flow/sortie_sb/final.tcl $(S
 # The thread count is part of the hash, since placement depends on it.
 $(SORTIE_SB_BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo THREADS=$(THREADS) $(if $(filter eco,$*),ECO=$(SORTIE_SB_ECO)); sha256sum $(SORTIE_SB_$*_INPUTS); } | sha256sum > $@.new
+	@{ echo THREADS=$(THREADS) $(if $(filter eco eco_hold,$*),ECO=$(SORTIE_SB_ECO)); sha256sum $(SORTIE_SB_$*_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sortie_sb $*: inputs changed"; fi
 
 # Bring each stage's database up to date before its content is hashed
@@ -41,7 +44,8 @@ $(SORTIE_SB_BUILD)/place.hash: $(SORTIE_SB_BUILD)/floorplan.odb
 $(SORTIE_SB_BUILD)/clock.hash: $(SORTIE_SB_BUILD)/place.odb
 $(SORTIE_SB_BUILD)/route.hash: $(SORTIE_SB_BUILD)/clock.odb
 $(SORTIE_SB_BUILD)/eco.hash: $(SORTIE_SB_BUILD)/route.odb
-$(SORTIE_SB_BUILD)/final.hash: $(SORTIE_SB_BUILD)/eco.odb
+$(SORTIE_SB_BUILD)/eco_hold.hash: $(SORTIE_SB_BUILD)/eco.odb
+$(SORTIE_SB_BUILD)/final.hash: $(SORTIE_SB_BUILD)/eco_hold.odb
 
 # Run a stage and keep its log, printing the end of the log if it fails
 define sortie_sb_run
@@ -74,10 +78,33 @@ $(SORTIE_SB_BUILD)/route.odb: $(SORTIE_SB_BUILD)/route.hash
 	$(call sortie_sb_run,route,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/route.tcl)
 	@grep -E "^(setup_wns_ns|setup_tns_ns|hold_wns_ns|route_violations) " $(SORTIE_SB_BUILD)/route.rpt
 
+# Route an ECO's edits in detail, keeping the routed wires of the nets that
+# it left alone, or, where that fails, every net again from its guides
+# A pin without an access point (DRT-1231) stops a routing attempt; its net
+# then loses its wires and the next attempt routes it with the edits. At a
+# pinned thread count the attempts repeat exactly.
+define sortie_sb_eco_route
+	@echo "sortie_sb $(1)_route: running, log in $(SORTIE_SB_BUILD)/$(1)_route.log"
+	@start=$$(date +%s); pins=; routed=; \
+	  for attempt in 1 2 3 4 5 6 7 8; do \
+	    if ECO_STAGE=$(1) ECO_UNROUTE_PINS="$$pins" $(SORTIE_SB_ENV) ECO_ROUTE=keep openroad -exit -no_init -threads $(THREADS) \
+	        flow/sortie_sb/eco_route.tcl > $(SORTIE_SB_BUILD)/$(1)_route.log 2>&1; then routed=1; break; fi; \
+	    tail -n 5 $(SORTIE_SB_BUILD)/$(1)_route.log; cp $(SORTIE_SB_BUILD)/$(1)_route.log $(SORTIE_SB_BUILD)/$(1)_route_$$attempt.log; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(SORTIE_SB_BUILD)/$(1)_route.log | head -n 1); \
+	    if [ -z "$$pin" ]; then break; fi; \
+	    echo "sortie_sb $(1)_route: no access point at $$pin, routing its net again"; \
+	    pins="$$pins $$pin"; \
+	  done; \
+	  if [ -z "$$routed" ]; then \
+	    echo "sortie_sb $(1)_route: routing from the guides, log in $(SORTIE_SB_BUILD)/$(1)_route_guides.log"; \
+	    ECO_STAGE=$(1) $(SORTIE_SB_ENV) ECO_ROUTE=guides openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/eco_route.tcl \
+	      > $(SORTIE_SB_BUILD)/$(1)_route_guides.log 2>&1 || { tail -n 40 $(SORTIE_SB_BUILD)/$(1)_route_guides.log; exit 1; }; \
+	  fi; \
+	  echo "sortie_sb $(1)_route: done in $$(( $$(date +%s) - start )) s"
+endef
+
 # Extract the routed wires, level the clocks and repair timing on them,
-# then route in detail in a session of its own, keeping the routed wires of
-# the nets that the ECO left alone, or, where that fails, every net again
-# from the ECO's guides
+# then route the edits in detail
 # With SORTIE_SB_ECO = 0 the routed database passes on unrepaired, as it
 # did in run r13.
 SORTIE_SB_ECO ?= 1
@@ -85,27 +112,28 @@ $(SORTIE_SB_BUILD)/eco.odb: $(SORTIE_SB_BUILD)/eco.hash
 ifeq ($(SORTIE_SB_ECO),0)
 	cp $(SORTIE_SB_BUILD)/route.odb $@
 else
-	$(call sortie_sb_run,extract,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/extract.tcl)
+	$(call sortie_sb_run,extract,$(SORTIE_SB_ENV) EXTRACT_STAGE=route openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/extract.tcl)
 	$(call sortie_sb_run,eco,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/eco.tcl)
 	@grep -E "_pin_skew_ps|_top_minus_bank_ps" $(SORTIE_SB_BUILD)/route_clock_pins.rpt
-	@echo "sortie_sb eco_route: running, log in $(SORTIE_SB_BUILD)/eco_route.log"
-	@start=$$(date +%s); pins=; routed=; \
-	  for attempt in 1 2 3 4 5 6; do \
-	    if ECO_UNROUTE_PINS="$$pins" $(SORTIE_SB_ENV) ECO_ROUTE=keep openroad -exit -no_init -threads $(THREADS) \
-	        flow/sortie_sb/eco_route.tcl > $(SORTIE_SB_BUILD)/eco_route.log 2>&1; then routed=1; break; fi; \
-	    tail -n 5 $(SORTIE_SB_BUILD)/eco_route.log; cp $(SORTIE_SB_BUILD)/eco_route.log $(SORTIE_SB_BUILD)/eco_route_$$attempt.log; \
-	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(SORTIE_SB_BUILD)/eco_route.log | head -n 1); \
-	    if [ -z "$$pin" ]; then break; fi; \
-	    echo "sortie_sb eco_route: no access point at $$pin, routing its net again"; \
-	    pins="$$pins $$pin"; \
-	  done; \
-	  if [ -z "$$routed" ]; then \
-	    echo "sortie_sb eco_route: routing from the guides, log in $(SORTIE_SB_BUILD)/eco_route_guides.log"; \
-	    $(SORTIE_SB_ENV) ECO_ROUTE=guides openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/eco_route.tcl \
-	      > $(SORTIE_SB_BUILD)/eco_route_guides.log 2>&1 || { tail -n 40 $(SORTIE_SB_BUILD)/eco_route_guides.log; exit 1; }; \
-	  fi; \
-	  echo "sortie_sb eco_route: done in $$(( $$(date +%s) - start )) s"
+	$(call sortie_sb_eco_route,eco)
 endif
+
+# Extract the ECO's routed wires and repair hold on them as sign-off reads
+# them, then route the hold cells in detail
+# The stage passes the database on as it stands when hold is met.
+$(SORTIE_SB_BUILD)/eco_hold.odb: $(SORTIE_SB_BUILD)/eco_hold.hash
+ifeq ($(SORTIE_SB_ECO),0)
+	cp $(SORTIE_SB_BUILD)/eco.odb $@
+else
+	$(call sortie_sb_run,eco_extract,$(SORTIE_SB_ENV) EXTRACT_STAGE=eco openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/extract.tcl)
+	$(call sortie_sb_run,eco_hold,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/eco_hold.tcl)
+	@if [ "$$(cat $(SORTIE_SB_BUILD)/eco_hold_cells.txt)" = 0 ]; then cp $(SORTIE_SB_BUILD)/eco.odb $@; \
+	  else $(MAKE) --no-print-directory sortie_sb_eco_hold_route; fi
+endif
+
+.PHONY: sortie_sb_eco_hold_route
+sortie_sb_eco_hold_route:
+	$(call sortie_sb_eco_route,eco_hold)
 
 # Fill, write the database, netlist and layout, and extract at each corner
 $(SORTIE_SB_BUILD)/final.odb: $(SORTIE_SB_BUILD)/final.hash
@@ -146,6 +174,7 @@ place-sortie_sb: $(SORTIE_SB_BUILD)/place.odb
 clock-sortie_sb: $(SORTIE_SB_BUILD)/clock.odb
 route-sortie_sb: $(SORTIE_SB_BUILD)/route.odb
 eco-sortie_sb: $(SORTIE_SB_BUILD)/eco.odb
+eco-hold-sortie_sb: $(SORTIE_SB_BUILD)/eco_hold.odb
 final-sortie_sb: $(SORTIE_SB_BUILD)/final.odb $(SORTIE_SB_BUILD)/final.gds \
   $(SORTIE_SB_BUILD)/timing_func.rpt $(SORTIE_SB_BUILD)/timing_shift.rpt
 

@@ -1,6 +1,11 @@
 # ECO detailed routing
 
-# Route an ECO's database in detail from its guides and save it as the eco stage
+# Name the stage that the route saves
+if {![info exists eco_stage]} {
+  set eco_stage eco
+}
+
+# Route an ECO's database in detail from its guides and save it as the ECO's stage
 # With the routed wires kept, the detailed route stopped with DRT-1231 on
 # the pin of a flop that no edit had touched, in the editing session and
 # in a session of its own alike. From the guides alone the top routed
@@ -12,7 +17,7 @@
 # (0.101 ns in all) in the flow's final timing.
 # A clock net that the ECO edited has no wire left and is routed here.
 proc route_eco_from_guides {} {
-  global build_dir
+  global build_dir eco_stage
   set block [ord::get_db_block]
 
   # Take the wires off every net but the supplies and the clock nets
@@ -38,11 +43,11 @@ proc route_eco_from_guides {} {
   # Route in detail
   # A marker or two can stand for dozens of iterations, so the search stops
   # at 20 and the nets at any marker left are routed once more.
-  detailed_route -output_drc $build_dir/eco_drc.rpt -save_guide_updates -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $build_dir/${eco_stage}_drc.rpt -save_guide_updates -droute_end_iter 20 -verbose 1
   set left [detailed_route_num_drvs]
   puts "detailed route: $left violations"
   if {$left > 0} {
-    set file [open $build_dir/eco_drc.rpt]
+    set file [open $build_dir/${eco_stage}_drc.rpt]
     set markers [read $file]
     close $file
     foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
@@ -51,13 +56,13 @@ proc route_eco_from_guides {} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $build_dir/eco_drc.rpt -save_guide_updates -verbose 1
+    detailed_route -output_drc $build_dir/${eco_stage}_drc.rpt -save_guide_updates -verbose 1
     set left [detailed_route_num_drvs]
     puts "detailed route, second pass: $left violations"
   }
   if {$left > 0} {
-    save_stage eco_failed
-    error "the ECO's routing left $left violations, see $build_dir/eco_drc.rpt"
+    save_stage ${eco_stage}_failed
+    error "the ECO's routing left $left violations, see $build_dir/${eco_stage}_drc.rpt"
   }
 
   # Fail on any net that the router left without wire
@@ -68,8 +73,8 @@ proc route_eco_from_guides {} {
     }
   }
   if {[llength $open]} {
-    save_stage eco_failed
+    save_stage ${eco_stage}_failed
     error "[llength $open] nets have no wire after the ECO: [lrange $open 0 9]"
   }
-  save_stage eco
+  save_stage $eco_stage
 }

@@ -1,7 +1,7 @@
 # sortie_sb fill, extraction and outputs
 
 source flow/sortie_sb/setup.tcl
-open_stage eco {SS FF}
+open_stage eco_hold {SS FF}
 set ::clock_tree_built 1
 read_sdc $func_sdc
 

@@ -1,6 +1,8 @@
 # sortie_sb routing
 
 source flow/sortie_sb/setup.tcl
+source flow/lib/top_clock.tcl
+source flow/lib/top_budgets.tcl
 open_stage clock {SS FF}
 
 # Time the budgets against the built tree, with the scan controls free
@@ -32,6 +34,12 @@ report_stage route_global
 # every buffer: after it had removed six, the incremental router stopped
 # with GRT-0703 (no route segment at a pin). Without removal, setup slack
 # in the trial went from -106 ps on a lane to -5.1 ps.
+# The lanes meet their budgets rather than the views' setup checks.
+set insertions [dict create]
+foreach corner {SS FF} {
+  dict set insertions core_clk $corner [bank_insertion $corner]
+}
+puts "[assign_bank_lane_setups $insertions] bank lane inputs meet their setup budgets"
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_hold -hold_margin 5

@@ -30,7 +30,10 @@ proc open_netlist {} {
 
 # Open the previous stage's database at one corner or several
 # The first corner named is the one that the stage's figures are quoted at.
-proc open_stage {stage {corners SS}} {
+# A stage that reads extracted wires leaves the constraints until after
+# them, so that the register nearest the mean clock arrival is picked on
+# those wires, as sign-off picks it.
+proc open_stage {stage {corners SS} {constraints 1}} {
   global build_dir bank_views func_sdc
   set views [dict create]
   foreach corner $corners {
@@ -39,6 +42,8 @@ proc open_stage {stage {corners SS}} {
   read_platform_libs $corners $views
   read_db $build_dir/$stage.odb
   set_platform_rc
-  read_sdc $func_sdc
+  if {$constraints} {
+    read_sdc $func_sdc
+  }
   set_platform_dont_use
 }
