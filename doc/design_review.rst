@@ -10,7 +10,9 @@ fixed. Findings 1 to 7 are serious. A second review of the fixed plan found
 four more cases. Faults found later, by the protocol models, the testbench
 and a simulation of the bank alone, are in the table of later findings. The
 change to two sweeps in flight (later finding g) was reviewed again in the
-same way, and its finding is in the last table. The testbench runs
+same way, and its finding is in its own table. The larger bank outline was
+worked through the top's budgets and power grid before the top is built on
+it, and its findings are in the last table. The testbench runs
 are those of the specification, section Verification, and the Murphi models
 run with ``make model``. Each named run contains the case as a directed
 sequence with a checked outcome unless the row says otherwise.
@@ -126,7 +128,12 @@ Plan review
        (0.25 ns), and the chain input to its output gets its own
        combinational budget (0.15 ns) with its reason.
      - flat timing at SS and FF in both modes, the budget check in all eight
-       contexts
+       contexts (run r18. Every chain group met at SS and FF, the
+       least by +23.8 ps early at ``rsp_out`` of ``u_bank3`` at SS. Flat
+       timing met setup everywhere, the worst path lying inside a bank, and
+       its one miss, 4.9 ps of hold at SS, lies on four request inputs of
+       the top and off the chains. Run r17 met flat timing in every
+       session.)
    * - 7
      - Each macro has 210 pins on M4 on one edge, and only M3 and M5 leave the
        pin channels, about 880 tracks. Reads going up to the response register
@@ -135,7 +142,10 @@ Plan review
      - The probe response register sits below the macro row beside the drain
        skid, so reads go down and writes come from above (about 500 tracks),
        with two rows of three and two if the first congestion map overflows.
-     - first placement and global route of ``sb_bank``
+     - first placement and global route of ``sb_bank`` (run r01, no
+       overflow after placement with the macros in one row, and run r07,
+       the first routed bank, no overflow at global route with M2 to M4 53%
+       and M5 29% used)
    * - 8
      - Probe data was masked only by sector-valid, so a reused line returns
        the earlier owner's bytes, or X from random SRAM contents, with mask 0.
@@ -386,3 +396,250 @@ Review of the two-sweep drain
        to 4 of one line.) A simulation of the bank alone with this sequence,
        in which the zero bit of source 3 now rises three cycles earlier, one
        edge after that acceptance.
+
+Review of the larger bank outline
+=================================
+
+The bank is redrawn so that its placed utilization meets 54%. Its core is
+sized for the measured growth of 18%, 70.416 x 143.910 um at 1.08 um
+margins in a die of 72.600 x 146.070 um (the outline of trial r19), against
+the 70.584 x 142.020 um of runs r17 and r18. The top's floorplan derives the
+strip from the bank's abstract, so the strip, the bank positions, every wire
+between the banks and the bump columns follow from it. The strip below is
+the floorplan's own arithmetic on the new size. The delays were measured in
+OpenSTA sessions on the routed top of run r18 at SS, with the bank's views
+and the extracted parasitics, and scaled to the added lengths, so the
+margins at the new outline are estimates until the top is built on it.
+Once you build the top on the new outline, ``make check-budgets`` and
+``make check-ir-spread`` give the figures that replace them.
+
+.. list-table:: Strip at the two bank outlines (um)
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Bank of run r17 (top of run r18)
+     - New outline
+   * - Bank
+     - 70.584 x 142.020
+     - 72.600 x 146.070
+   * - Strip
+     - 748.536 x 153.630 (114,998 um\ :sup:`2`, 4.87:1)
+     - 764.664 x 157.680 (120,572 um\ :sup:`2`, 4.85:1)
+   * - Banks 0 to 3, x
+     - 6.000, 88.560, 171.120, 253.680
+     - 6.000, 90.576, 175.152, 259.728
+   * - Banks 4 to 7 (MY), x
+     - 424.272, 506.832, 589.392, 671.952
+     - 432.336, 516.912, 601.488, 686.064
+   * - Bank row, y
+     - 6.480 to 148.500
+     - 6.480 to 152.550
+   * - Channels
+     - 11.976
+     - 11.976
+   * - Center
+     - 100.008, from 324.264 to 424.272, center line 374.268
+     - 100.008, from 332.328 to 432.336, center line 382.332
+
+Every bank pitch grows by 2.016 um while the channels and the center keep
+their widths, so the center line moves 8.064 um east and each outer bank
+lies 8.064 um farther from the center. The bank row is 4.05 um taller, the
+bands stay 6.48 um and 5.13 um, and every bank origin stays on the 48 nm
+grid.
+
+In run r18 each lane bit has a BUFx12f repeater at the center's edge and one
+in each channel, 80.0 to 83.2 um apart, and each hop rises on M7 from the
+bit's own height to its bank's pin. Over all 1,328 bits a stage (repeater,
+M6 wire and rise) takes 55.7 ps on the west side and 56.8 ps on the east,
+about 0.69 ps/um. Fitted over the 664 bits of each side, the unrepeated last
+hop to an outer bank costs 0.47 ps/um (west) and 0.57 ps/um (east), and each
+micron of rise to an inner bank's pin adds 0.15 ps to its stage. The added
+M6 between repeaters is costed at the last hop's figure.
+
+.. list-table:: Budgets at the new outline (SS unless noted, margins from
+   ``make check-budgets`` of run r18 unless noted)
+   :header-rows: 1
+   :widths: 20 21 23 12 24
+
+   * - Budget
+     - Least in run r18
+     - Added length
+     - Run r18
+     - New outline (estimate)
+   * - Lanes, late (550 ps)
+     - ``lane0_mask[29]`` into ``u_bank7``
+     - 6.05 um of M6, 3.9 um of rise at each of four banks
+     - +1.3 ps
+     - about -6 ps (7 ps more)
+   * - Lanes, late
+     - ``lane1_bank[1]`` into ``u_bank0``
+     - 6.05 um of M6, 3.0 um at each of four banks
+     - +12.8 ps
+     - about +7 ps
+   * - Lanes, late, next bit into ``u_bank7``
+     - ``lane0_mask[19]``
+     - as the first row
+     - +23.9 ps
+     - about +17 ps
+   * - Lanes, early at FF (25 ps)
+     - ``lane1_mask[21]`` into ``u_bank4``
+     - about 4 um of rise
+     - +0.5 ps
+     - no worse (about 1 ps later)
+   * - Chain feedthrough (150 ps)
+     - ``rsp_in1_mask[28]`` of ``u_bank3``
+     - none at the top, 2.016 um inside each bank
+     - +95.3 ps
+     - holds, less the bank's own share
+   * - Chain outputs, late (250 ps)
+     - ``hold_out`` of ``u_bank7``
+     - none at the top
+     - +106.8 ps
+     - holds
+   * - Chain outputs, early
+     - ``rsp_out1_mask[13]`` of ``u_bank3``
+     - none at the top
+     - +23.8 ps
+     - unchanged
+   * - Drain, late (60 ps at the top)
+     - ``drain_ready`` into ``u_bank1``
+     - none (6.5 um from the bank pin to the south pin)
+     - +16.3 ps
+     - unchanged
+   * - Drain, early at FF
+     - ``drain_addr[30]`` of ``u_bank1``
+     - none
+     - +11.7 ps
+     - unchanged
+   * - Ring input, late (250 ps)
+     - ``ring_in_addr[5]`` into ``u_bank0``
+     - 1.0 um (42.6 to 43.6 um)
+     - +106.0 ps
+     - about +106 ps
+   * - Ring input, hold at FF in sign-off
+     - ``ring_in_addr[0]`` into ``u_bank0``
+     - 1.0 um of a 43.8 um wire (2.9 ps at FF)
+     - -0.77 ps
+     - about -0.6 ps, still pending
+   * - Ring outputs, early (30 ps)
+     - ``ring_out_data[0]`` of ``u_bank3``
+     - 1.0 um to the top's ring node, 2.016 um on each hop between banks
+     - +35.8 ps
+     - no worse
+   * - Scan input, late in shift (500 ps)
+     - ``scan_in[3]`` of ``u_bank4``, from ``scan_in[7]``
+     - 9.1 um (463.7 to 472.8 um)
+     - +86.5 ps
+     - about +71 ps (15.4 ps more)
+   * - Scan output, late in shift
+     - ``scan_out[1]`` of ``u_bank3``, to the east edge
+     - 9.1 um (454.8 to 463.8 um)
+     - +124.7 ps
+     - about +118 ps
+   * - Scan input, early in shift at FF
+     - ``scan_in[3]`` of ``u_bank4``
+     - 9.1 um
+     - +2.9 ps
+     - about +16 ps
+
+Only one lane bit misses. ``lane0_mask[29]`` is the east lane whose
+pin lies nearest the stops, so it takes the lowest height (17.1 um) and rises
+131 um at every bank, and its last hop runs 142.6 um in 57.4 ps. Its lane
+register's BUFx2 drives 62 um to an INVx1 beside the first repeater, and the
+two take 101 ps from the register to that repeater. The bank side of the
+same interface has no room to give, since the lane paths inside the bank
+missed setup by 36.3 ps at this outline in trial r19.
+
+The chains cross the same 11.976 um channels (1.4 ps a hop at SS) and reach
+the same center, so the top's share of every chain path is unchanged. Each
+feedthrough is 2.016 um longer inside the bank, which the bank's own
+sign-off holds to its 150 ps (122 ps used in run r17). Each drain pin stands
+on the M5 track under its bank's pin, and the bank row still starts 6.48 um
+above the south edge, so the drain wires keep their 6.5 um. A single BUFx3
+drives the 463.7 um scan wire into ``u_bank4`` (389.8 ps at SS), so its delay
+grows with the square of the length. The ring and scan hops between banks
+gain 2.016 um each and keep several nanoseconds of setup, and the added
+length only helps their hold.
+
+The top's grid places the bump columns from the die's center line, 40 um
+apart, with an end column 8 M9 steps (22.857 um) beyond each outer column.
+On the new strip the VDD columns stand at 19.475 um and 82.332 + 80 *i* um,
+and the VSS columns at 42.332 + 80 *i* um and 745.189 um (*i* = 0 to 8), with
+260 M9 straps from 12.332 to 752.295 um. The strip still holds 20 columns
+and 30 pads of each rail, since another pair of main columns would stand
+2.3 um from the edges. The end columns still lie over the outer banks, now
+with their whole 16 um pads (13.4 um before), and each outer bank keeps pads
+of both rails over both halves. Bank 0 has the VDD end column over its outer
+half, the VSS column on its center line and 4.3 um of the next VDD pad at its
+inner edge (10.3 um before), and bank 7 is its mirror image. The pad rows
+stand 40 um apart about the strip's mid-height, which moves from 76.815 to
+78.840 um, and the banks' mid-height, where the sign-off's IR model draws
+each bank's current, moves from 77.49 to 79.515 um.
+
+The new outline meets both locked ceilings. The bank's die is
+10,604.7 um\ :sup:`2` against 10,650, and the strip 120,572.2 um\ :sup:`2`
+against 120,700.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - On the new outline the lane to an outer bank gains 6.05 um of M6 and
+       about 3.9 um of rise at each bank. ``lane0_mask[29]`` into
+       ``u_bank7``, which met its 550 ps by 1.3 ps at SS in run r18, costs
+       about 7 ps more and misses by about 6 ps. The next lanes keep about
+       +7 ps (``lane1_bank[1]`` into ``u_bank0``) and +17 ps.
+     - serious
+     - None yet. The top's flow must find about 7 ps on the first hop of
+       the lowest east lanes before the top is built on the new outline, by
+       placing the lane register by its first repeater or sizing its driver.
+       The bank cannot take the budget back (trial r19). Failing both, the
+       specification's pipeline allows one more lane stage for every bank,
+       9 cycles port to port against 13.
+     - ``make check-budgets`` and ``make check-flat-timing`` on the top
+       built on the new outline (not run yet). Figures from run r18.
+   * - 2
+     - The bump point script, whose lists the top's sign-off configuration
+       holds, keeps the strip of run r17 (748.536 x 153.630 um). On the new
+       strip its first VDD points stand at x = 4.268 um, where the grid has
+       no strap until 12.332 um, every point lies 8.064 um west of the strap
+       meant for it, and the pad rows stay 2.025 um below the new
+       mid-height. The IR checks would feed the grid where it has no M9.
+     - serious
+     - The script takes the strip's width and height from the floorplan
+       (764.664 x 157.680 um), its lists are generated again, and the
+       specification's power section and the integration notes give the new
+       columns, rows and IR node height.
+     - ``make check-ir-spread`` and the sign-off IR check on the top built
+       on the new outline (not run yet)
+   * - 3
+     - With the end column 8 M9 steps beyond the outer column, the outer
+       11.4 um of the strip on each side, the margin and 5.4 um of the outer
+       bank, carry no M9 (3.4 um before). The end columns are no longer as
+       near the edge as their six straps fit, as the specification's power
+       section states.
+     - moderate
+     - End columns 11 steps (31.429 um) beyond, at 10.903 and 753.761 um,
+       which is as near as their straps fit (2.9 um from the edges) and
+       gives 266 straps, or the specification restates the rule at 8 steps.
+       The grid script and the bump point script must change together.
+     - ``make check-ir-spread`` on the top built on the new outline (not
+       run yet)
+   * - 4
+     - The outline leaves 45.3 um\ :sup:`2` under the bank's ceiling and
+       127.8 um\ :sup:`2` under the top's. One more row in the bank
+       (146.340 um) makes the strip 157.950 um high and
+       120,778.7 um\ :sup:`2`, and a bank two 96 nm width steps wider
+       (72.792 um) makes it 120,814.4 um\ :sup:`2`, both over the top's
+       ceiling.
+     - minor
+     - None needed at this outline. A later redraw of the bank keeps its
+       height at 146.070 um and its width at 72.696 um or less.
+     - the die-area goals of the sign-off command at both levels
