@@ -81,12 +81,24 @@ $(SB_BANK)/eco.odb: $(SB_BANK)/eco.hash
 
 # Route only the changed nets first, and every net from the guides if that
 # fails
+# A pin without an access point (DRT-1231) stops a routing attempt within a
+# minute; its net then loses its wires and the next attempt routes it with
+# the changed nets. Routed again from the guides, as the fallback does, the
+# whole bank gets new wires, which in run r14 took the worst setup path to
+# -53.5 ps.
 sb_bank-eco-route:
 	@echo "eco_route: started, log in $(SB_BANK)/eco_route.log"
-	@start=$$(date +%s); \
-	  if ! BUILD_DIR=$(SB_BANK) THREADS=$(THREADS) TMPDIR=/tmp ECO_ROUTE=keep openroad -no_init -exit flow/sb_bank/eco_route.tcl \
-	      > $(SB_BANK)/eco_route.log 2>&1; then \
-	    tail -n 5 $(SB_BANK)/eco_route.log; \
+	@start=$$(date +%s); pins=; routed=; \
+	  for attempt in 1 2 3 4 5 6 7 8; do \
+	    if BUILD_DIR=$(SB_BANK) THREADS=$(THREADS) TMPDIR=/tmp ECO_ROUTE=keep ECO_UNROUTE_PINS="$$pins" \
+	        openroad -no_init -exit flow/sb_bank/eco_route.tcl > $(SB_BANK)/eco_route.log 2>&1; then routed=1; break; fi; \
+	    tail -n 5 $(SB_BANK)/eco_route.log; cp $(SB_BANK)/eco_route.log $(SB_BANK)/eco_route_$$attempt.log; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(SB_BANK)/eco_route.log | head -n 1); \
+	    if [ -z "$$pin" ]; then break; fi; \
+	    echo "eco_route: no access point at $$pin, routing its net again"; \
+	    pins="$$pins $$pin"; \
+	  done; \
+	  if [ -z "$$routed" ]; then \
 	    echo "eco_route: routing from the guides, log in $(SB_BANK)/eco_route_guides.log"; \
 	    BUILD_DIR=$(SB_BANK) THREADS=$(THREADS) TMPDIR=/tmp ECO_ROUTE=guides openroad -no_init -exit flow/sb_bank/eco_route.tcl \
 	      > $(SB_BANK)/eco_route_guides.log 2>&1 || { tail -n 40 $(SB_BANK)/eco_route_guides.log; exit 1; }; \

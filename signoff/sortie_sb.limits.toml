@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-# static drop at the top; the partition has 1.0% of the 3% per rail
-ir_drop_pct = 2.0
+# static drop at the top; the partition has 0.5% of the 3% per rail
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -98,3 +98,10 @@ max = 0
 [[goal]]
 figure = "bench_fence_latency_max"
 max = 7
+
+# outline: the strip of eight partitions, each at 54% utilization of its
+# placed cells and macros (about 72.6 x 146.1 um), with the 12 um channels,
+# the centre and the bands (about 764.7 x 157.7 um)
+[[goal]]
+figure = "die_area_um2"
+max = 120700

@@ -4,20 +4,32 @@ source flow/sb_bank/setup.tcl
 
 read_platform_libs {SS TT FF}
 read_db $build_dir/route.odb
-set ::clock_tree_built 1
-read_sdc_strict $func_sdc
 set_platform_rc
 set_platform_dont_use
-
-# Leave scan_en free, so that the shift paths are judged too
-unset_case_analysis [get_ports scan_en]
-
 set block [ord::get_db_block]
 
 # Read the routed wires as extracted in a session of their own
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/route.spef
 }
+
+# Read the constraints on the extracted wires, as sign-off does
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read.
+set ::clock_tree_built 1
+read_sdc_strict $func_sdc
+
+# Leave scan_en free, so that the shift paths are judged too
+unset_case_analysis [get_ports scan_en]
+
+# Estimate the wires of every net that the repairs change
+# Without a source of estimates the resizer times a new or changed net by
+# the wire load model, with no wire at all. In trial r19 a net that slew
+# repair split here was timed at 66 fF and a 52 ps slew, and came out of
+# the final extraction at 85 fF and 366 ps, which took its worst path from
+# 85 ps of slack to -44 ps.
+# Nets left alone keep their extracted wires.
+est::set_parasitics_src placement
 
 # Count what sign-off would fail
 proc violations {} {

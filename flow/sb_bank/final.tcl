@@ -4,8 +4,6 @@ source flow/sb_bank/setup.tcl
 
 read_platform_libs {SS TT FF}
 read_db $build_dir/eco.odb
-set ::clock_tree_built 1
-read_sdc_strict $func_sdc
 set_platform_rc
 
 set block [ord::get_db_block]
@@ -43,6 +41,8 @@ foreach corner {SS TT FF} {
 read_spef -corner SS $build_dir/final_SS.spef
 read_spef -corner TT $build_dir/final_TT.spef
 read_spef -corner FF $build_dir/final_FF.spef
+set ::clock_tree_built 1
+read_sdc_strict $func_sdc
 report_stage final
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} >> $build_dir/final.rpt
 

@@ -18,11 +18,12 @@ set dbu [$block getDbUnitsPerMicron]
 puts "Scan flops: [swap_scan_flops scan_en *first_stage*]"
 
 # Size the core for 54% utilization of cells and macros, at the plan's aspect
-# Taps, repair buffers and timing repair add about 9% to the cell area
-# (3,653 um2 after synthesis and the scan swap, 3,987 um2 placed with taps
-# in the first full run), so the placed design lands on the target.
+# Taps, port buffers and timing repair add about 18%
+# to the cell area once placed (3,449 um2 after synthesis and the scan
+# swap, 4,078 um2 with taps placed in run r17), so the placed design lands
+# on the target.
 set areas [instance_areas]
-set growth 1.09
+set growth 1.18
 set logic_area [expr {$growth * [dict get $areas cells] + [dict get $areas macros]}]
 set core_target [expr {$logic_area / 0.54}]
 set aspect [expr {135.0 / 66.0}]

@@ -5,11 +5,11 @@ source flow/sb_bank/setup.tcl
 set mode $::env(TIMING_MODE)
 read_platform_libs {SS TT FF}
 read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc_strict constraints/sb_bank.$mode.sdc
 read_spef -corner SS $build_dir/final_SS.spef
 read_spef -corner TT $build_dir/final_TT.spef
 read_spef -corner FF $build_dir/final_FF.spef
+set ::clock_tree_built 1
+read_sdc_strict constraints/sb_bank.$mode.sdc
 
 set report $build_dir/final_$mode.rpt
 set file [open $report w]
