@@ -77,9 +77,11 @@ proc bank_pin_mean {clock corner} {
 }
 
 # Write the arrival at every bank clock pin, and the skew and mean insertion
-# of each clock and corner, with the bank and top register means
+# of each clock and corner, with the bank and top register means and the
+# skew between the top's registers
 # The insertion dict gives each clock's bank latency behind its pin.
 proc report_clock_pins {report insertion} {
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
   set file [open $report w]
   set corners [dict keys [dict get $insertion core_clk]]
   puts $file [format "%-18s %s" pin [join [lmap corner $corners {format "%10s" $corner}] " "]]
@@ -100,7 +102,10 @@ proc report_clock_pins {report insertion} {
       puts $file [format "%s_%s_pin_skew_ps %.1f" $clock $corner [expr {$high - $low}]]
       puts $file [format "%s_%s_pin_insertion_ps %.1f" $clock $corner [bank_pin_mean $clock $corner]]
       puts $file [format "%s_%s_bank_registers_ps %.1f" $clock $corner $banks_at]
+      set latencies [lmap times [dict values [dict get $registers $clock]] {sta::time_sta_ui [dict get $times $corner]}]
       puts $file [format "%s_%s_top_registers_ps %.1f" $clock $corner $top_at]
+      puts $file [format "%s_%s_top_register_skew_ps %.1f" $clock $corner \
+        [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
       puts $file [format "%s_%s_top_minus_bank_ps %.1f" $clock $corner [expr {$top_at - $banks_at}]]
     }
   }
@@ -159,6 +164,116 @@ proc draw_htree {name pin root_net channel_y band_y} {
   return [list $buffers $trunks]
 }
 
+# Measure the wire of each hop from a tree's root to the bank clock pins, in dbu
+# Each hop runs from a buffer's output pin to the next buffer's input pin,
+# and the last from the bank's own driver to the bank pin. The hops are
+# averaged over the eight banks, root first.
+proc branch_hops {root pin} {
+  set block [ord::get_db_block]
+  set totals {}
+  set banks 0
+  foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "sb_bank"} {
+      continue
+    }
+    set hops {}
+    set iterm [$bank findITerm $pin]
+    while {[$iterm getInst] ne $root} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "[$bank getName]/$pin is not driven from [$root getName]"
+      }
+      set from [$driver getBBox]
+      set to [$iterm getBBox]
+      set hops [linsert $hops 0 [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]]
+      set iterm [[$driver getInst] findITerm A]
+    }
+    if {$banks == 0} {
+      set totals $hops
+    } elseif {[llength $hops] != [llength $totals]} {
+      error "[$bank getName]/$pin is [llength $hops] hops from the root, not [llength $totals]"
+    } else {
+      set totals [lmap total $totals hop $hops {expr {$total + $hop}}]
+    }
+    incr banks
+  }
+  return [lmap total $totals {expr {$total / $banks}}]
+}
+
+# Places of a branch copy's buffers along a band, from the root's x, in dbu
+# The hops run west and east in turn, each scaled, and the first buffer
+# stands beside the root.
+proc copy_places {root_x hops scale} {
+  set places [list $root_x]
+  set x $root_x
+  set direction -1
+  foreach hop [lrange $hops 0 end-1] {
+    set x [expr {$x + $direction * $scale * $hop}]
+    set direction [expr {-$direction}]
+    lappend places $x
+  }
+  return $places
+}
+
+# Draw a copy of a bank pin's branch along a band, for the top's own registers
+# The copy starts with a buffer beside the root and ends on a port buffer
+# like the bank's own, with a buffer between each two of the branch's
+# hops, so that the top's registers see the cells and the wire of a bank
+# pin's path at every corner. Each wire is driven by the buffer ahead of
+# the one that drives it in the branch, so that the root's two arms keep
+# equal loads, and the short last hop from a bank's driver to its pin is
+# left out. Returns the copy's buffers, root side first; none is named
+# trunk, since the ECO finds the banks' trunks by that name.
+proc draw_branch_copy {name root_net hops band_y} {
+  set places [copy_places [[[$root_net getFirstOutput] getBBox] xCenter] $hops 1.0]
+  set net $root_net
+  set buffers {}
+  foreach x $places {
+    set level [expr {[llength $buffers] == [llength $places] - 1 ? "port" : [llength $buffers]}]
+    set buffer [tree_buffer ${name}_top_$level $x $band_y]
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm Y] getNet]
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+# Stretch or shrink a branch copy's wire until the top's registers are level
+# with the banks' on the mean of the corners
+# Wire delay changes little between corners, so this moves both corners
+# alike once the buffer steps have set the difference between them. The
+# hops are scaled together, by the secant method on the mean offset.
+# Returns the scale.
+proc stretch_copy {clock insertions copy hops band_y} {
+  set root_x [[[[[[lindex $copy 0] findITerm A] getNet] getFirstOutput] getBBox] xCenter]
+  set scales [list 1.0]
+  set means [list [mean_offset [tree_offsets $clock $insertions]]]
+  set scale [expr {1.0 - [lindex $means 0] / 100.0}]
+  for {set round 0} {$round < 5 && abs([lindex $means end]) > 1.0} {incr round} {
+    set scale [expr {min(1.5, max(0.5, $scale))}]
+    foreach buffer $copy x [copy_places $root_x $hops $scale] {
+      $buffer setPlacementStatus PLACED
+      $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2)}] [expr {round($band_y)}]
+    }
+    detailed_placement
+    foreach buffer $copy {
+      $buffer setPlacementStatus FIRM
+    }
+    estimate_parasitics -placement
+    lappend scales $scale
+    lappend means [mean_offset [tree_offsets $clock $insertions]]
+    puts [format "%s: copy wire scaled by %.3f, top registers %+.1f ps from the banks' on the mean" $clock $scale \
+      [lindex $means end]]
+    lassign [lrange $scales end-1 end] previous_scale last_scale
+    lassign [lrange $means end-1 end] previous_mean last_mean
+    if {$last_mean == $previous_mean} {
+      break
+    }
+    set scale [expr {$last_scale - $last_mean * ($last_scale - $previous_scale) / ($last_mean - $previous_mean)}]
+  }
+  return [lindex $scales end]
+}
+
 # Move the loads of a port's net behind a new root buffer at x and y
 # Returns the root buffer and the loads that were moved.
 proc root_buffer {name port x y} {
@@ -174,38 +289,78 @@ proc root_buffer {name port x y} {
   return [list $root $loads]
 }
 
-# Delay whichever is early, the top's registers or the banks' registers,
-# one buffer a step, until the two are level on the mean of the corners
-# The top's registers are delayed by buffers ahead of their tree's roots,
-# the banks by a buffer ahead of each trunk. The top's path is mostly cell
-# delay and the banks' mostly wire, so the top scales more between corners
-# and the two can only be level on the mean: a buffer moves either side by
-# about 16 ps at SS and 9 ps at FF, and they end within 7 ps of it.
-# Insertions map each corner to the banks' register latency behind the pin.
-# Returns the number of steps.
-proc balance_tree {clock insertions register_roots trunks} {
-  set steps 0
-  while {$steps < 40} {
-    set offsets {}
-    foreach corner [dict keys $insertions] {
-      set banks_at [expr {[bank_pin_mean $clock $corner] + [dict get $insertions $corner]}]
-      set top_at [mean_clock_arrival $clock $corner]
-      puts [format "%s: bank registers %.1f ps, top registers %.1f ps at %s" $clock $banks_at $top_at $corner]
-      lappend offsets [expr {$top_at - $banks_at}]
+# Take out a buffer that delay_buffer put in, joining its loads to its input net
+proc remove_buffer {input} {
+  set buffer [$input getInst]
+  set output [[$buffer findITerm Y] getNet]
+  set net [$input getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $net
     }
-    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-    if {abs($offset) <= 7.0} {
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Offsets of the top's register mean from the banks' at each corner, in ps
+# Insertions map each corner to the banks' register latency behind the pin.
+proc tree_offsets {clock insertions} {
+  set offsets [dict create]
+  foreach corner [dict keys $insertions] {
+    set banks_at [expr {[bank_pin_mean $clock $corner] + [dict get $insertions $corner]}]
+    set top_at [mean_clock_arrival $clock $corner]
+    puts [format "%s: bank registers %.1f ps, top registers %.1f ps at %s" $clock $banks_at $top_at $corner]
+    dict set offsets $corner [expr {$top_at - $banks_at}]
+  }
+  return $offsets
+}
+
+proc mean_offset {offsets} {
+  return [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
+}
+
+proc offset_spread {offsets} {
+  return [expr {[tcl::mathfunc::max {*}[dict values $offsets]] - [tcl::mathfunc::min {*}[dict values $offsets]]}]
+}
+
+# Bring the top's registers and the banks' registers to the same offset at
+# every corner, one buffer a step, ahead of the banks' trunks or ahead of
+# the top's branch copy
+# A buffer moves its side by about 16 ps at SS and 9 ps at FF, so a step
+# on either side narrows or widens the spread of the offsets between the
+# corners. Banks' steps are tried first, then the top's, each kept while
+# the spread narrows by half a picosecond or more; their mean is left to
+# the copy's wire. Returns the number of steps kept.
+proc balance_tree {clock insertions register_roots trunks} {
+  set offsets [tree_offsets $clock $insertions]
+  set steps 0
+  foreach side {banks top} {
+    while {$steps < 20} {
+      if {$side eq "top"} {
+        set register_roots [list [delay_buffer $register_roots ${clock}_delay_top]]
+        set added $register_roots
+      } else {
+        set added [lmap trunk $trunks {delay_buffer [list [$trunk findITerm A]] ${clock}_delay_[$trunk getName]}]
+      }
+      estimate_parasitics -placement
+      set next [tree_offsets $clock $insertions]
+      if {[offset_spread $next] > [offset_spread $offsets] - 0.5} {
+        foreach input $added {
+          remove_buffer $input
+        }
+        estimate_parasitics -placement
+        puts [format "%s: a step ahead of the %s left the spread at %.1f ps and was taken out" $clock \
+          [expr {$side eq "top" ? "top's registers" : "banks"}] [offset_spread $next]]
+        break
+      }
+      set offsets $next
+      incr steps
+    }
+    if {$steps > 0} {
       break
     }
-    if {$offset < 0} {
-      set register_roots [list [delay_buffer $register_roots ${clock}_delay_top]]
-    } else {
-      foreach trunk $trunks {
-        delay_buffer [list [$trunk findITerm A]] ${clock}_delay_[$trunk getName]
-      }
-    }
-    incr steps
-    estimate_parasitics -placement
   }
   return $steps
 }

@@ -49,7 +49,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 
 # Put the core H-tree's root beside the clock pin
-# The top's register tree moves below the root, beside the two trunks.
+# The top's register tree moves below the root, and later behind a copy of
+# a bank pin's branch.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 lassign [root_buffer core_clock_root core_clk [$pin_box xCenter] $north_band_y] core_root core_registers
 lassign [draw_htree core_clock core_clk [[$core_root findITerm Y] getNet] \
@@ -57,7 +58,7 @@ lassign [draw_htree core_clock core_clk [[$core_root findITerm Y] getNet] \
 
 # Bring the ring clock from the west edge to the centre of the south band
 # Repeaters stand about every 90 um along the band, and the ring H-tree's
-# root at the centre line feeds the top's ring registers beside the trunks.
+# root at the centre line feeds the top's ring registers and the trunks.
 set pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set ring_steps [expr {int(ceil(double($centre_x) / (90 * $dbu)))}]
 set ring_feed {}
@@ -78,12 +79,37 @@ foreach iterm $ring_registers {
 lassign [draw_htree ring_clock ring_clk [[$ring_root findITerm Y] getNet] \
   [expr {[$bank_box yMin] + 2 * $dbu}] $south_band_y] ring_tree ring_trunks
 
-# Legalize the trees and hold them in place
-set tree [concat $core_root $core_tree $ring_feed $ring_root $ring_tree]
+# Legalize the H-trees and hold them in place
+set htrees [concat $core_root $core_tree $ring_feed $ring_root $ring_tree]
 detailed_placement
-foreach buffer $tree {
+foreach buffer $htrees {
   $buffer setPlacementStatus FIRM
 }
+
+# Feed the top's registers through a copy of a bank pin's branch
+# A bank pin's path is mostly long wire and the top's own tree mostly
+# cells, so in run r18 the top's registers were clocked 28.6 ps after the
+# banks' at SS and 16.0 ps before them at FF. The copy gives the top's tree
+# the same buffers and wire ahead of it. It is drawn once the H-trees are
+# held, off the band's centre line, so that the legalizer moves no trunk
+# and leaves room by the trunks for their delay buffers.
+set copy_y(core_clk) [expr {($north_band_y + [$bank_box yMax]) / 2}]
+set copy_y(ring_clk) [expr {($south_band_y + [$bank_box yMin]) / 2}]
+foreach clock {core_clk ring_clk} name {core_clock ring_clock} root [list $core_root $ring_root] \
+  registers [list $core_registers $ring_registers] {
+  set hops($clock) [branch_hops $root $clock]
+  set copy($clock) [draw_branch_copy $name [[$root findITerm Y] getNet] $hops($clock) $copy_y($clock)]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect [[[lindex $copy($clock) end] findITerm Y] getNet]
+  }
+}
+set copies [concat $copy(core_clk) $copy(ring_clk)]
+detailed_placement
+foreach buffer $copies {
+  $buffer setPlacementStatus FIRM
+}
+set tree [concat $htrees $copies]
 
 # Mark the trees' nets as clock nets
 # They keep the default width and spacing, since under congestion over the
@@ -106,13 +132,18 @@ estimate_parasitics -placement
 report_register_spread core_clk SS
 
 # Clock the top's registers at the mean arrival of the banks' registers
-# They are levelled on the mean of SS and FF, since the two paths scale
-# apart between corners.
+# Behind its port buffer the top's tree has more cells than the bank's
+# (clock gates ahead of most of its registers, and the leveling buffers),
+# so buffer steps first set the difference between the corners' offsets,
+# and the copy's wire then brings their mean to zero.
 foreach clock {core_clk ring_clk} {
   set balance($clock) [dict create SS $insertion($clock,SS) FF $insertion($clock,FF)]
 }
-puts "core_clk: [balance_tree core_clk $balance(core_clk) $core_registers $core_trunks] delay steps"
-puts "ring_clk: [balance_tree ring_clk $balance(ring_clk) $ring_registers $ring_trunks] delay steps"
+foreach clock {core_clk ring_clk} trunks [list $core_trunks $ring_trunks] {
+  puts "$clock: [balance_tree $clock $balance($clock) [[lindex $copy($clock) 0] findITerm A] $trunks] delay steps"
+  puts [format "%s: copy wire scaled by %.3f" $clock [stretch_copy $clock $balance($clock) $copy($clock) $hops($clock) \
+    $copy_y($clock)]]
+}
 detailed_placement
 estimate_parasitics -placement
 report_register_spread core_clk SS
