@@ -17,7 +17,7 @@ SORTIE_SB_floorplan_INPUTS = $(SORTIE_SB_BUILD)/synth.v flow/sortie_sb/floorplan
 SORTIE_SB_place_INPUTS = $(SORTIE_SB_BUILD)/floorplan.odb flow/sortie_sb/place.tcl $(SORTIE_SB_SETUP) \
   $(SORTIE_SB_BANK_VIEWS)
 SORTIE_SB_clock_INPUTS = $(SORTIE_SB_BUILD)/place.odb flow/sortie_sb/clock.tcl flow/lib/top_clock.tcl \
-  $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
+  flow/lib/top_budgets.tcl $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
 SORTIE_SB_route_INPUTS = $(SORTIE_SB_BUILD)/clock.odb flow/sortie_sb/route.tcl flow/lib/top_clock.tcl \
   flow/lib/top_budgets.tcl $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
 SORTIE_SB_ECO_ROUTE := flow/sortie_sb/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl

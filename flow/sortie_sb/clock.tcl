@@ -2,6 +2,7 @@
 
 source flow/sortie_sb/setup.tcl
 source flow/lib/top_clock.tcl
+source flow/lib/top_budgets.tcl
 open_stage place {SS FF}
 
 # Leave scan_en and test_mode free, as in placement
@@ -173,8 +174,10 @@ puts "[assign_bank_output_holds $insertions] bank outputs hold against their bud
 puts "[assign_bank_lane_holds $insertions] bank lane inputs hold against their budgets"
 
 # Repair setup, then hold at both corners
-# The bank pins' own hold needs come from their Liberty views, so the
-# margin stays small.
+# The lanes meet their setup budgets rather than the views' checks. The
+# bank pins' own hold needs come from their Liberty views, so the margin
+# stays small.
+puts "[assign_bank_lane_setups $insertions] bank lane inputs meet their setup budgets"
 repair_timing -setup -repair_tns 100
 repair_hold -hold_margin 5
 detailed_placement
