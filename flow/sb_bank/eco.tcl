@@ -182,6 +182,9 @@ repair_hold -hold_margin 10
 # with the port buffers, so that the lane-match net keeps its pins and
 # wires. In run r15 this left the chains from rsp_in to rsp_out 7 ps short,
 # on a mux whose NAND2x2 drove the output buffer's wire with a 57 ps slew.
+# Sizing aims 6 ps over. Aimed 2 ps over, the routed bank of run r20 read
+# its worst lane path at +0.25 ps in the flow's own final timing and at
+# -1.1 ps at sign-off.
 set wide_net_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 32} {
@@ -197,7 +200,7 @@ if {[llength $sizing_held] < [llength [lsort -unique [concat $held $wide_net_cel
   error "some cells to hold were not found"
 }
 set_dont_touch $sizing_held
-repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -setup_margin 2
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -setup_margin 6
 unset_dont_touch $sizing_held
 violations
 
