@@ -1281,7 +1281,10 @@ Verification
 The self-checking testbench drives the top from a crossbar model and eight L2
 slice models. Its scoreboard checks every response, drain transfer and fence
 completion against the stores it has seen, keeps an image of the L2 and
-compares it with the stores after a flush at the end of each run. The
+compares it with the stores after a flush at the end of each run. It takes a
+second copy of a sector only when a store reached the sector after the
+earlier copy was read, which it tells from the bytes that the earlier copy
+carried. The
 crossbar model uses the 2-cycle turnaround and the 12 response credits that
 the interface specification states, and is reset with ``core_rst_n``. Each
 run is selected by ``+test=NAME``.

@@ -81,6 +81,7 @@ module sb_tb_scoreboard (
 
   // Recent acceptances of each sector, oldest first
   typedef struct {
+    longint present_edge;
     longint accept_edge;
     logic [255:0] data;
     logic [31:0] mask;
@@ -350,8 +351,58 @@ module sb_tb_scoreboard (
     sector_versions[sector] = kept;
   endfunction
 
+  // Find the latest store that an earlier copy of a sector had already read
+  // The copy shows that store's value in a byte that no earlier store and no
+  // older copy held, so that store and every one before it were buffered at
+  // the read.
+  function automatic longint last_store_read(bit [34:0] sector, int copy_index);
+    accepted_t copies[$];
+    accepted_t copy;
+    operation versions[$];
+    longint last;
+    last = -1000000;
+    if (!sector_versions.exists(sector)) begin
+      return last;
+    end
+    copies = accept_history[sector];
+    copy = copies[copy_index];
+    versions = sector_versions[sector];
+    foreach (versions[i]) begin
+      operation version;
+      version = versions[i];
+      if (version.response_edge > copy.present_edge + READ_SLACK || version.response_edge <= last) begin
+        continue;
+      end
+      for (int b = 0; b < 32; b++) begin
+        bit explained;
+        if (!version.mask[b] || !copy.mask[b] || copy.data[8*b +: 8] != version.data[8*b +: 8]) begin
+          continue;
+        end
+        explained = 0;
+        foreach (versions[j]) begin
+          if (versions[j].response_edge < version.response_edge && versions[j].mask[b] &&
+              versions[j].data[8*b +: 8] == copy.data[8*b +: 8]) begin
+            explained = 1;
+          end
+        end
+        for (int c = 0; c < copy_index; c++) begin
+          if (copies[c].mask[b] && copies[c].data[8*b +: 8] == copy.data[8*b +: 8]) begin
+            explained = 1;
+          end
+        end
+        if (!explained) begin
+          last = version.response_edge;
+          break;
+        end
+      end
+    end
+    return last;
+  endfunction
+
   // Check a drain beat the L2 accepted
-  function automatic void check_acceptance(acceptance_t beat);
+  // Beats that a core reset settles early skip the check against their
+  // earlier copy, because their unacked stores all take the reset's edge.
+  function automatic void check_acceptance(acceptance_t beat, bit at_reset = 0);
     longint lower;
     longint upper;
     longint justify_lower;
@@ -369,7 +420,23 @@ module sb_tb_scoreboard (
     end
 
     // Require a store since the drain before the last one
+    // A copy that follows an earlier one also needs a store that the earlier
+    // copy had not read, since each copy holds every byte buffered at its read.
     justify_lower = beat.justify_lower;
+    if (!at_reset && accept_history.exists(beat.addr)) begin
+      accepted_t copies[$];
+      copies = accept_history[beat.addr];
+      for (int c = copies.size() - 1; c >= 0; c--) begin
+        if (copies[c].accept_edge < beat.accept_edge) begin
+          longint read_up_to;
+          read_up_to = last_store_read(beat.addr, c);
+          if (read_up_to > justify_lower) begin
+            justify_lower = read_up_to;
+          end
+          break;
+        end
+      end
+    end
     justified = 0;
     if (sector_versions.exists(beat.addr)) begin
       operation versions[$];
@@ -439,7 +506,7 @@ module sb_tb_scoreboard (
       if (beat.present_edge + READ_SLACK < cycle) begin
         beat.present_edge = cycle - READ_SLACK;
       end
-      check_acceptance(beat);
+      check_acceptance(beat, 1);
     end
     expected_response[0].delete();
     expected_response[1].delete();
@@ -751,6 +818,7 @@ module sb_tb_scoreboard (
           void'(sector_accepts[beat.addr].pop_front());
         end
         line_last_accept[beat.addr[34:2]] = cycle;
+        entry.present_edge = beat.present_edge;
         entry.accept_edge = cycle;
         entry.data = beat.data;
         entry.mask = beat.mask;
