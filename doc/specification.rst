@@ -1299,8 +1299,13 @@ run is selected by ``+test=NAME``.
      - Sustained traffic without bank conflicts. Prints
        ``FIGURE sustained_gbps`` and gives the activity for power.
    * - ``test=latency``
-     - Probes without contention at every bank and both ports, and fences
-       with acks at full rate, several completing in one cycle. Prints
+     - Case ``power_on_lines`` comes first, right after the power-on reset.
+       It stores twice, in two sectors, to every line index of every bank
+       before any drain, the five highest indices behind 25 lines of
+       another source that a fence frees first. Each sector must reach the
+       L2 exactly once. Then probes without contention at every bank and
+       both ports, and fences with acks at full rate, several completing in
+       one cycle. Prints
        ``FIGURE probe_latency_max``, ``FIGURE probe_latency_spread`` and
        ``FIGURE fence_latency_max``. Then the directed case below.
 

@@ -1395,7 +1395,89 @@ module sortie_sb_tb;
   endtask
 
   // Probe and fence latency
+  // Store twice to every line index of every bank right after power-on
+  // The registers start from random contents, and the reset must leave every
+  // line's state clear. Each line takes its second store in another sector
+  // before any drain, so each sector must reach the L2 exactly once. The
+  // five highest indices are reached in the burst behind 25 lines of another
+  // source, which a fence frees before the second stores.
+  task automatic case_power_on_lines();
+    request_t stores[BANKS][$];
+    logic [34:0] sectors[$];
+    int low_lines;
+    int marks[BANKS];
+    int source;
+    int filler;
+    low_lines = LINES - HOLD_MARGIN;
+    source = 9;
+    filler = 10;
+    $display("PROGRESS cycle %0d: case power_on_lines", now());
+    set_control_all(63, 1'b0);
+
+    // Store twice to the low indices of every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      marks[bank] = transfer_mark(bank);
+    end
+    for (int i = 0; i < low_lines; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int line;
+        line = next_line();
+        for (int k = 0; k < 2; k++) begin
+          stores[bank].push_back(fixed_store(bank, line, (i + k) % 4, source, '1));
+          send(bank % 2, stores[bank][stores[bank].size() - 1]);
+        end
+      end
+    end
+    wait_quiet();
+    fence_and_wait(0, source, SCOPE_DEVICE, "power_on_lines");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sectors.delete();
+      foreach (stores[bank][i]) begin
+        sectors.push_back(stores[bank][i].addr[39:5]);
+      end
+      expect_transfers(bank, marks[bank], sectors, 0, "power_on_lines: low indices");
+      stores[bank].delete();
+    end
+
+    // Reach the high indices of each bank behind lines of another source
+    for (int bank = 0; bank < BANKS; bank++) begin
+      request_t fillers[$];
+      int mark;
+      mark = transfer_mark(bank);
+      for (int i = 0; i < low_lines; i++) begin
+        fillers.push_back(fixed_store(bank, next_line(), i % 4, filler, '1));
+        send(0, fillers[i]);
+      end
+      for (int i = low_lines; i < LINES; i++) begin
+        stores[bank].push_back(fixed_store(bank, next_line(), i % 4, source, '1));
+        send(0, stores[bank][stores[bank].size() - 1]);
+      end
+      wait_quiet();
+      fence_and_wait(1, filler, SCOPE_DEVICE, "power_on_lines");
+      for (int i = 0; i < LINES - low_lines; i++) begin
+        request_t hit;
+        hit = fixed_store(bank, 0, 0, source, '1);
+        hit.addr = stores[bank][i].addr;
+        hit.addr[6:5] = stores[bank][i].addr[6:5] + 2'd1;
+        stores[bank].push_back(hit);
+        send(0, hit);
+      end
+      wait_quiet();
+      fence_and_wait(1, source, SCOPE_DEVICE, "power_on_lines");
+      sectors.delete();
+      foreach (fillers[i]) begin
+        sectors.push_back(fillers[i].addr[39:5]);
+      end
+      foreach (stores[bank][i]) begin
+        sectors.push_back(stores[bank][i].addr[39:5]);
+      end
+      expect_transfers(bank, mark, sectors, 0, "power_on_lines: high indices");
+    end
+    set_control_all(WATERMARK_RESET, 1'b0);
+  endtask
+
   task automatic test_latency();
+    longint operations_before;
     int latency_max;
     int latency_min;
     int group_done[$];
@@ -1403,6 +1485,7 @@ module sortie_sb_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       l2_mode[bank] = L2_READY;
     end
+    case_power_on_lines();
 
     // Measure probes one at a time at every bank from both ports
     u_scoreboard.clear_latency();
@@ -1487,6 +1570,7 @@ module sortie_sb_tb;
       send(source % 2, store(source, 120 + source, 0, source));
     end
     wait_quiet();
+    operations_before = u_scoreboard.accepted_operations;
     fork
       begin
         for (int pair = 0; pair < 140; pair++) begin
@@ -1502,7 +1586,7 @@ module sortie_sb_tb;
         end
       end
       begin
-        wait (u_scoreboard.accepted_operations > 200);
+        wait (u_scoreboard.accepted_operations > operations_before + 120);
         tick(30);
         for (int source = 0; source < 8; source++) begin
           if (u_scoreboard.pending_fence[source % 2][source].size() != 1) begin
