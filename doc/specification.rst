@@ -1350,12 +1350,21 @@ run is selected by ``+test=NAME``.
          L2 stopped. The fence of source 6 must wait until the L2 takes the
          line, and the fence of source 7 then finds nothing to drain.
        * ``every_record`` fills all 16 conflict records of the bank with the
-         L2 stopped. The earlier owner's fence must wait for every record
-         and complete once the L2 takes the lines.
+         L2 stopped, eight of an owner that stored at workgroup scope and
+         eight of one that stored at device scope. A device fence of the
+         first and a system fence of the second must each wait for their
+         own records and complete once the L2 takes the lines.
        * ``conflict_rotation`` has two sources store in turn to three lines
          while a third source's record waits on the next line, with the
          lines placed from index 0, 8, 16 and 22. The third source's fence
          must complete while the stores go on.
+
+       Case ``record_owners`` then runs on bank 2. In 32 rounds, record *r*
+       holds the counts of source (*r* + *n*) mod 16 alone, for each *n*
+       and for workgroup and device scope, with the lines at indices 0 to
+       15 or at 15 to 29 and 0. No fence may complete while the L2 is
+       stopped, and each must complete 4 edges after the L2 takes its
+       line.
    * - ``test=holds``
      - A bank filled with background draining off (it takes exactly 30
        stores to new lines), probes to the held bank, conflict records filled

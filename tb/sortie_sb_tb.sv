@@ -964,25 +964,33 @@ module sortie_sb_tb;
   endtask
 
   // Use every conflict record of a bank
-  // With the L2 stopped, another source stores to each of 16 lines of one
-  // owner in a burst, which fills the records to 16 behind the store-hold.
-  // The owner's fence must then wait for every record and complete once
-  // the L2 takes the lines.
+  // With the L2 stopped, another source stores to each of 16 lines in a
+  // burst, which fills the records to 16 behind the store-hold. The first
+  // eight lines belong to one owner, stored at workgroup scope, and the last
+  // eight to a second owner, stored at device scope. A device fence of the
+  // first owner and a system fence of the second must each wait for their
+  // own records and complete once the L2 takes the lines.
   task automatic case_every_record(int bank);
     request_t owned[$];
     request_t taken[$];
     logic [34:0] sectors[$];
-    int done_before;
+    int owners[2];
+    logic [1:0] owner_scopes[2];
+    logic [1:0] fence_scopes[2];
+    int done_before[2];
     int mark;
-    int owner;
     int taker;
-    owner = 11;
+    owners = '{11, 10};
+    owner_scopes = '{SCOPE_WORKGROUP, SCOPE_DEVICE};
+    fence_scopes = '{SCOPE_DEVICE, SCOPE_SYSTEM};
     taker = 12;
     $display("PROGRESS cycle %0d: case every_record on bank %0d", now(), bank);
     l2_mode[bank] = L2_READY;
     set_control(bank, 63, 1'b0);
     for (int i = 0; i < CONFLICTS; i++) begin
-      owned.push_back(fixed_store(bank, next_line(), i % 4, owner, 32'h0000_ffff));
+      int half;
+      half = i / (CONFLICTS / 2);
+      owned.push_back(fixed_store(bank, next_line(), i % 4, owners[half], 32'h0000_ffff, owner_scopes[half]));
       send(0, owned[i]);
     end
     wait_quiet();
@@ -994,14 +1002,23 @@ module sortie_sb_tb;
     end
     wait_quiet(200);
     expect_status(bank, 32'h0000_0100, 32'h0000_0100, "every_record: records full");
-    done_before = u_scoreboard.done_count[owner];
-    send(1, make_fence(4'(owner), SCOPE_DEVICE));
+
+    // Fence both owners while the L2 is stopped
+    for (int owner = 0; owner < 2; owner++) begin
+      done_before[owner] = u_scoreboard.done_count[owners[owner]];
+      send(1, make_fence(4'(owners[owner]), fence_scopes[owner]));
+    end
     tick(20);
-    if (u_scoreboard.done_count[owner] != done_before) begin
-      fail($sformatf("every_record: fence of the owner done on bank %0d while its records waited", bank));
+    for (int owner = 0; owner < 2; owner++) begin
+      if (u_scoreboard.done_count[owners[owner]] != done_before[owner]) begin
+        fail($sformatf("every_record: fence of owner %0d done on bank %0d while its records waited", owners[owner],
+                       bank));
+      end
     end
     l2_mode[bank] = L2_READY;
-    wait_fence(owner, done_before, FENCE_WAIT_LIMIT, "every_record");
+    for (int owner = 0; owner < 2; owner++) begin
+      wait_fence(owners[owner], done_before[owner], FENCE_WAIT_LIMIT, "every_record");
+    end
     tick(ACCEPT_WAIT);
     foreach (owned[i]) begin
       sectors.push_back(owned[i].addr[39:5]);
@@ -1011,6 +1028,90 @@ module sortie_sb_tb;
     expect_fence_latency(taker, FENCE_ALONE, "every_record: new owner");
     set_control(bank, WATERMARK_RESET, 1'b0);
     expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "every_record: bank empty");
+  endtask
+
+  // Give every conflict record each earlier owner and scope in turn
+  // In each round the 16 sources own one line each, and another source
+  // stores at system scope to each line with the L2 stopped, so that record
+  // r holds the counts of owner (r + round) % 16 alone. No fence waits for
+  // a system store, so each owner's fence waits for its own record only. No
+  // fence may complete while the L2 is stopped, and each must complete 4
+  // edges after the L2 takes its line. Rounds take workgroup and device
+  // scope in turn. Every other pair of rounds places the lines at indices 15
+  // to 29 and 0, behind 15 lines of the last owner that its fence frees
+  // before that owner's own line is stored.
+  task automatic case_record_owners(int bank);
+    $display("PROGRESS cycle %0d: case record_owners on bank %0d", now(), bank);
+    set_control(bank, 63, 1'b0);
+    for (int round = 0; round < 2 * SOURCES; round++) begin
+      request_t owned[SOURCES];
+      logic [1:0] scope;
+      logic [1:0] fence_scope;
+      string what;
+      int done_before[SOURCES];
+      int last_owner;
+      bit high;
+      scope = (round % 2) ? SCOPE_DEVICE : SCOPE_WORKGROUP;
+      fence_scope = (round % 2) ? SCOPE_SYSTEM : SCOPE_DEVICE;
+      high = (round / 2) % 2;
+      last_owner = (round / 2 + SOURCES - 1) % SOURCES;
+      what = $sformatf("record_owners round %0d on bank %0d", round, bank);
+      l2_mode[bank] = L2_READY;
+
+      // Allocate one line for each owner, the last owner's line last
+      if (high) begin
+        for (int i = 0; i < LINES / 2; i++) begin
+          send(0, fixed_store(bank, next_line(), i % 4, last_owner, '1));
+        end
+      end
+      for (int r = 0; r < SOURCES; r++) begin
+        int owner;
+        owner = (r + round / 2) % SOURCES;
+        owned[owner] = fixed_store(bank, next_line(), r % 4, owner, 32'h0000_00ff, scope);
+        if (owner != last_owner) begin
+          send(0, owned[owner]);
+        end
+      end
+      wait_quiet();
+      if (high) begin
+        fence_and_wait(1, last_owner, SCOPE_DEVICE, what);
+      end
+      send(0, owned[last_owner]);
+      wait_quiet();
+
+      // Pass every line to the next source with the L2 stopped
+      l2_mode[bank] = L2_LOW;
+      for (int r = 0; r < SOURCES; r++) begin
+        int owner;
+        owner = (r + round / 2) % SOURCES;
+        send(0, make_store(owned[owner].addr, 4'((owner + 1) % SOURCES), SCOPE_SYSTEM, 32'h0000_ff00,
+                           random_data()));
+      end
+      wait_quiet(200);
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        done_before[owner] = u_scoreboard.done_count[owner];
+        send(owner % 2, make_fence(4'(owner), fence_scope));
+      end
+      tick(30);
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        if (u_scoreboard.done_count[owner] != done_before[owner]) begin
+          fail($sformatf("%s: fence of source %0d done while its record waited", what, owner));
+        end
+      end
+
+      // Let the L2 take the lines
+      l2_mode[bank] = L2_READY;
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        wait_fence(owner, done_before[owner], FENCE_WAIT_LIMIT, what);
+      end
+      wait_quiet();
+      tick(ACCEPT_WAIT);
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        expect_fence_latency(owner, FENCE_AFTER_DRAIN, $sformatf("%s, source %0d", what, owner));
+      end
+    end
+    set_control(bank, WATERMARK_RESET, 1'b0);
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "record_owners: bank empty");
   endtask
 
   // Keep neighbouring lines in conflict while the next conflict line waits
@@ -2312,6 +2413,7 @@ module sortie_sb_tb;
       case_every_record(bank);
       case_conflict_rotation(bank);
     end
+    case_record_owners(2);
     expect_drained_status();
   endtask
 
