@@ -1395,7 +1395,12 @@ run is selected by ``+test=NAME``.
    * - ``test=polling``
      - A producer and a consumer that polls one bank with a probe every
        cycle, and fences under floods of probes and of stores to the sectors
-       being drained.
+       being drained. Then case ``drain_wait_period`` runs on every bank. A
+       fenced line of four sectors drains while the bank takes a probe of
+       another buffered line every cycle, and its sectors must reach the L2
+       exactly 9 cycles apart. Drain-wait is registered at the end of the
+       fourth refused cycle and the free cycle reaches the read port 4 edges
+       later, so the drain reads in every ninth cycle.
    * - ``test=resets``
      - Each reset alone and both together, in mid-traffic and on a quiet
        block, at the minimum length, with requests and a ring write driven

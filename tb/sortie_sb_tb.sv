@@ -3145,6 +3145,69 @@ module sortie_sb_tb;
     set_control(bank, WATERMARK_RESET, 1'b0);
   endtask
 
+  // Drain a fenced line under a probe every cycle
+  // The probes read a buffered sector of another line, so each takes the read
+  // port and refuses the drain. Drain-wait is registered at the edge that
+  // ends the fourth refused cycle, and the free cycle reaches the read port
+  // 4 edges later, so the drain reads in every ninth cycle and the line's
+  // sectors must reach the L2 exactly 9 cycles apart.
+  task automatic case_drain_wait_period(int bank);
+    request_t target;
+    bit flood_stop;
+    string what;
+    int done_before;
+    int line;
+    int mark;
+    what = $sformatf("drain_wait_period on bank %0d", bank);
+    $display("PROGRESS cycle %0d: case %s", now(), what);
+    l2_mode[bank] = L2_READY;
+    set_control(bank, 63, 1'b0);
+    line = next_line();
+    for (int sector = 0; sector < 4; sector++) begin
+      send(0, fixed_store(bank, line, sector, 4, '1));
+    end
+    target = fixed_store(bank, next_line(), 2, 6, '1);
+    send(1, target);
+    wait_quiet();
+    mark = transfer_mark(bank);
+    flood_stop = 0;
+    fork
+      begin
+        while (!flood_stop) begin
+          for (int port = 0; port < 2; port++) begin
+            while (request_queue[port].size() < 4) begin
+              send(port, make_probe(target.addr, 4'd11));
+            end
+          end
+          tick();
+        end
+      end
+      begin
+        tick(20);
+        done_before = u_scoreboard.done_count[4];
+        send(0, make_fence(4'd4, SCOPE_DEVICE));
+        wait_fence(4, done_before, FENCE_WAIT_LIMIT, what);
+        flood_stop = 1;
+      end
+    join
+    request_queue[0].delete();
+    request_queue[1].delete();
+    wait_quiet();
+    if (transfer_mark(bank) - mark != 4) begin
+      fail($sformatf("%s: %0d transfers, expected the 4 sectors of the fenced line", what, transfer_mark(bank) - mark));
+    end else begin
+      for (int i = mark + 1; i < mark + 4; i++) begin
+        longint gap;
+        gap = u_scoreboard.bank_transfer_edges[bank][i] - u_scoreboard.bank_transfer_edges[bank][i - 1];
+        if (gap != 9) begin
+          fail($sformatf("%s: sectors %0d and %0d of the line reached the L2 %0d cycles apart, expected 9", what,
+                         i - mark - 1, i - mark, gap));
+        end
+      end
+    end
+    set_control(bank, WATERMARK_RESET, 1'b0);
+  endtask
+
   // Fence a line while another source alternates stores to its drained sectors with probes
   task automatic case_store_flood();
     bit flood_stop;
@@ -3254,6 +3317,9 @@ module sortie_sb_tb;
     // Run the directed flood cases on empty banks
     case_probe_flood();
     case_store_flood();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      case_drain_wait_period(bank);
+    end
     flush_and_check();
   endtask
 
