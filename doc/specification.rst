@@ -1411,7 +1411,10 @@ run is selected by ``+test=NAME``.
        after each reset.
        The crossbar model's own logic is then released up to 3 cycles before
        and up to 12 cycles after the block, and each reset is asserted just
-       before a core edge at 14 phases of the ring clock. Both resets are
+       before a core edge at 14 phases of the ring clock. Stores that arrive
+       during each of those ring resets must stay buffered under the reset
+       watermark after the release, since the core's copy of CONTROL must
+       not return to its value from before the reset. Both resets are
        last applied in test mode, where the synchronizers pass the reset
        pins straight through. The first request credit must then come 2
        edges after the release instead of 4, and a store, its probe and a

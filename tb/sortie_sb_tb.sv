@@ -3494,7 +3494,9 @@ module sortie_sb_tb;
   // Reset one domain just before a core clock edge, after CONTROL has reached the core
   // Bank 6 keeps 3 lines under watermark 3. After the reset its CONTROL, every
   // STATUS and the lines that 6 new stores leave show whether CONTROL was
-  // corrupted or reloaded with a stale value.
+  // corrupted or reloaded with a stale value. The stores of a ring round
+  // arrive during the reset, once the core's copy is back at its reset
+  // value, so that a stale watermark after the release would drain them.
   task automatic case_reset_before_core_edge();
     logic [31:0] status_before[$];
     logic [31:0] values[$];
@@ -3524,11 +3526,19 @@ module sortie_sb_tb;
         repeat (phase + 1) @(posedge core_clk);
         early = real'($urandom_range(20, 200)) / 1000.0;
         #(core_period - early);
-        if (ring) ring_rst_n = 1'b0;
-        else core_rst_n = 1'b0;
-        #(40.0 + real'($urandom_range(0, 5000)) / 1000.0);
-        if (ring) ring_rst_n = 1'b1;
-        else core_rst_n = 1'b1;
+        if (ring) begin
+          ring_rst_n = 1'b0;
+          #10.0;
+          for (int i = 0; i < 2 * watermark; i++) begin
+            send(0, fixed_store(bank, next_line(), 0, 14, '1));
+          end
+          #(30.0 + real'($urandom_range(0, 5000)) / 1000.0);
+          ring_rst_n = 1'b1;
+        end else begin
+          core_rst_n = 1'b0;
+          #(40.0 + real'($urandom_range(0, 5000)) / 1000.0);
+          core_rst_n = 1'b1;
+        end
         repeat (4 + 10) @(posedge ring_clk);
         tick();
 
@@ -3548,6 +3558,9 @@ module sortie_sb_tb;
         for (int node = 0; node < RING_NODES; node++) begin
           logic [31:0] expected;
           expected = ring ? status_before[node] : (node == TOP_NODE ? 32'h0001_0000 : 32'h0000_0c00);
+          if (ring && node == bank) begin
+            expected = (expected & ~32'h0000_003f) | 32'(3 * watermark);
+          end
           if (values[node] != expected) begin
             fail($sformatf("reset_before_core_edge: %s reset at phase %0d left node %0d STATUS at %08h, expected %08h",
                            ring ? "ring" : "core", phase, node, values[node], expected));
@@ -3555,8 +3568,10 @@ module sortie_sb_tb;
         end
 
         // Check the core's watermark through the lines that new stores leave
-        for (int i = 0; i < 2 * watermark; i++) begin
-          send(0, fixed_store(bank, next_line(), 0, 14, '1));
+        if (!ring) begin
+          for (int i = 0; i < 2 * watermark; i++) begin
+            send(0, fixed_store(bank, next_line(), 0, 14, '1));
+          end
         end
         wait_quiet();
         tick(100);
