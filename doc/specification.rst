@@ -1382,8 +1382,9 @@ run is selected by ``+test=NAME``.
          and lets new lines take the freed indices at the tail. Some of
          those lines are freed in turn, with the oldest line. When the
          watermark drops to 0, the lines left must reach the L2 in exactly
-         their allocation order, and a full bank of 30 lines is then
-         drained by age in exact order as well.
+         their allocation order. A full bank of 30 lines, of one to four
+         sectors below the store-hold, is then drained by age, and its
+         lines must reach the L2 in exact allocation order as well.
    * - ``test=backpressure``
      - Stores and probes to draining lines while L2 ready is held low for
        long stretches, then the directed drain cases.

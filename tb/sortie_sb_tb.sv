@@ -665,6 +665,31 @@ module sortie_sb_tb;
     end
   endfunction
 
+  // Check that a bank's lines reached the L2 in this order, by their first transfers
+  function automatic void expect_line_order(int bank, int mark, request_t lines[$], string what);
+    logic [32:0] seen[$];
+    for (int i = mark; i < u_scoreboard.bank_transfers[bank].size(); i++) begin
+      logic [32:0] line;
+      int found[$];
+      line = u_scoreboard.bank_transfers[bank][i][34:2];
+      found = seen.find_first_index(x) with (x == line);
+      if (found.size() == 0) begin
+        seen.push_back(line);
+      end
+    end
+    if (seen.size() != lines.size()) begin
+      fail($sformatf("%s: bank %0d drained %0d lines, expected %0d", what, bank, seen.size(), lines.size()));
+      return;
+    end
+    foreach (lines[i]) begin
+      if (seen[i] != lines[i].addr[39:7]) begin
+        fail($sformatf("%s: bank %0d drained line %09h in place %0d, expected %09h", what, bank, seen[i], i,
+                       lines[i].addr[39:7]));
+        return;
+      end
+    end
+  endfunction
+
   // Send a fence and wait for its done bit
   task automatic fence_and_wait(int port, int source, logic [1:0] scope, string what);
     int done_before;
@@ -851,13 +876,26 @@ module sortie_sb_tb;
     expect_transfers(bank, mark, sectors, 1, "age_reuse: watermark drain");
 
     // Fill every line again and drain all of them by age
+    // The lines below the store-hold take one to four sectors, so their
+    // sweeps end at uneven intervals. The last lines arrive one store each
+    // in the burst behind the hold.
     age.delete();
     sectors.delete();
     set_control(bank, 63, 1'b0);
     for (int i = 0; i < LINES; i++) begin
-      age.push_back(fixed_store(bank, next_line(), (i + 1) % 4, 14, '1));
-      send(0, age[i]);
-      sectors.push_back(age[i].addr[39:5]);
+      int line;
+      int count;
+      line = next_line();
+      count = i < LINES - HOLD_MARGIN ? i % 4 + 1 : 1;
+      for (int k = 0; k < count; k++) begin
+        request_t request;
+        request = fixed_store(bank, line, (i + 1 + k) % 4, 14, '1);
+        if (k == 0) begin
+          age.push_back(request);
+        end
+        send(0, request);
+        sectors.push_back(request.addr[39:5]);
+      end
     end
     wait_quiet();
     tick(20);
@@ -866,7 +904,8 @@ module sortie_sb_tb;
     set_control(bank, 0, 1'b0);
     wait_source_drained(14, 3000, "age_reuse");
     tick(ACCEPT_WAIT);
-    expect_transfers(bank, mark, sectors, 1, "age_reuse: drain of a full bank");
+    expect_transfers(bank, mark, sectors, 0, "age_reuse: drain of a full bank");
+    expect_line_order(bank, mark, age, "age_reuse: drain of a full bank");
     set_control(bank, WATERMARK_RESET, 1'b0);
     expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "age_reuse: bank empty at the end");
   endtask
