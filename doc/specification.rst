@@ -1281,7 +1281,10 @@ Verification
 The self-checking testbench drives the top from a crossbar model and eight L2
 slice models. Its scoreboard checks every response, drain transfer and fence
 completion against the stores it has seen, keeps an image of the L2 and
-compares it with the stores after a flush at the end of each run. The
+compares it with the stores after a flush at the end of each run. It takes a
+second copy of a sector only when a store reached the sector after the
+earlier copy was read, which it tells from the bytes that the earlier copy
+carried. The
 crossbar model uses the 2-cycle turnaround and the 12 response credits that
 the interface specification states, and is reset with ``core_rst_n``. Each
 run is selected by ``+test=NAME``.
@@ -1296,8 +1299,13 @@ run is selected by ``+test=NAME``.
      - Sustained traffic without bank conflicts. Prints
        ``FIGURE sustained_gbps`` and gives the activity for power.
    * - ``test=latency``
-     - Probes without contention at every bank and both ports, and fences
-       with acks at full rate, several completing in one cycle. Prints
+     - Case ``power_on_lines`` comes first, right after the power-on reset.
+       It stores twice, in two sectors, to every line index of every bank
+       before any drain, the five highest indices behind 25 lines of
+       another source that a fence frees first. Each sector must reach the
+       L2 exactly once. Then probes without contention at every bank and
+       both ports, and fences with acks at full rate, several completing in
+       one cycle. Prints
        ``FIGURE probe_latency_max``, ``FIGURE probe_latency_spread`` and
        ``FIGURE fence_latency_max``. Then the directed case below.
 
@@ -1342,12 +1350,21 @@ run is selected by ``+test=NAME``.
          L2 stopped. The fence of source 6 must wait until the L2 takes the
          line, and the fence of source 7 then finds nothing to drain.
        * ``every_record`` fills all 16 conflict records of the bank with the
-         L2 stopped. The earlier owner's fence must wait for every record
-         and complete once the L2 takes the lines.
+         L2 stopped, eight of an owner that stored at workgroup scope and
+         eight of one that stored at device scope. A device fence of the
+         first and a system fence of the second must each wait for their
+         own records and complete once the L2 takes the lines.
        * ``conflict_rotation`` has two sources store in turn to three lines
          while a third source's record waits on the next line, with the
          lines placed from index 0, 8, 16 and 22. The third source's fence
          must complete while the stores go on.
+
+       Case ``record_owners`` then runs on bank 2. In 32 rounds, record *r*
+       holds the counts of source (*r* + *n*) mod 16 alone, for each *n*
+       and for workgroup and device scope, with the lines at indices 0 to
+       15 or at 15 to 29 and 0. No fence may complete while the L2 is
+       stopped, and each must complete 4 edges after the L2 takes its
+       line.
    * - ``test=holds``
      - A bank filled with background draining off (it takes exactly 30
        stores to new lines), probes to the held bank, conflict records filled
@@ -1365,8 +1382,9 @@ run is selected by ``+test=NAME``.
          and lets new lines take the freed indices at the tail. Some of
          those lines are freed in turn, with the oldest line. When the
          watermark drops to 0, the lines left must reach the L2 in exactly
-         their allocation order, and a full bank of 30 lines is then
-         drained by age in exact order as well.
+         their allocation order. A full bank of 30 lines, of one to four
+         sectors below the store-hold, is then drained by age, and its
+         lines must reach the L2 in exact allocation order as well.
    * - ``test=backpressure``
      - Stores and probes to draining lines while L2 ready is held low for
        long stretches, then the directed drain cases.
@@ -1378,7 +1396,12 @@ run is selected by ``+test=NAME``.
    * - ``test=polling``
      - A producer and a consumer that polls one bank with a probe every
        cycle, and fences under floods of probes and of stores to the sectors
-       being drained.
+       being drained. Then case ``drain_wait_period`` runs on every bank. A
+       fenced line of four sectors drains while the bank takes a probe of
+       another buffered line every cycle, and its sectors must reach the L2
+       exactly 9 cycles apart. Drain-wait is registered at the end of the
+       fourth refused cycle and the free cycle reaches the read port 4 edges
+       later, so the drain reads in every ninth cycle.
    * - ``test=resets``
      - Each reset alone and both together, in mid-traffic and on a quiet
        block, at the minimum length, with requests and a ring write driven
@@ -1389,7 +1412,10 @@ run is selected by ``+test=NAME``.
        after each reset.
        The crossbar model's own logic is then released up to 3 cycles before
        and up to 12 cycles after the block, and each reset is asserted just
-       before a core edge at 14 phases of the ring clock. Both resets are
+       before a core edge at 14 phases of the ring clock. Stores that arrive
+       during each of those ring resets must stay buffered under the reset
+       watermark after the release, since the core's copy of CONTROL must
+       not return to its value from before the reset. Both resets are
        last applied in test mode, where the synchronizers pass the reset
        pins straight through. The first request credit must then come 2
        edges after the release instead of 4, and a store, its probe and a

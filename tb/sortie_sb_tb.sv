@@ -665,6 +665,31 @@ module sortie_sb_tb;
     end
   endfunction
 
+  // Check that a bank's lines reached the L2 in this order, by their first transfers
+  function automatic void expect_line_order(int bank, int mark, request_t lines[$], string what);
+    logic [32:0] seen[$];
+    for (int i = mark; i < u_scoreboard.bank_transfers[bank].size(); i++) begin
+      logic [32:0] line;
+      int found[$];
+      line = u_scoreboard.bank_transfers[bank][i][34:2];
+      found = seen.find_first_index(x) with (x == line);
+      if (found.size() == 0) begin
+        seen.push_back(line);
+      end
+    end
+    if (seen.size() != lines.size()) begin
+      fail($sformatf("%s: bank %0d drained %0d lines, expected %0d", what, bank, seen.size(), lines.size()));
+      return;
+    end
+    foreach (lines[i]) begin
+      if (seen[i] != lines[i].addr[39:7]) begin
+        fail($sformatf("%s: bank %0d drained line %09h in place %0d, expected %09h", what, bank, seen[i], i,
+                       lines[i].addr[39:7]));
+        return;
+      end
+    end
+  endfunction
+
   // Send a fence and wait for its done bit
   task automatic fence_and_wait(int port, int source, logic [1:0] scope, string what);
     int done_before;
@@ -851,13 +876,26 @@ module sortie_sb_tb;
     expect_transfers(bank, mark, sectors, 1, "age_reuse: watermark drain");
 
     // Fill every line again and drain all of them by age
+    // The lines below the store-hold take one to four sectors, so their
+    // sweeps end at uneven intervals. The last lines arrive one store each
+    // in the burst behind the hold.
     age.delete();
     sectors.delete();
     set_control(bank, 63, 1'b0);
     for (int i = 0; i < LINES; i++) begin
-      age.push_back(fixed_store(bank, next_line(), (i + 1) % 4, 14, '1));
-      send(0, age[i]);
-      sectors.push_back(age[i].addr[39:5]);
+      int line;
+      int count;
+      line = next_line();
+      count = i < LINES - HOLD_MARGIN ? i % 4 + 1 : 1;
+      for (int k = 0; k < count; k++) begin
+        request_t request;
+        request = fixed_store(bank, line, (i + 1 + k) % 4, 14, '1);
+        if (k == 0) begin
+          age.push_back(request);
+        end
+        send(0, request);
+        sectors.push_back(request.addr[39:5]);
+      end
     end
     wait_quiet();
     tick(20);
@@ -866,7 +904,8 @@ module sortie_sb_tb;
     set_control(bank, 0, 1'b0);
     wait_source_drained(14, 3000, "age_reuse");
     tick(ACCEPT_WAIT);
-    expect_transfers(bank, mark, sectors, 1, "age_reuse: drain of a full bank");
+    expect_transfers(bank, mark, sectors, 0, "age_reuse: drain of a full bank");
+    expect_line_order(bank, mark, age, "age_reuse: drain of a full bank");
     set_control(bank, WATERMARK_RESET, 1'b0);
     expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "age_reuse: bank empty at the end");
   endtask
@@ -964,25 +1003,33 @@ module sortie_sb_tb;
   endtask
 
   // Use every conflict record of a bank
-  // With the L2 stopped, another source stores to each of 16 lines of one
-  // owner in a burst, which fills the records to 16 behind the store-hold.
-  // The owner's fence must then wait for every record and complete once
-  // the L2 takes the lines.
+  // With the L2 stopped, another source stores to each of 16 lines in a
+  // burst, which fills the records to 16 behind the store-hold. The first
+  // eight lines belong to one owner, stored at workgroup scope, and the last
+  // eight to a second owner, stored at device scope. A device fence of the
+  // first owner and a system fence of the second must each wait for their
+  // own records and complete once the L2 takes the lines.
   task automatic case_every_record(int bank);
     request_t owned[$];
     request_t taken[$];
     logic [34:0] sectors[$];
-    int done_before;
+    int owners[2];
+    logic [1:0] owner_scopes[2];
+    logic [1:0] fence_scopes[2];
+    int done_before[2];
     int mark;
-    int owner;
     int taker;
-    owner = 11;
+    owners = '{11, 10};
+    owner_scopes = '{SCOPE_WORKGROUP, SCOPE_DEVICE};
+    fence_scopes = '{SCOPE_DEVICE, SCOPE_SYSTEM};
     taker = 12;
     $display("PROGRESS cycle %0d: case every_record on bank %0d", now(), bank);
     l2_mode[bank] = L2_READY;
     set_control(bank, 63, 1'b0);
     for (int i = 0; i < CONFLICTS; i++) begin
-      owned.push_back(fixed_store(bank, next_line(), i % 4, owner, 32'h0000_ffff));
+      int half;
+      half = i / (CONFLICTS / 2);
+      owned.push_back(fixed_store(bank, next_line(), i % 4, owners[half], 32'h0000_ffff, owner_scopes[half]));
       send(0, owned[i]);
     end
     wait_quiet();
@@ -994,14 +1041,23 @@ module sortie_sb_tb;
     end
     wait_quiet(200);
     expect_status(bank, 32'h0000_0100, 32'h0000_0100, "every_record: records full");
-    done_before = u_scoreboard.done_count[owner];
-    send(1, make_fence(4'(owner), SCOPE_DEVICE));
+
+    // Fence both owners while the L2 is stopped
+    for (int owner = 0; owner < 2; owner++) begin
+      done_before[owner] = u_scoreboard.done_count[owners[owner]];
+      send(1, make_fence(4'(owners[owner]), fence_scopes[owner]));
+    end
     tick(20);
-    if (u_scoreboard.done_count[owner] != done_before) begin
-      fail($sformatf("every_record: fence of the owner done on bank %0d while its records waited", bank));
+    for (int owner = 0; owner < 2; owner++) begin
+      if (u_scoreboard.done_count[owners[owner]] != done_before[owner]) begin
+        fail($sformatf("every_record: fence of owner %0d done on bank %0d while its records waited", owners[owner],
+                       bank));
+      end
     end
     l2_mode[bank] = L2_READY;
-    wait_fence(owner, done_before, FENCE_WAIT_LIMIT, "every_record");
+    for (int owner = 0; owner < 2; owner++) begin
+      wait_fence(owners[owner], done_before[owner], FENCE_WAIT_LIMIT, "every_record");
+    end
     tick(ACCEPT_WAIT);
     foreach (owned[i]) begin
       sectors.push_back(owned[i].addr[39:5]);
@@ -1011,6 +1067,90 @@ module sortie_sb_tb;
     expect_fence_latency(taker, FENCE_ALONE, "every_record: new owner");
     set_control(bank, WATERMARK_RESET, 1'b0);
     expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "every_record: bank empty");
+  endtask
+
+  // Give every conflict record each earlier owner and scope in turn
+  // In each round the 16 sources own one line each, and another source
+  // stores at system scope to each line with the L2 stopped, so that record
+  // r holds the counts of owner (r + round) % 16 alone. No fence waits for
+  // a system store, so each owner's fence waits for its own record only. No
+  // fence may complete while the L2 is stopped, and each must complete 4
+  // edges after the L2 takes its line. Rounds take workgroup and device
+  // scope in turn. Every other pair of rounds places the lines at indices 15
+  // to 29 and 0, behind 15 lines of the last owner that its fence frees
+  // before that owner's own line is stored.
+  task automatic case_record_owners(int bank);
+    $display("PROGRESS cycle %0d: case record_owners on bank %0d", now(), bank);
+    set_control(bank, 63, 1'b0);
+    for (int round = 0; round < 2 * SOURCES; round++) begin
+      request_t owned[SOURCES];
+      logic [1:0] scope;
+      logic [1:0] fence_scope;
+      string what;
+      int done_before[SOURCES];
+      int last_owner;
+      bit high;
+      scope = (round % 2) ? SCOPE_DEVICE : SCOPE_WORKGROUP;
+      fence_scope = (round % 2) ? SCOPE_SYSTEM : SCOPE_DEVICE;
+      high = (round / 2) % 2;
+      last_owner = (round / 2 + SOURCES - 1) % SOURCES;
+      what = $sformatf("record_owners round %0d on bank %0d", round, bank);
+      l2_mode[bank] = L2_READY;
+
+      // Allocate one line for each owner, the last owner's line last
+      if (high) begin
+        for (int i = 0; i < LINES / 2; i++) begin
+          send(0, fixed_store(bank, next_line(), i % 4, last_owner, '1));
+        end
+      end
+      for (int r = 0; r < SOURCES; r++) begin
+        int owner;
+        owner = (r + round / 2) % SOURCES;
+        owned[owner] = fixed_store(bank, next_line(), r % 4, owner, 32'h0000_00ff, scope);
+        if (owner != last_owner) begin
+          send(0, owned[owner]);
+        end
+      end
+      wait_quiet();
+      if (high) begin
+        fence_and_wait(1, last_owner, SCOPE_DEVICE, what);
+      end
+      send(0, owned[last_owner]);
+      wait_quiet();
+
+      // Pass every line to the next source with the L2 stopped
+      l2_mode[bank] = L2_LOW;
+      for (int r = 0; r < SOURCES; r++) begin
+        int owner;
+        owner = (r + round / 2) % SOURCES;
+        send(0, make_store(owned[owner].addr, 4'((owner + 1) % SOURCES), SCOPE_SYSTEM, 32'h0000_ff00,
+                           random_data()));
+      end
+      wait_quiet(200);
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        done_before[owner] = u_scoreboard.done_count[owner];
+        send(owner % 2, make_fence(4'(owner), fence_scope));
+      end
+      tick(30);
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        if (u_scoreboard.done_count[owner] != done_before[owner]) begin
+          fail($sformatf("%s: fence of source %0d done while its record waited", what, owner));
+        end
+      end
+
+      // Let the L2 take the lines
+      l2_mode[bank] = L2_READY;
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        wait_fence(owner, done_before[owner], FENCE_WAIT_LIMIT, what);
+      end
+      wait_quiet();
+      tick(ACCEPT_WAIT);
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        expect_fence_latency(owner, FENCE_AFTER_DRAIN, $sformatf("%s, source %0d", what, owner));
+      end
+    end
+    set_control(bank, WATERMARK_RESET, 1'b0);
+    expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "record_owners: bank empty");
   endtask
 
   // Keep neighbouring lines in conflict while the next conflict line waits
@@ -1395,7 +1535,89 @@ module sortie_sb_tb;
   endtask
 
   // Probe and fence latency
+  // Store twice to every line index of every bank right after power-on
+  // The registers start from random contents, and the reset must leave every
+  // line's state clear. Each line takes its second store in another sector
+  // before any drain, so each sector must reach the L2 exactly once. The
+  // five highest indices are reached in the burst behind 25 lines of another
+  // source, which a fence frees before the second stores.
+  task automatic case_power_on_lines();
+    request_t stores[BANKS][$];
+    logic [34:0] sectors[$];
+    int low_lines;
+    int marks[BANKS];
+    int source;
+    int filler;
+    low_lines = LINES - HOLD_MARGIN;
+    source = 9;
+    filler = 10;
+    $display("PROGRESS cycle %0d: case power_on_lines", now());
+    set_control_all(63, 1'b0);
+
+    // Store twice to the low indices of every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      marks[bank] = transfer_mark(bank);
+    end
+    for (int i = 0; i < low_lines; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int line;
+        line = next_line();
+        for (int k = 0; k < 2; k++) begin
+          stores[bank].push_back(fixed_store(bank, line, (i + k) % 4, source, '1));
+          send(bank % 2, stores[bank][stores[bank].size() - 1]);
+        end
+      end
+    end
+    wait_quiet();
+    fence_and_wait(0, source, SCOPE_DEVICE, "power_on_lines");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sectors.delete();
+      foreach (stores[bank][i]) begin
+        sectors.push_back(stores[bank][i].addr[39:5]);
+      end
+      expect_transfers(bank, marks[bank], sectors, 0, "power_on_lines: low indices");
+      stores[bank].delete();
+    end
+
+    // Reach the high indices of each bank behind lines of another source
+    for (int bank = 0; bank < BANKS; bank++) begin
+      request_t fillers[$];
+      int mark;
+      mark = transfer_mark(bank);
+      for (int i = 0; i < low_lines; i++) begin
+        fillers.push_back(fixed_store(bank, next_line(), i % 4, filler, '1));
+        send(0, fillers[i]);
+      end
+      for (int i = low_lines; i < LINES; i++) begin
+        stores[bank].push_back(fixed_store(bank, next_line(), i % 4, source, '1));
+        send(0, stores[bank][stores[bank].size() - 1]);
+      end
+      wait_quiet();
+      fence_and_wait(1, filler, SCOPE_DEVICE, "power_on_lines");
+      for (int i = 0; i < LINES - low_lines; i++) begin
+        request_t hit;
+        hit = fixed_store(bank, 0, 0, source, '1);
+        hit.addr = stores[bank][i].addr;
+        hit.addr[6:5] = stores[bank][i].addr[6:5] + 2'd1;
+        stores[bank].push_back(hit);
+        send(0, hit);
+      end
+      wait_quiet();
+      fence_and_wait(1, source, SCOPE_DEVICE, "power_on_lines");
+      sectors.delete();
+      foreach (fillers[i]) begin
+        sectors.push_back(fillers[i].addr[39:5]);
+      end
+      foreach (stores[bank][i]) begin
+        sectors.push_back(stores[bank][i].addr[39:5]);
+      end
+      expect_transfers(bank, mark, sectors, 0, "power_on_lines: high indices");
+    end
+    set_control_all(WATERMARK_RESET, 1'b0);
+  endtask
+
   task automatic test_latency();
+    longint operations_before;
     int latency_max;
     int latency_min;
     int group_done[$];
@@ -1403,6 +1625,7 @@ module sortie_sb_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       l2_mode[bank] = L2_READY;
     end
+    case_power_on_lines();
 
     // Measure probes one at a time at every bank from both ports
     u_scoreboard.clear_latency();
@@ -1487,6 +1710,7 @@ module sortie_sb_tb;
       send(source % 2, store(source, 120 + source, 0, source));
     end
     wait_quiet();
+    operations_before = u_scoreboard.accepted_operations;
     fork
       begin
         for (int pair = 0; pair < 140; pair++) begin
@@ -1502,7 +1726,7 @@ module sortie_sb_tb;
         end
       end
       begin
-        wait (u_scoreboard.accepted_operations > 200);
+        wait (u_scoreboard.accepted_operations > operations_before + 120);
         tick(30);
         for (int source = 0; source < 8; source++) begin
           if (u_scoreboard.pending_fence[source % 2][source].size() != 1) begin
@@ -2228,6 +2452,7 @@ module sortie_sb_tb;
       case_every_record(bank);
       case_conflict_rotation(bank);
     end
+    case_record_owners(2);
     expect_drained_status();
   endtask
 
@@ -2959,6 +3184,69 @@ module sortie_sb_tb;
     set_control(bank, WATERMARK_RESET, 1'b0);
   endtask
 
+  // Drain a fenced line under a probe every cycle
+  // The probes read a buffered sector of another line, so each takes the read
+  // port and refuses the drain. Drain-wait is registered at the edge that
+  // ends the fourth refused cycle, and the free cycle reaches the read port
+  // 4 edges later, so the drain reads in every ninth cycle and the line's
+  // sectors must reach the L2 exactly 9 cycles apart.
+  task automatic case_drain_wait_period(int bank);
+    request_t target;
+    bit flood_stop;
+    string what;
+    int done_before;
+    int line;
+    int mark;
+    what = $sformatf("drain_wait_period on bank %0d", bank);
+    $display("PROGRESS cycle %0d: case %s", now(), what);
+    l2_mode[bank] = L2_READY;
+    set_control(bank, 63, 1'b0);
+    line = next_line();
+    for (int sector = 0; sector < 4; sector++) begin
+      send(0, fixed_store(bank, line, sector, 4, '1));
+    end
+    target = fixed_store(bank, next_line(), 2, 6, '1);
+    send(1, target);
+    wait_quiet();
+    mark = transfer_mark(bank);
+    flood_stop = 0;
+    fork
+      begin
+        while (!flood_stop) begin
+          for (int port = 0; port < 2; port++) begin
+            while (request_queue[port].size() < 4) begin
+              send(port, make_probe(target.addr, 4'd11));
+            end
+          end
+          tick();
+        end
+      end
+      begin
+        tick(20);
+        done_before = u_scoreboard.done_count[4];
+        send(0, make_fence(4'd4, SCOPE_DEVICE));
+        wait_fence(4, done_before, FENCE_WAIT_LIMIT, what);
+        flood_stop = 1;
+      end
+    join
+    request_queue[0].delete();
+    request_queue[1].delete();
+    wait_quiet();
+    if (transfer_mark(bank) - mark != 4) begin
+      fail($sformatf("%s: %0d transfers, expected the 4 sectors of the fenced line", what, transfer_mark(bank) - mark));
+    end else begin
+      for (int i = mark + 1; i < mark + 4; i++) begin
+        longint gap;
+        gap = u_scoreboard.bank_transfer_edges[bank][i] - u_scoreboard.bank_transfer_edges[bank][i - 1];
+        if (gap != 9) begin
+          fail($sformatf("%s: sectors %0d and %0d of the line reached the L2 %0d cycles apart, expected 9", what,
+                         i - mark - 1, i - mark, gap));
+        end
+      end
+    end
+    set_control(bank, WATERMARK_RESET, 1'b0);
+  endtask
+
   // Fence a line while another source alternates stores to its drained sectors with probes
   task automatic case_store_flood();
     bit flood_stop;
@@ -3068,6 +3356,9 @@ module sortie_sb_tb;
     // Run the directed flood cases on empty banks
     case_probe_flood();
     case_store_flood();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      case_drain_wait_period(bank);
+    end
     flush_and_check();
   endtask
 
@@ -3242,7 +3533,9 @@ module sortie_sb_tb;
   // Reset one domain just before a core clock edge, after CONTROL has reached the core
   // Bank 6 keeps 3 lines under watermark 3. After the reset its CONTROL, every
   // STATUS and the lines that 6 new stores leave show whether CONTROL was
-  // corrupted or reloaded with a stale value.
+  // corrupted or reloaded with a stale value. The stores of a ring round
+  // arrive during the reset, once the core's copy is back at its reset
+  // value, so that a stale watermark after the release would drain them.
   task automatic case_reset_before_core_edge();
     logic [31:0] status_before[$];
     logic [31:0] values[$];
@@ -3272,11 +3565,19 @@ module sortie_sb_tb;
         repeat (phase + 1) @(posedge core_clk);
         early = real'($urandom_range(20, 200)) / 1000.0;
         #(core_period - early);
-        if (ring) ring_rst_n = 1'b0;
-        else core_rst_n = 1'b0;
-        #(40.0 + real'($urandom_range(0, 5000)) / 1000.0);
-        if (ring) ring_rst_n = 1'b1;
-        else core_rst_n = 1'b1;
+        if (ring) begin
+          ring_rst_n = 1'b0;
+          #10.0;
+          for (int i = 0; i < 2 * watermark; i++) begin
+            send(0, fixed_store(bank, next_line(), 0, 14, '1));
+          end
+          #(30.0 + real'($urandom_range(0, 5000)) / 1000.0);
+          ring_rst_n = 1'b1;
+        end else begin
+          core_rst_n = 1'b0;
+          #(40.0 + real'($urandom_range(0, 5000)) / 1000.0);
+          core_rst_n = 1'b1;
+        end
         repeat (4 + 10) @(posedge ring_clk);
         tick();
 
@@ -3296,6 +3597,9 @@ module sortie_sb_tb;
         for (int node = 0; node < RING_NODES; node++) begin
           logic [31:0] expected;
           expected = ring ? status_before[node] : (node == TOP_NODE ? 32'h0001_0000 : 32'h0000_0c00);
+          if (ring && node == bank) begin
+            expected = (expected & ~32'h0000_003f) | 32'(3 * watermark);
+          end
           if (values[node] != expected) begin
             fail($sformatf("reset_before_core_edge: %s reset at phase %0d left node %0d STATUS at %08h, expected %08h",
                            ring ? "ring" : "core", phase, node, values[node], expected));
@@ -3303,8 +3607,10 @@ module sortie_sb_tb;
         end
 
         // Check the core's watermark through the lines that new stores leave
-        for (int i = 0; i < 2 * watermark; i++) begin
-          send(0, fixed_store(bank, next_line(), 0, 14, '1));
+        if (!ring) begin
+          for (int i = 0; i < 2 * watermark; i++) begin
+            send(0, fixed_store(bank, next_line(), 0, 14, '1));
+          end
         end
         wait_quiet();
         tick(100);
