@@ -477,6 +477,6 @@ The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
 release in `r05 <r05-drain-rate.rst>`_, the later mutant and coverage runs
 in `r06 <r06-mutants.rst>`_, and the answers to the survivors of the r17
-and r18 draws in `r20 <r20-mutant-survivors.rst>`_.
+and r18 draws in `r22 <r22-mutant-survivors.rst>`_.
 
 The RTL is frozen at commit d034095.

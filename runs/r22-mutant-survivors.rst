@@ -1,4 +1,4 @@
-r20: the mutant survivors of r17 and r18
+r22: the mutant survivors of r17 and r18
 ========================================
 
 The sign-off runs of r17 (bank) and r18 (top) passed the mutant bars with

@@ -53,7 +53,7 @@ commit 654a02b, which records r18) passed all 14 steps in 1,554 s.
 | SLVT share | <= 25% of cells | bank 10.85%, top 0.66% | r18 |
 | Channels between partitions | <= 12 um | 11.976 um | r17 |
 | Outline | strip about 5:1 | bank 70.584 x 142.020 um (10,024 um2); strip 748.536 x 153.630 um (115,000 um2, 4.87:1) | r17 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | the r17 and r18 sign-off draws, run again with the sharper testbench: bank 29 of 30 and 19 of 20 (96.7%, 95%), top 27 of 30 and 16 of 20 (90%, 80%); r17 and r18 caught 90% (85%) and 86.7% (75%) | r20 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | the r17 and r18 sign-off draws, run again with the sharper testbench: bank 29 of 30 and 19 of 20 (96.7%, 95%), top 27 of 30 and 16 of 20 (90%, 80%); r17 and r18 caught 90% (85%) and 86.7% (75%) | r22 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | runs/r06 |
 | Static IR drop | <= 3% per rail (1.0% bank, 2.0% top) | bank 0.37% (2.61 mV, r17); top 2.65% VDD (18.5 mV) and 2.11% VSS (14.8 mV) in the sign-off command, pending against the tool; 1.04% VDD (7.27 mV) and 1.00% VSS (7.00 mV) in `make check-ir-spread` | r18 |
 | Scan shift through every chain | every chain flushes | pass, 4 bank chains and 8 top chains | r18 |
@@ -172,7 +172,7 @@ Open, in the order they will be taken:
 * The bank's 84-load lane-match net (one BUFx8) still takes about 94 ps of
   wire to its far load; it meets timing, but wants a buffer tree at
   placement.
-* Mutant survivors, each listed with its reason in `runs/r20-mutant-survivors.rst`:
+* Mutant survivors, each listed with its reason in `runs/r22-mutant-survivors.rst`:
   2 of the bank's 50 mutants and 7 of the top's. Bank mutant 5 shows
   only in the drained bit of STATUS, and only in states that would take a
   ring read for each record and source. The top's two mutants of the drain
