@@ -916,7 +916,13 @@ clock pins that it feeds, at the banks' centers (x = 39, 117, 195 and
 273 um). The east side is the mirror image about x = 356 um, so all eight
 pins see the same delay. Each partition builds its own tree from its pin. The
 top's own registers are clocked at the mean arrival of the partitions'
-registers.
+registers, at SS and at FF alike. A partition pin's path is mostly long wire
+and the top's tree mostly cells, and the two scale apart between corners, so
+the top's tree is fed through a copy of one pin's branch: the same buffers,
+each driving the same length of wire along the north band, then a port
+buffer like the partition's own. Buffers ahead of the trunks then set the
+difference between the corners, and the copy's wire length sets the mean.
+The ring clock's top registers are fed the same way from the ring's root.
 
 ``ring_clk`` and ``ring_rst_n`` enter at the west edge with the ring input
 and run along the south band to each partition's ring clock pin and to the
