@@ -20,7 +20,7 @@ puts "ir_spread: $bank_mw mW in each bank"
 
 # Collect bump feed points
 if {$sources_file eq ""} {
-  set bump_text [exec python3 scripts/bump_points.py]
+  set bump_text [exec python3 scripts/bump_points.py [file dirname $::env(IR_ODB)]/floorplan.rpt]
 } else {
   set bump_text [exec cat $sources_file]
 }
