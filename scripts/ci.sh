@@ -30,10 +30,10 @@ step bank-design signoff run signoff/sb_bank.toml -j "${threads}" --out build/ci
 step reset-check make check-reset
 step reset-check-fails make check-reset-bad
 
-# Place the bank partition, and show the floorplan check failing once
-# The check itself runs in make signoff, since the placed bank's
-# utilization (57.3% with its port buffers) misses the 54% target.
+# Place the bank partition, hold it to the floorplan and scan targets, and
+# show the floorplan check failing once
 step bank-place make place-sb_bank THREADS="${threads}"
+step floorplan-check make check-floorplan-sb_bank THREADS="${threads}"
 step floorplan-check-fails make check-floorplan-bad
 
 # Shift through every chain of the placed bank, and show the checks failing once
