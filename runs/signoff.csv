@@ -5,35 +5,35 @@ sb_bank,bench_fence_latency_max,5
 sb_bank,bench_probe_latency_max,8
 sb_bank,bench_probe_latency_spread,0
 sb_bank,bench_sustained_gbps,64
-sb_bank,cell_area_um2,4312.92
-sb_bank,core_area_um2,9561.39
-sb_bank,die_area_um2,10024.3
+sb_bank,cell_area_um2,4238.83
+sb_bank,core_area_um2,10133.6
+sb_bank,die_area_um2,10604.7
 sb_bank,excepted_endpoints,428
 sb_bank,exceptions,20
-sb_bank,hold_slack_ns,0.011598
+sb_bank,hold_slack_ns,0.012371
 sb_bank,max_delays_ns,1
 sb_bank,period_ns,1
-sb_bank,power_mw,51.0669
-sb_bank,setup_slack_ns,0.006602
+sb_bank,power_mw,50.9538
+sb_bank,setup_slack_ns,0.00052
 sb_bank,synth_cells,24080
 sb_bank,timed_endpoints,20849
-sb_bank,wire_length_um,256069
+sb_bank,wire_length_um,252270
 sortie_sb,bench_cycles,8083
 sortie_sb,bench_drain_sectors_per_cycle,1
 sortie_sb,bench_fence_latency_max,5
 sortie_sb,bench_probe_latency_max,8
 sortie_sb,bench_probe_latency_spread,0
 sortie_sb,bench_sustained_gbps,64
-sortie_sb,cell_area_um2,6643.81
-sortie_sb,core_area_um2,114587
-sortie_sb,die_area_um2,114998
+sortie_sb,cell_area_um2,6666.82
+sortie_sb,core_area_um2,120156
+sortie_sb,die_area_um2,120572
 sortie_sb,excepted_endpoints,114
 sortie_sb,exceptions,15
-sortie_sb,hold_slack_ns,-0.000769
+sortie_sb,hold_slack_ns,0.005003
 sortie_sb,max_delays_ns,5
 sortie_sb,period_ns,1
-sortie_sb,power_mw,216.06
-sortie_sb,setup_slack_ns,0.033739
+sortie_sb,power_mw,216.311
+sortie_sb,setup_slack_ns,0.044939
 sortie_sb,synth_cells,20232
 sortie_sb,timed_endpoints,52008
-sortie_sb,wire_length_um,1.20701e+06
+sortie_sb,wire_length_um,1.22855e+06
