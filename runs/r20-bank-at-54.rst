@@ -117,7 +117,42 @@ so the lane paths gained little: the worst setup at sign-off is +0.52 ps
 Sign-off of run r21
 -------------------
 
-RESULTS
+``signoff run signoff/sb_bank.toml -j 4 --record``, with the testbench of
+run r22: **SIGNOFF PASS**, 28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable. An earlier full run with the
+testbench before run r22 had also ended SIGNOFF PASS.
+
+::
+
+   figures: ... die_area_um2=10605 cell_area_um2=4238.8 power_mw=50.954
+            setup_slack_ns=0.00052 hold_slack_ns=0.012371
+   SIGNOFF PASS sb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +0.52 ps
+     - +57.2 ps
+     - +73.7 ps
+   * - func and shift hold
+     - +21.0 ps
+     - +19.2 ps
+     - +12.4 ps
+   * - shift setup
+     - +252.2 ps
+     - +432.7 ps
+     - +531.5 ps
+
+IR 0.37% on VDD and 0.40% on VSS against the partition's 0.5%. DRC found no
+marker beyond the stock blocks' classes in 36 of 120 windows. Mutants 29 of
+30 and 19 of 20 in control logic. Power 50.95 mW. The floorplan check
+passes every item, with 53.41% placed, and the layout figures give 10.71%
+SLVT.
 
 Not checked here
 ----------------

@@ -472,6 +472,56 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 28,859
      - 10,605 die
+   * - `r20 <r20-bank-at-54.rst>`_
+     - sb_bank
+     - place (wide nets as trees)
+     - -0.0051
+     - -0.3015
+     - +0.0086
+     - not reported
+     - not routed
+     - 27,201
+     - 10,605 die
+   * - `r20 <r20-bank-at-54.rst>`_
+     - sb_bank
+     - route, ECO, final, sign-off slack
+     - -0.0011
+     - -0.0011
+     - +0.0195
+     - 0
+     - 0
+     - 28,994
+     - 10,605 die
+   * - `r21 <r20-bank-at-54.rst>`_
+     - sb_bank
+     - ECO (sizing 6 ps over), final, sign-off
+     - +0.0005
+     - 0
+     - +0.0210
+     - 0
+     - 0
+     - 28,994
+     - 10,605 die
+   * - `r21 <r21-top-on-new-outline.rst>`_
+     - sortie_sb
+     - route (global, repaired)
+     - +0.0330
+     - 0
+     - +0.0211
+     - 59
+     - 0
+     - 36,585
+     - 120,572 die
+   * - `r21 <r21-top-on-new-outline.rst>`_
+     - sortie_sb
+     - ECO, hold ECO, final, sign-off
+     - +0.0449
+     - 0
+     - +0.0178 (FF +0.0050)
+     - not run
+     - 0
+     - 37,006
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
