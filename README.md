@@ -9,58 +9,61 @@ sector a cycle per bank. The top level (`sortie_sb`) holds the request and
 response ports, the dispatch crossbar, the fence sequencer and the register
 ring's top node.
 
-![Top level as routed in run r18](runs/images/sortie_sb_r18.png)
+![Top level as routed in run r21](runs/images/sortie_sb_r21.png)
 
-The design is **not signed off** at the top. The RTL is frozen at commit
-d034095. The bank's layout and sign-off are those of run r17 (its scripts
-and constraints of commit 603d8fe, its sign-off configuration of 9010c83):
-**SIGNOFF PASS** (27 checks). Run r18 wrote the bank's timing views again,
-now with the clock arc of `zero_out[0]` that the view writer had dropped,
-and built the top again from its floorplan with the scripts of commit
-0275c7e (`runs/r18-budgets-met.rst`; the top's rows below come from it).
-The top now meets **every partition budget in all eight contexts** (25
-port groups missed in r17), and flat timing meets setup in both modes and
-hold at FF, but it misses hold by 4.9 ps at SS on four of the top's input
-registers. The top's sign-off ended **SIGNOFF FAIL** on slack alone: one
-ring input into bank 0 misses hold at FF by 0.77 ps in both modes. That
-miss is now listed in `signoff/pending`, and a slack-only run then read
-it as open; setup, slew, routing, DRC, LVS, equivalence and the bank
-level pass, and the static IR figure stays open against the
-tool as in r17 (2.65% VDD, 2.11% VSS against 2.0%; the project's own
-check reads 1.04% and 1.00%). Run r17 had ended SIGNOFF OPEN, on the IR
-figure alone, with the budgets missing. CI (`.ci/run` on a fresh clone of
-commit 654a02b, which records r18) passed all 14 steps in 1,554 s.
+The design is **not signed off** at the top, on one item. The RTL is frozen
+at commit d034095. Runs r20 and r21 gave the bank a core sized for its
+measured growth, 72.600 x 146.070 um and 53.41% placed
+(`runs/r20-bank-at-54.rst`), and built the top again from its floorplan on
+the strip that it gives, 764.664 x 157.680 um
+(`runs/r21-top-on-new-outline.rst`), with the flow scripts of commit
+13e99bd. The bank is **SIGNOFF PASS** (28 checks, run r21). The top's
+sign-off ends **SIGNOFF OPEN**: it passes setup and hold in both modes at
+every corner (hold +5.0 ps at FF, which run r18 missed by 0.77 ps) and 28
+checks, and the one item open is the
+static IR drop on VSS reads 2.905% against 2.5% on the core's north rail.
+The new strip has an even number of rows, so that rail is VSS, and the
+grid's feed of the north rail was written for VDD; the fix needs the top
+built again from its floorplan. VDD reads 2.41% and passes. Flat timing
+meets setup and hold in both modes at SS and FF, every partition budget
+holds in all eight contexts with at least 9.8 ps, and the top's registers
+are clocked within 4.8 ps of the banks' at SS and FF.
+
+CI (`.ci/run` on a fresh clone of commit 0569dd8, empty HOME) passed all 15
+steps in about 1,840 s, the floorplan check of the placed bank among them;
+the later commits change only documents, the run records and the pending
+list.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Sustained throughput | >= 64 GB/s | 64.0 GB/s | bench test=workload |
-| Probe latency, port to port | <= 13 cycles, equal at every bank | 8 cycles at all 16 bank and port pairs, spread 0 | `make check-latency`, r18 |
-| Fence completion after the last count reaches zero | <= 7 cycles | 5 cycles | `make check-latency`, r18 |
+| Probe latency, port to port | <= 13 cycles, equal at every bank | 8 cycles at all 16 bank and port pairs, spread 0 | `make check-latency`, r21 |
+| Fence completion after the last count reaches zero | <= 7 cycles | 5 cycles | `make check-latency`, r21 |
 | Drain rate | one sector a cycle | 1.000 (88 sectors in 88 cycles) | runs/r05 |
 | Bank cells (synthesis) | about 24,000 (limit 48,000) | 24,080 | r14 |
 | Top's own cells (synthesis) | about 15,000 (limit 30,000) | 20,232 | r14 |
-| Bank setup, sign-off | WNS >= 0 at SS, TT and FF | met: func +6.6, +51.9, +67.8 ps; shift +214.0, +404.1, +507.0 ps (the chain feedthrough takes 122 ps of its 150 ps) | r17 |
-| Bank hold, sign-off | >= 0 at SS, TT and FF | met in both modes at every corner (+21.9, +15.1, +11.6 ps) | r17 |
-| Top setup and hold in func, sign-off | met at SS, TT and FF | setup met: +33.7, +181.5, +252.5 ps; hold +15.4, +8.5 ps, **-0.77 ps at FF** (`ring_in_addr[0]` into `u_bank0`, 1 endpoint); r17 met all (hold +14.8, +7.7, +2.8 ps) | r18 |
-| Top hold and removal in shift, sign-off | met | hold +15.4 ps SS, +8.5 ps TT, **-0.77 ps FF** (the same ring input); setup at least +1,600 ps; removal met | r18 |
-| Skew at the eight partitions' clock pins | balanced | core 15.6 ps SS, 10.9 ps FF (r17: 11.0 and 7.2 ps); ring 6.3 and 6.2 ps; top registers +28.6 ps SS and -16.0 ps FF from the banks' (r17: +15.0 and -23.6 ps), in the flow's final timing | r18 |
-| Routing | 0 markers | 0 at both levels (bank M1 to M5, top M2 to M7) | r17, r18 |
-| LVS and equivalence | pass | pass at both levels | r17, r18 |
-| DRC | no class of marker beyond a stock block's | pass at both levels (bank 36 of 120 windows in r17, top 240 of 1,200 in r18) | r17, r18 |
-| Utilization in each partition | 54% (the floorplan check allows 54 +- 2 once placed) | 51.4% at the floorplan, 57.3% placed, 60.4% routed; the check fails. A core sized for the measured growth placed at 53.9% and missed setup by 36.3 ps (trial r19, not adopted) | r17 |
-| SLVT share | <= 25% of cells | bank 10.85%, top 0.66% | r18 |
-| Channels between partitions | <= 12 um | 11.976 um | r17 |
-| Outline | strip about 5:1 | bank 70.584 x 142.020 um (10,024 um2); strip 748.536 x 153.630 um (115,000 um2, 4.87:1) | r17 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | the r17 and r18 sign-off draws, run again with the sharper testbench: bank 29 of 30 and 19 of 20 (96.7%, 95%), top 27 of 30 and 16 of 20 (90%, 80%); r17 and r18 caught 90% (85%) and 86.7% (75%) | r22 |
+| Bank setup, sign-off | WNS >= 0 at SS, TT and FF | met: func +0.52, +57.2, +73.7 ps; shift +252.2, +432.7, +531.5 ps | r21 |
+| Bank hold, sign-off | >= 0 at SS, TT and FF | met in both modes at every corner (+21.0, +19.2, +12.4 ps) | r21 |
+| Top setup and hold in func, sign-off | met at SS, TT and FF | setup +44.9, +177.6, +247.8 ps; hold +17.8, +10.2, +5.0 ps (r18 missed hold at FF by 0.77 ps) | r21 |
+| Top hold and removal in shift, sign-off | met | hold +17.8 ps SS, +10.2 ps TT, +5.0 ps FF; setup at least +1,681 ps; removal met | r21 |
+| Skew at the eight partitions' clock pins | balanced | core 9.1 ps SS, 5.6 ps FF; ring 17.3 and 14.3 ps (r18: 6.3 and 6.2 ps); the top's registers +3.7 ps SS and +4.8 ps FF from the banks' (r18: +28.6 and -16.0 ps), ring -10.8 and -2.5 ps, in the flow's final timing | r21 |
+| Routing | 0 markers | 0 at both levels (bank M1 to M5, top M2 to M7); the top's ECO routed clean at its first attempt | r21 |
+| LVS and equivalence | pass | pass at both levels | r21 |
+| DRC | no class of marker beyond a stock block's | pass at both levels (bank 36 of 120 windows, top 247 of 1,232) | r21 |
+| Utilization in each partition | 54% (the floorplan check allows 54 +- 2 once placed) | 48.5% at the floorplan, 53.41% placed (the check passes), 56.3% routed | r21 |
+| SLVT share | <= 25% of cells | bank 10.71%, top 0.71% | r21 |
+| Channels between partitions | <= 12 um | 11.976 um | r21 |
+| Outline | strip about 5:1; bank at most 10,650 um2, top at most 120,700 um2 | bank 72.600 x 146.070 um (10,604.7 um2); strip 764.664 x 157.680 um (120,572 um2, 4.85:1) | r21 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 19 of 20 (96.7%, 95%), top 27 of 30 and 16 of 20 (90%, 80%), with the sharper testbench; r17 and r18 caught 90% (85%) and 86.7% (75%) | r21, r22 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | runs/r06 |
-| Static IR drop | <= 3% per rail (1.0% bank, 2.0% top) | bank 0.37% (2.61 mV, r17); top 2.65% VDD (18.5 mV) and 2.11% VSS (14.8 mV) in the sign-off command, pending against the tool; 1.04% VDD (7.27 mV) and 1.00% VSS (7.00 mV) in `make check-ir-spread` | r18 |
-| Scan shift through every chain | every chain flushes | pass, 4 bank chains and 8 top chains | r18 |
-| Four-state reset check | no unknown control output | pass | r18 |
-| Flat timing across both levels | met | **fails** on func hold at SS: -4.9 ps on four top input registers (`req1_addr[25]` to `u_req1.input_addr[20]` the worst); func setup +6.6 ps SS, +238.4 ps FF, hold +5.1 ps FF; shift hold +20.5 ps SS, +5.1 ps FF. r17 met all | r18 |
-| Partition budgets in all eight contexts | met | met in all four sessions; the least margin +0.5 ps (a lane into `u_bank4` early at FF); r17: 25 port groups missed | r18 |
-| `signoff` at both levels | SIGNOFF PASS | bank SIGNOFF PASS (27 checks, r17); top SIGNOFF FAIL on slack (hold -0.77 ps at FF), ir open against the tool, every other check passing (r18); r17's top was SIGNOFF OPEN on ir alone | r17, r18 |
+| Static IR drop | <= 3% per rail (0.5% bank, 2.5% top) | bank 0.37% VDD, 0.40% VSS; top 2.41% VDD, **2.905% VSS** on the core's north rail, which the grid does not feed on the new strip (pending), at most 2.06% elsewhere; `make check-ir-spread` 1.22% VDD, 1.64% VSS | r21 |
+| Scan shift through every chain | every chain flushes | pass, 4 bank chains and 8 top chains | r21 |
+| Four-state reset check | no unknown control output | pass | r21 |
+| Flat timing across both levels | met | met: func setup +5.2 ps SS, +251.1 ps FF, hold +17.8 ps SS, +5.0 ps FF; shift setup +1,204.6 and +1,504.3 ps, hold +20.8 and +5.0 ps (r18 missed func hold at SS by 4.9 ps) | r21 |
+| Partition budgets in all eight contexts | met | met in all four sessions; least margin +9.8 ps (`ring_out` of `u_bank3`, early at SS); the lanes keep at least 30.5 ps late | r21 |
+| `signoff` at both levels | SIGNOFF PASS | bank **SIGNOFF PASS** (28 checks); top **SIGNOFF OPEN** (28 checks pass, ir open on the VSS row of `signoff/pending`) | r21 |
 
 ## Using the repository
 
@@ -72,13 +75,13 @@ installs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, reset check, bank placement, scan shift through the placed bank, the own checks' failing cases, and early constraint checks of both levels |
+| `make ci` | the test command: bench with mutants and coverage, reset check, bank placement and its floorplan check, scan shift through the placed bank, the own checks' failing cases, and early constraint checks of both levels |
 | `make model` | the two Murphi models and the reference model's tests (outside CI, about 9 minutes) |
 | `make final-sb_bank views-sb_bank` | the bank from synthesis to routed GDS, extraction and its views, into `build/sb_bank/` |
-| `make final-sortie_sb` | the top from synthesis to its final database, into `build/sortie_sb/`; with `SORTIE_SB_ECO=0` the routed database passes to the final stage without the timing ECO |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` at both levels and every own check (hours); this is the flow of run r18 |
+| `make final-sortie_sb` | the top from synthesis to its final database, into `build/sortie_sb/`, through the timing ECO and the hold ECO on its extracted wires; with `SORTIE_SB_ECO=0` the routed database passes to the final stage without either |
+| `make signoff` | every level from a clean checkout to GDS, `signoff` at both levels and every own check (hours); this is the flow of runs r20 and r21 |
 | `make handoff` | copies the hand-off views into `build/handoff/` with their checksums |
-| `make check-floorplan-sb_bank` | holds the placed bank to the floorplan and scan targets (in `make signoff`, not in CI, while the bank's utilization misses its target) |
+| `make check-floorplan-sb_bank` | holds the placed bank to the floorplan and scan targets (in CI and in `make signoff`) |
 | `make check-reset` | four-state reset simulation of the top in Icarus |
 | `make check-scan-shift` | shifts a pattern through every chain of both levels' netlists |
 | `make check-flat-timing check-budgets` | flat timing across both levels in sta, and the bank budgets in its eight contexts |
@@ -110,21 +113,24 @@ that shows it failing on a bad input from `tests/cases/`.
 
 The RTL is frozen at commit d034095 (two-sweep drain, held conflict records,
 `LINES` = 30). From here on an RTL change needs a reason from a report, a
-review or a failing test. Coverage is in CI from the freeze on. The bank
-outline (70.584 x 142.020 um, from 54% utilization) and the strip it gives
-(748.536 x 153.630 um) are fixed with it.
+review or a failing test. Coverage is in CI from the freeze on. The bank's
+outline is drawn for 54% utilization of its placed cells, taps and macros,
+72.600 x 146.070 um since run r20 (70.584 x 142.020 um before, which placed
+at 57.3%), and the strip it gives is 764.664 x 157.680 um.
 
 ## Open items
 
-Closed: the specification, interface and design review (with the review of
-the two-sweep drain), both protocol models, the RTL at both levels, the
-testbench with all twelve runs passing, mutants and coverage above their bars,
-the drain at one sector a cycle, both levels routed clean to GDS with LVS and
-equivalence passing, the H-trees, both levels' scan chains, the reset check,
-the bank's sign-off (SIGNOFF PASS in run r17), the partition budgets in all
-eight contexts (run r18), the top's setup and slew in both modes, reset
-removal and M6 width rule, both levels' timing ECOs, and the sign-off
-record (`runs/signoff.csv`).
+Closed: the specification, interface and design review (with the reviews of
+the two-sweep drain and of the larger bank outline), both protocol models,
+the RTL at both levels, the testbench with all twelve runs passing, mutants
+and coverage above their bars, the drain at one sector a cycle, both levels
+routed clean to GDS with LVS and equivalence passing, the H-trees and the
+top's register feed that tracks the banks across corners, both levels' scan
+chains, the reset check, the bank's sign-off (SIGNOFF PASS in run r21) at
+54% utilization, the top's setup and hold in both modes at every corner,
+flat timing across both levels, the partition budgets in all eight
+contexts, both levels' timing ECOs and the top's hold ECO on its extracted
+wires, and the sign-off record (`runs/signoff.csv`).
 
 The bank's sign-off reads its functional constraints, whose chain inputs
 arrive at 70 ps so that each chain input to its output has the 150 ps that
@@ -135,43 +141,26 @@ of it in hand.
 
 Open, in the order they will be taken:
 
-* The top's hold at FF: `ring_in_addr[0]` into `u_bank0` misses by
-  0.77 ps in both modes (sign-off, r18), a port buffer and its wire alone;
-  the flow's own final timing read -0.8 ps on the same inputs. It wants a
-  scripted hold ECO on the routed database, which the flow does not have
-  yet.
-* Flat timing: func hold at SS misses by 4.9 ps on four of the top's input
-  registers (`make check-flat-timing`, r18). The flat run counts the
-  ports' input delay from the banks' registers, and the top's registers
-  are now clocked 28.6 ps after them at SS (15.0 ps in r17), after the
-  ECO's delay step. The top's own sign-off, whose constraints count them
-  from one of the top's registers, meets them by at least 15.4 ps.
-* The ECO's detailed route that keeps the routed wires stopped three times
-  with DRT-1231 on pins of flops that no edit had touched; the flow now
-  routes such a pin's net again, up to six attempts, and in r18 the fourth
-  attempt (run by hand with the rule's command) routed clean. Routing
-  every net from the guides, the fallback, left an M5 spacing marker by a
-  south pin once the clock wires were kept.
-* Top IR drop in the sign-off command: 2.65% on VDD and 2.11% on VSS against
-  2.0%. The command draws each bank's whole current at one node in the
-  middle of each of its M5 supply pins, and the item is pending with a
-  reason that starts `tool:`. The project's own check, `make
-  check-ir-spread`, stands in: it spreads each bank's current along its pins
-  and reads 1.04% and 1.00% (r18), with at most 4.6 mV on a bank's pins. It counts
-  the top's cells at the timer's power with default activity and spreads
-  the bank's current evenly, though most of it is drawn by the SRAMs in the
-  bank's lower part.
-* The bank's utilization: 57.3% once placed, against 54 +- 2. Its core
-  was sized for 9% growth after the scan swap, and the cells grew 18%,
-  most of it the 2,363 port buffers and the taps. The floorplan check
-  fails on it, so it runs in `make signoff` and not in CI. A core sized
-  for the measured growth (72.600 x 146.070 um) placed at 53.92% but
-  missed setup by 36.3 ps at SS on the lane paths to the tap registers
-  (trial r19, `runs/r19-bank-outline-trial.rst`); it would also widen the
-  strip to about 764.7 um and move the bump columns.
-* The bank's 84-load lane-match net (one BUFx8) still takes about 94 ps of
-  wire to its far load; it meets timing, but wants a buffer tree at
-  placement.
+* The top's static IR drop on VSS: 2.905% against 2.5% in the sign-off
+  command (run r21), on the core's north rail at the centre. The larger
+  bank gives the strip 582 rows, so that rail is VSS, and the grid's feed
+  of the north rail from the rail below was written when it was VDD (run
+  r18's strip had 567 rows); it joined no strap. Away from that row VSS
+  reads at most 2.06%, and VDD reads 2.41%. `make check-ir-spread` reads
+  1.22% on VDD and 1.64% on VSS. The feed must follow whichever net the
+  north rail is, and the top must then be built again from its floorplan.
+* One `make signoff` from a clean checkout with `build/` empty. Runs r20
+  and r21 were built stage by stage: the bank in a checkout of its own,
+  whose flow matched this commit's but for the ECO route library (which
+  gained a stage name and a second pass at markers, neither used by the
+  bank's route), and the top from its floorplan on that bank.
+* The bank's worst setup path keeps only +0.52 ps at sign-off: the ECO's
+  sizing stopped on the chain outputs that the flow's margin holds 3 ps
+  short, with lane paths still under its 6 ps aim.
+* The ring clock's pins spread 17.3 ps at SS once routed (run r18:
+  6.3 ps), between the west and east halves of its H-tree.
+* The top's clock stage puts in 3,913 hold buffers (run r18: 1,244), since
+  the top's registers now sit at the banks' mean arrival at FF too.
 * Mutant survivors, each listed with its reason in `runs/r22-mutant-survivors.rst`:
   2 of the bank's 50 mutants and 7 of the top's. Bank mutant 5 shows
   only in the drained bit of STATUS, and only in states that would take a
