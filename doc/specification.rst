@@ -937,13 +937,20 @@ not that figure, so the top's IR analysis counts each bank at its 8.4 mW of
 logic plus 15 mW, 23.4 mW in all, in place of the 51.1 mW of the bank's own
 run.
 
-Power enters at 16 um square bump pads on M9, three to a column at
-y = 36.815, 76.815 and 116.815 um. The 18 main columns stand 40 um apart,
+Power enters at 16 um square bump pads on M9, three to a column, on the
+strip's mid-height and 40 um above and below it (y = 36.815, 76.815 and
+116.815 um on the strip as drawn). The main columns stand 40 um apart,
 symmetric about the center line, with a VDD column 20 um east of it, so VDD
-and VSS alternate outward on each side. An end column of the other rail
-stands 22.857 um beyond each outer column, as near the edge as its six
-straps fit, so that banks 0 and 7 also have pads of both rails on both
-sides. On the strip as drawn (748.536 um wide) the pads lie as follows.
+and VSS alternate outward on each side, as many as leave room for an end
+column at least 20 um beyond the outer ones. An end column of the other rail
+stands a whole number of M9 strap steps beyond each outer column, as near
+the edge as its six straps fit, one strap spacing inside the die, so that
+banks 0 and 7 also have pads of both rails on both sides.
+``scripts/bump_points.py`` places the columns from the die's size, and both
+the grid script and the sign-off configuration's feed points take them from
+it. On the strip as drawn (748.536 um wide) there are 18 main columns, the
+end columns stand 22.857 um beyond the outer ones, and the pads lie as
+follows.
 
 .. list-table:: Bump pads
    :header-rows: 1

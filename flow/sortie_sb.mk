@@ -13,7 +13,7 @@ SORTIE_SB_PLATFORM = $(FLOW_HOME)/platforms/asap7
 # Inputs of each stage, whose content decides whether it runs again
 SORTIE_SB_synth_INPUTS = $(SORTIE_SB_RTL) flow/synth.tcl flow/sortie_sb.mk
 SORTIE_SB_floorplan_INPUTS = $(SORTIE_SB_BUILD)/synth.v flow/sortie_sb/floorplan.tcl flow/sortie_sb/pdn.tcl \
-  $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS)
+  scripts/bump_points.py $(SORTIE_SB_SETUP) $(SORTIE_SB_BANK_VIEWS)
 SORTIE_SB_place_INPUTS = $(SORTIE_SB_BUILD)/floorplan.odb flow/sortie_sb/place.tcl $(SORTIE_SB_SETUP) \
   $(SORTIE_SB_BANK_VIEWS)
 SORTIE_SB_clock_INPUTS = $(SORTIE_SB_BUILD)/place.odb flow/sortie_sb/clock.tcl flow/lib/top_clock.tcl \
@@ -59,6 +59,8 @@ $(SORTIE_SB_BUILD)/synth.v: $(SORTIE_SB_BUILD)/synth.hash
 
 $(SORTIE_SB_BUILD)/floorplan.odb: $(SORTIE_SB_BUILD)/floorplan.hash
 	$(call sortie_sb_run,floorplan,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/floorplan.tcl)
+
+$(SORTIE_SB_BUILD)/floorplan.rpt: $(SORTIE_SB_BUILD)/floorplan.odb
 
 $(SORTIE_SB_BUILD)/place.odb: $(SORTIE_SB_BUILD)/place.hash
 	$(call sortie_sb_run,place,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/place.tcl)

@@ -81,3 +81,28 @@ check-layout-figures-bad:
 
 .PHONY: check-scan-shift check-scan-shift-sb_bank check-scan-shift-sortie_sb check-scan-shift-bad \
   check-latency check-latency-bad check-layout-figures check-layout-figures-bad
+
+BUMP_POINTS_FLOORPLAN ?= $(SORTIE_SB_BUILD)/floorplan.rpt
+BUMP_POINTS_OUT ?= build/scripts_a/bump_points
+BUMP_POINTS_BAD_CASE := tests/cases/bump_points_wide_strip.rpt
+
+# Feed points of the top's [power] table against the strip of the built floorplan
+check-bump-points: $(BUMP_POINTS_FLOORPLAN)
+	python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_FLOORPLAN) --check signoff/sortie_sb.toml
+
+# Write the script's feed points for the built floorplan into the [power] table
+bump-points: $(BUMP_POINTS_FLOORPLAN)
+	python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_FLOORPLAN) --update signoff/sortie_sb.toml
+
+# Show that the check fails on the floorplan report of a strip 16 um wider
+check-bump-points-bad:
+	@mkdir -p $(BUMP_POINTS_OUT)
+	@if python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_BAD_CASE) --check signoff/sortie_sb.toml \
+	    > $(BUMP_POINTS_OUT)/bad.log 2>&1; then \
+	  cat $(BUMP_POINTS_OUT)/bad.log; echo "check-bump-points-bad: the check passed the feed points of another strip"; exit 1; \
+	fi
+	@grep -F "FAIL the committed lists differ from the script's" $(BUMP_POINTS_OUT)/bad.log || \
+	  { cat $(BUMP_POINTS_OUT)/bad.log; echo "check-bump-points-bad: the check failed, but not on the lists"; exit 1; }
+	@echo "check-bump-points-bad: the check failed as it must"
+
+.PHONY: check-bump-points bump-points check-bump-points-bad

@@ -41,6 +41,7 @@ step bank-scan-shift make check-scan-shift-sb_bank
 step scan-shift-fails make check-scan-shift-bad
 step latency-fails make check-latency-bad
 step layout-figures-fails make check-layout-figures-bad
+step bump-points-fails make check-bump-points-bad
 
 # Check constraints before routing at both levels
 step bank-early signoff run signoff/sb_bank.toml -j "${threads}" --out build/ci/bank-early --early build/sb_bank/place.odb

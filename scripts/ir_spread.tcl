@@ -8,7 +8,6 @@ set out_dir $::env(IR_OUT)
 set sources_file [expr {[info exists ::env(IR_SOURCES)] ? $::env(IR_SOURCES) : ""}]
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/sb_bank/views"}]
 set supply 0.7
-set limit_percent 2.0
 set segment_um 1.0
 file mkdir $out_dir
 
@@ -18,9 +17,26 @@ regexp -line {^macro_mw\.sb_bank\s*=\s*([0-9.]+)} [read $toml] -> bank_mw
 close $toml
 puts "ir_spread: $bank_mw mW in each bank"
 
+# Read the top's share of the drop from the locked limits
+set limits [open signoff/sortie_sb.limits.toml]
+if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} [read $limits] -> limit_percent]} {
+  error "no ir_drop_pct in signoff/sortie_sb.limits.toml"
+}
+close $limits
+puts "ir_spread: limit $limit_percent% of the supply"
+
+# Load design with TT power views
+# The top's own cells draw the timer's power with default activity, because
+# the workload's activity is made inside the sign-off command alone.
+read_platform_libs TT [dict create TT [glob -nocomplain $bank_views/sb_bank_TT.lib]]
+read_db $odb_file
+read_sdc constraints/sortie_sb.func.sdc
+set_platform_rc
+
 # Collect bump feed points
 if {$sources_file eq ""} {
-  set bump_text [exec python3 scripts/bump_points.py]
+  set die [[ord::get_db_block] getDieArea]
+  set bump_text [exec python3 scripts/bump_points.py --die [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 } else {
   set bump_text [exec cat $sources_file]
 }
@@ -34,14 +50,6 @@ foreach line [split $bump_text \n] {
 foreach net {VDD VSS} {
   puts "ir_spread: [llength [dict get $bumps $net]] feed points on $net"
 }
-
-# Load design with TT power views
-# The top's own cells draw the timer's power with default activity, because
-# the workload's activity is made inside the sign-off command alone.
-read_platform_libs TT [dict create TT [glob -nocomplain $bank_views/sb_bank_TT.lib]]
-read_db $odb_file
-read_sdc constraints/sortie_sb.func.sdc
-set_platform_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

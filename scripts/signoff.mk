@@ -92,7 +92,7 @@ check-budgets-bad:
 # passes only with SIGNOFF PASS, since OPEN leaves items pending.
 SIGNOFF_BANK_STAGES ?= synth floorplan pdn place clock route eco final views
 SIGNOFF_TOP_STAGES ?= synth floorplan pdn place clock route final
-SIGNOFF_CHECKS ?= check-floorplan-sb_bank check-flat-timing check-budgets check-ir-spread check-scan-shift check-reset check-latency check-layout-figures
+SIGNOFF_CHECKS ?= check-floorplan-sb_bank check-flat-timing check-budgets check-ir-spread check-bump-points check-scan-shift check-reset check-latency check-layout-figures
 
 define newline
 

@@ -85,39 +85,22 @@ foreach {low high fewer} $gaps {
     -nets $nets
 }
 
-# List the bump columns
-# The columns stand 40 um apart, symmetric about the die's centre line, with
-# a VDD column 20 um east of it, VSS and VDD alternating. An end column of
-# the other rail stands 8 M9 steps beyond the last on each side, so that the
-# outer banks also see both rails on both sides. That is as near the edge as
-# its 6 straps fit, since pdngen keeps one strap spacing inside the core.
-set column_pitch 40.0
-set m9_step [expr {$column_pitch / 14}]
-set centre_line [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
-set columns {}
-for {set i -9} {$i < 9} {incr i} {
-  lappend columns [expr {$centre_line + $column_pitch * ($i + 0.5)}] [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
-}
-set west_end [expr {[lindex $columns 0] - 8 * $m9_step}]
-set east_end [expr {[lindex $columns end-1] + 8 * $m9_step}]
-set columns [concat [list $west_end VDD] $columns [list $east_end VSS]]
-
-# Give each M9 strap its rail
-# The 6 straps under a column's 16 um pads are of the column's rail, and
-# the straps between two columns alternate, so that every M8 strap meets its
-# own rail on M9 within 10 um along the banks.
-set first_strap [expr {[lindex $columns 0] - 2.5 * $m9_step}]
-set last_strap [expr {[lindex $columns end-1] + 2.5 * $m9_step}]
+# Read the M9 straps under and between the bump pads
+# The bump script places the pads from the die's size, and the sign-off
+# configuration's feed points come from the same script. The 6 straps
+# under a column's 16 um pads are of the column's rail, and those between
+# two columns alternate, so that every M8 strap meets its own rail on M9
+# within 10 um along the banks.
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set m9_x {}
 set m9_nets {}
-set net VSS
-for {set k 0} {$k <= round(($last_strap - $first_strap) / $m9_step)} {incr k} {
-  set x [expr {$first_strap + $k * $m9_step}]
-  set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
-  foreach {column rail} $columns {
-    if {abs($x - $column) < 3 * $m9_step} { set net $rail }
-  }
-  lappend m9_nets $net
+foreach {x rail} [exec python3 scripts/bump_points.py --straps --die $die_width $die_height] {
+  lappend m9_x $x
+  lappend m9_nets $rail
 }
+set m9_step [expr {([lindex $m9_x end] - [lindex $m9_x 0]) / ([llength $m9_x] - 1)}]
+set first_strap [lindex $m9_x 0]
 
 # Lay the M9 straps as one set across the die
 set m9_width 1.8

@@ -84,6 +84,7 @@ installs.
 | `make check-flat-timing check-budgets` | flat timing across both levels in sta, and the bank budgets in its eight contexts |
 | `make check-latency check-layout-figures` | latency at every bank from the bench, SLVT share, utilization and channels |
 | `make check-ir-spread` | static IR drop of the routed top with each bank's current spread along its supply pins, in OpenROAD's solver |
+| `make check-bump-points` | compares the bump feed points in `signoff/sortie_sb.toml` with those that `scripts/bump_points.py` gives for the built floorplan's strip; `make bump-points` writes them |
 
 `build/` may be a link to a folder under `/var/cache`. Each stage is redone
 when the content of its inputs changes, and so is each stage that a check
