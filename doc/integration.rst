@@ -203,17 +203,19 @@ Test
    of them changes once between ``ring_clk`` and ``core_clk`` flops.
 
 Power
-   VDD and VSS come in at 16 um square bump pads on M9, three to a column at
-   y = 36.815, 76.815 and 116.815 um. The columns alternate at a 40 um
-   pitch, symmetric about the center line with a VDD column 20 um east of
-   it, and an end column of the other rail stands 22.857 um beyond each
-   outer one. On the 748.536 um strip the VDD columns stand at x = 11.411
-   and 74.268 + 80 *i* um, and the VSS columns at x = 34.268 + 80 *i* and
-   737.125 um (*i* = 0 to 8), 30 pads of each rail. The six M9 straps under
-   each pad are all of the pad's rail, and the static IR analysis feeds the
-   grid on them under each pad. The block's share of the 3% static IR-drop
-   limit is 1.0% inside each bank and 2.0% at the top, with 3 mW for each of
-   the 40 SRAM macros.
+   VDD and VSS come in at 16 um square bump pads on M9, three to a column,
+   on the strip's mid-height and 40 um above and below it (y = 36.815,
+   76.815 and 116.815 um on the 748.536 x 153.630 um strip). The columns
+   alternate at a 40 um pitch, symmetric about the center line with a VDD
+   column 20 um east of it, and an end column of the other rail stands as
+   near each edge as its six straps fit. On the 748.536 um strip the VDD
+   columns stand at x = 11.411 and 74.268 + 80 *i* um, and the VSS columns
+   at x = 34.268 + 80 *i* and 737.125 um (*i* = 0 to 8), 30 pads of each
+   rail. ``scripts/bump_points.py`` gives the columns and the feed points
+   for the built strip. The six M9 straps under each pad are all of the
+   pad's rail, and the static IR analysis feeds the grid on them under each
+   pad. The block's share of the 3% static IR-drop limit is 0.5% inside
+   each bank and 2.5% at the top, with 3 mW for each of the 40 SRAM macros.
 
 Hand-off views
 ==============

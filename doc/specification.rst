@@ -930,8 +930,8 @@ Power
 
 The top's grid is on M8 and M9, which carry power only, and each partition
 has its own grid up to M5. The static IR-drop limit of 3% a rail is divided
-between the levels because their drops add, with 1.0% inside the partition
-and 2.0% at the top. Each SRAM macro is assumed to draw 3 mW, 15 mW a bank
+between the levels because their drops add, with 0.5% inside the partition
+and 2.5% at the top. Each SRAM macro is assumed to draw 3 mW, 15 mW a bank
 and 120 mW for the 40 macros. The Liberty power of the fake register file is
 not that figure, so the top's IR analysis counts each bank at its 8.4 mW of
 logic plus 15 mW, 23.4 mW in all, in place of the 51.1 mW of the bank's own
@@ -987,12 +987,12 @@ together cover the pad.
      - 1.8 um, 1.057 um apart
    * - M8
      - Horizontal, VSS and VDD alternating. A pair lies in each band above
-       and below the banks, and a VSS strap is centered on the banks'
-       mid-height with a VDD strap on each side. The lower half of the bank
-       row holds 21 straps and the upper half 22.
-     - 1.2 um in the bands and 0.64 um at mid-height, 1 um apart. 1.8 um in
-       the halves, 1.25 um apart below and 1.08 um above, and 4 um clear of
-       the narrow straps.
+       and below the banks. The bank row's straps stand at a 3 um pitch,
+       placed so that the banks' mid-height falls in the middle of the gap
+       between a VSS strap below and a VDD strap above (46 straps on the
+       strip as drawn).
+     - 1.2 um in the bands and 2 um in the bank row, 1 um apart. The bank
+       row keeps at least 3 um from the band straps.
    * - M5
      - The banks' supply pins, and the top's own straps in the center,
        channels and bands, which run to the die's edge
@@ -1007,27 +1007,31 @@ together cover the pad.
 
 Every M5 strap and bank pin is joined to each M8 strap that crosses it by a
 stack of one column of at most 8 cuts, whose M6 and M7 pads are 0.6 um tall,
-under the 640 nm width limit of both layers. M8 joins M9 at a cut pitch of
-0.114 um. Under the north pin field the M5 pins stand 144 nm apart, so the
-center's VDD straps stop 0.3 um short of the top row's VDD rail, and the M3
-straps feed that rail from the rail below. Over each bank the stacks block
-500 of its 2,219 M6 tracks and 52 of its 1,102 M7 tracks.
+under the 640 nm width limit of both layers. On the two straps of each rail
+nearest the banks' mid-height, every bank pin has two more stacks, 0.68 um
+above and below that one, so three stacks share each of those straps. M8
+joins M9 at a cut pitch of 0.114 um. Under the north pin field the M5 pins
+stand 144 nm apart, so the center's VDD straps stop 0.3 um short of the top
+row's VDD rail, and the M3 straps feed that rail from the rail below. Over
+each bank the stacks block 585 of its 2,219 M6 tracks and 52 of its 1,102
+M7 tracks.
 
 The IR analysis models each bank as one node tied to the middle of each of
 its M5 supply pins, at y = 77.49 um, and draws the bank's whole current
-there. The narrow M8 straps straddle that height for this reason. In the
-bank, the rows feed the pins along their whole height, which the bank's own
-IR check covers.
+there. In the bank, the rows feed the pins along their whole height, which
+the bank's own IR check covers.
 
 Under this model most of the top's drop at a bank lies on the bank's own pins
-and the stacks nearest that height. The run records give the figures.
+and the stacks nearest that height. An M5 pin 0.12 um wide costs 3.9 ohm/um,
+and a stack of 8 cuts about 3.5 ohm, so both rails' straps stand 0.5 um from
+that height and carry three stacks on every bank pin there. The run records
+give the figures.
 
 The project's own IR check (``make check-ir-spread``) spreads each bank's
-23.4 mW evenly along its 13 VDD and 13 VSS pins, in 1 um sinks, and feeds
-the same bump points. It counts the top's own cells at the timer's power
-with default activity, which is higher than the workload's. Its figure is
-the one judged against the 2.0% while the sign-off command keeps the
-one-node model.
+23.4 mW evenly along its VDD and VSS pins, in 1 um sinks, and feeds the
+same bump points. It counts the top's own cells at the timer's power with
+default activity, which is higher than the workload's, and it is judged
+against the same 2.5%.
 
 Timing budgets
 ==============

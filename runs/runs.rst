@@ -475,7 +475,8 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
-release in `r05 <r05-drain-rate.rst>`_ and the later mutant and coverage runs
-in `r06 <r06-mutants.rst>`_.
+release in `r05 <r05-drain-rate.rst>`_, the later mutant and coverage runs
+in `r06 <r06-mutants.rst>`_, and the top's grid for the sign-off IR figure,
+tried on r18's routed top, in `r21 <r21-top-grid.rst>`_.
 
 The RTL is frozen at commit d034095.

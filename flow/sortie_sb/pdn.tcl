@@ -49,41 +49,30 @@ add_pdn_stripe -grid top -layer M8 -width $band_width -spacing $m8_spacing \
   -pitch [format %.3f [expr {$north_first - $south_first}]] \
   -offset [format %.3f [expr {$south_first - $core_bottom}]]
 
-# Lay three narrow M8 straps across the banks' mid-height
-# The IR solver draws a bank's current from the middle of each M5 supply pin,
-# so a VSS strap is centred on that line, with a VDD strap on each side as
-# close as the spacing allows. Each is just wide enough for a full via stack.
+# Lay the bank row's M8 straps as one set
+# They carry the banks' current to the bump columns, so they are as wide as
+# M8 allows, 2 um at the 1 um spacing of long straps, VSS and VDD
+# alternating. The IR solver draws a bank's current from the middle of each
+# M5 supply pin, so that height falls in the middle of the gap between a
+# VSS strap below and a VDD strap above, 0.5 um from each.
+# pdngen drops a strap that stands 2 um or less from one laid by another
+# command, so the row keeps at least 3 um from the band straps.
 set middle [expr {([ord::dbu_to_microns $bank_bottom] + [ord::dbu_to_microns $bank_top]) / 2}]
-set middle_width 0.64
-set middle_step [expr {$middle_width + $m8_spacing}]
-add_pdn_stripe -grid top -layer M8 -width $middle_width -spacing $m8_spacing \
-  -pitch [expr {3 * $middle_step}] -number_of_straps 1 \
-  -offset [format %.3f [expr {$middle - $middle_step - $core_bottom}]] -nets {VDD VSS VDD}
-
-# Fill the rest of the bank row with wide M8 straps
-# They carry each bump's current across the banks, VSS and VDD alternating,
-# with the spacing spread evenly over each gap. The lower half has one strap
-# fewer, so that the rails still alternate into the middle straps and the
-# row keeps its count of straps over the banks. pdngen drops a strap that
-# stands 2 um or less from one laid by another command, so they keep 4 um
-# from the band and middle straps.
-set wide_width 1.8
-set wide_spacing 1.05
-set clearance 4.0
-set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_bottom}]
-set middle_edge [expr {$middle_step + $middle_width / 2 + $clearance}]
-set gaps [list \
-  [expr {$south_centre + $band_step / 2 + $band_width / 2 + $clearance}] [expr {$middle - $middle_edge}] 1 \
-  [expr {$middle + $middle_edge}] [expr {$north_centre - $band_step / 2 - $band_width / 2 - $clearance}] 0]
-foreach {low high fewer} $gaps {
-  set pairs [expr {int(($high - $low + $wide_spacing) / (2 * ($wide_width + $wide_spacing)))}]
-  set nets [lrange [lrepeat $pairs VSS VDD] 0 end-$fewer]
-  set count [llength $nets]
-  set gap [expr {($high - $low - $count * $wide_width) / ($count - 1)}]
-  add_pdn_stripe -grid top -layer M8 -width $wide_width -spacing [format %.3f $gap] \
-    -pitch [format %.3f $core_height] -offset [format %.3f [expr {$low + $wide_width / 2 - $core_bottom}]] \
-    -nets $nets
+set row_width 2.0
+set row_step [expr {$row_width + $m8_spacing}]
+set clearance 3.0
+set row_low [expr {$south_centre + $band_step / 2 + $band_width / 2 + $clearance + $row_width / 2}]
+set row_high [expr {$north_centre - $band_step / 2 - $band_width / 2 - $clearance - $row_width / 2}]
+set below [expr {int(($middle - $row_step / 2 - $row_low) / $row_step)}]
+set above [expr {int(($row_high - $middle - $row_step / 2) / $row_step)}]
+set row_nets {}
+for {set k [expr {-$below - 1}]} {$k <= $above} {incr k} {
+  lappend row_nets [expr {$k % 2 == 0 ? "VDD" : "VSS"}]
 }
+set row_first [expr {$middle - $row_step / 2 - $below * $row_step}]
+set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_bottom}]
+add_pdn_stripe -grid top -layer M8 -width $row_width -spacing $m8_spacing \
+  -pitch [format %.3f $core_height] -offset [format %.3f [expr {$row_first - $core_bottom}]] -nets $row_nets
 
 # Read the M9 straps under and between the bump pads
 # The bump script places the pads from the die's size, and the sign-off
@@ -128,6 +117,84 @@ define_pdn_grid -name bank -macro -cells sb_bank -voltage_domains CORE -grid_ove
 add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
+
+# Add two stacks beside pdngen's on the bank pins next to the mid-height
+# A stack holds at most 8 cuts under the M6 and M7 pad limit, and the bank's
+# M5 pin costs 3.9 ohm/um, so the solver's drop at a bank lies mostly in the
+# pins and stacks next to the mid-height. The two straps of each rail
+# nearest that height therefore take two more stacks on every bank pin,
+# 0.68 um above and below pdngen's, each with pdngen's M6 fill. Their M7 to
+# M8 via spans 0.64 um of the strap, where pdngen's spans all of it.
+set dbu [$block getDbUnitsPerMicron]
+set shift [expr {round(0.68 * $dbu)}]
+set near {}
+foreach k {-2 -1 0 1} {
+  set centre [expr {$middle + ($k + 0.5) * $row_step}]
+  lappend near [expr {round(($centre - $row_width / 2) * $dbu)}] [expr {round(($centre + $row_width / 2) * $dbu)}]
+}
+set bank_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sb_bank"} {
+    lappend bank_spans [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set narrow_via NULL
+set added 0
+foreach net_name {VDD VSS} {
+  # Collect each stack's vias and fill by place
+  set places [dict create]
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        if {[[$via getBottomLayer] getName] ni {M5 M6 M7}} continue
+        lassign [$box getViaXY] x y
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        continue
+      }
+      set inside 0
+      foreach {low high} $near {
+        if {$y > $low && $y < $high} { set inside 1 }
+      }
+      foreach {left right} $bank_spans {
+        if {$inside && $x > $left && $x < $right} { dict lappend places "$x $y" [list $wire $box] }
+      }
+    }
+  }
+
+  # Copy each stack above and below itself
+  dict for {place found} $places {
+    lassign $place x y
+    foreach entry $found {
+      lassign $entry wire box
+      foreach dy [list -$shift $shift] {
+        if {![$box isVia]} {
+          odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $dy}] \
+            [$box xMax] [expr {[$box yMax] + $dy}] DRCFILL
+          continue
+        }
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        if {[[$via getTopLayer] getName] eq "M8"} {
+          if {$narrow_via eq "NULL"} {
+            set narrow_via [odb::dbVia_create $block via7_8_stack_beside]
+            $narrow_via setViaGenerateRule [$via getViaGenerateRule]
+            set params [$via getViaParams]
+            $params setYTopEnclosure [expr {(round(0.64 * $dbu) - [$params getNumCutRows] * [$params getYCutSize] \
+              - ([$params getNumCutRows] - 1) * [$params getYCutSpacing]) / 2}]
+            $narrow_via setViaParams $params
+          }
+          set via $narrow_via
+        }
+        odb::dbSBox_create $wire $via $x [expr {$y + $dy}] STRIPE
+      }
+    }
+    incr added 2
+  }
+}
+puts "Added $added stacks beside the banks' mid-height"
 
 # Find the VDD straps that stop under the north pins
 # The M5 pins there stand 144 nm apart, so the VDD straps of the centre stop
