@@ -49,75 +49,47 @@ add_pdn_stripe -grid top -layer M8 -width $band_width -spacing $m8_spacing \
   -pitch [format %.3f [expr {$north_first - $south_first}]] \
   -offset [format %.3f [expr {$south_first - $core_bottom}]]
 
-# Lay three narrow M8 straps across the banks' mid-height
-# The IR solver draws a bank's current from the middle of each M5 supply pin,
-# so a VSS strap is centred on that line, with a VDD strap on each side as
-# close as the spacing allows. Each is just wide enough for a full via stack.
+# Lay the bank row's M8 straps as one set
+# They carry the banks' current to the bump columns, so they are as wide as
+# M8 allows, 2 um at the 1 um spacing of long straps, VSS and VDD
+# alternating. The IR solver draws a bank's current from the middle of each
+# M5 supply pin, so that height falls in the middle of the gap between a
+# VSS strap below and a VDD strap above, 0.5 um from each.
+# pdngen drops a strap that stands 2 um or less from one laid by another
+# command, so the row keeps at least 3 um from the band straps.
 set middle [expr {([ord::dbu_to_microns $bank_bottom] + [ord::dbu_to_microns $bank_top]) / 2}]
-set middle_width 0.64
-set middle_step [expr {$middle_width + $m8_spacing}]
-add_pdn_stripe -grid top -layer M8 -width $middle_width -spacing $m8_spacing \
-  -pitch [expr {3 * $middle_step}] -number_of_straps 1 \
-  -offset [format %.3f [expr {$middle - $middle_step - $core_bottom}]] -nets {VDD VSS VDD}
-
-# Fill the rest of the bank row with wide M8 straps
-# They carry each bump's current across the banks, VSS and VDD alternating,
-# with the spacing spread evenly over each gap. The lower half has one strap
-# fewer, so that the rails still alternate into the middle straps and the
-# row keeps its count of straps over the banks. pdngen drops a strap that
-# stands 2 um or less from one laid by another command, so they keep 4 um
-# from the band and middle straps.
-set wide_width 1.8
-set wide_spacing 1.05
-set clearance 4.0
+set row_width 2.0
+set row_step [expr {$row_width + $m8_spacing}]
+set clearance 3.0
+set row_low [expr {$south_centre + $band_step / 2 + $band_width / 2 + $clearance + $row_width / 2}]
+set row_high [expr {$north_centre - $band_step / 2 - $band_width / 2 - $clearance - $row_width / 2}]
+set below [expr {int(($middle - $row_step / 2 - $row_low) / $row_step)}]
+set above [expr {int(($row_high - $middle - $row_step / 2) / $row_step)}]
+set row_nets {}
+for {set k [expr {-$below - 1}]} {$k <= $above} {incr k} {
+  lappend row_nets [expr {$k % 2 == 0 ? "VDD" : "VSS"}]
+}
+set row_first [expr {$middle - $row_step / 2 - $below * $row_step}]
 set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_bottom}]
-set middle_edge [expr {$middle_step + $middle_width / 2 + $clearance}]
-set gaps [list \
-  [expr {$south_centre + $band_step / 2 + $band_width / 2 + $clearance}] [expr {$middle - $middle_edge}] 1 \
-  [expr {$middle + $middle_edge}] [expr {$north_centre - $band_step / 2 - $band_width / 2 - $clearance}] 0]
-foreach {low high fewer} $gaps {
-  set pairs [expr {int(($high - $low + $wide_spacing) / (2 * ($wide_width + $wide_spacing)))}]
-  set nets [lrange [lrepeat $pairs VSS VDD] 0 end-$fewer]
-  set count [llength $nets]
-  set gap [expr {($high - $low - $count * $wide_width) / ($count - 1)}]
-  add_pdn_stripe -grid top -layer M8 -width $wide_width -spacing [format %.3f $gap] \
-    -pitch [format %.3f $core_height] -offset [format %.3f [expr {$low + $wide_width / 2 - $core_bottom}]] \
-    -nets $nets
-}
+add_pdn_stripe -grid top -layer M8 -width $row_width -spacing $m8_spacing \
+  -pitch [format %.3f $core_height] -offset [format %.3f [expr {$row_first - $core_bottom}]] -nets $row_nets
 
-# List the bump columns
-# The columns stand 40 um apart, symmetric about the die's centre line, with
-# a VDD column 20 um east of it, VSS and VDD alternating. An end column of
-# the other rail stands 8 M9 steps beyond the last on each side, so that the
-# outer banks also see both rails on both sides. That is as near the edge as
-# its 6 straps fit, since pdngen keeps one strap spacing inside the core.
-set column_pitch 40.0
-set m9_step [expr {$column_pitch / 14}]
-set centre_line [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
-set columns {}
-for {set i -9} {$i < 9} {incr i} {
-  lappend columns [expr {$centre_line + $column_pitch * ($i + 0.5)}] [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
-}
-set west_end [expr {[lindex $columns 0] - 8 * $m9_step}]
-set east_end [expr {[lindex $columns end-1] + 8 * $m9_step}]
-set columns [concat [list $west_end VDD] $columns [list $east_end VSS]]
-
-# Give each M9 strap its rail
-# The 6 straps under a column's 16 um pads are of the column's rail, and
-# the straps between two columns alternate, so that every M8 strap meets its
-# own rail on M9 within 10 um along the banks.
-set first_strap [expr {[lindex $columns 0] - 2.5 * $m9_step}]
-set last_strap [expr {[lindex $columns end-1] + 2.5 * $m9_step}]
+# Read the M9 straps under and between the bump pads
+# The bump script places the pads from the die's size, and the sign-off
+# configuration's feed points come from the same script. The 6 straps
+# under a column's 16 um pads are of the column's rail, and those between
+# two columns alternate, so that every M8 strap meets its own rail on M9
+# within 10 um along the banks.
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set m9_x {}
 set m9_nets {}
-set net VSS
-for {set k 0} {$k <= round(($last_strap - $first_strap) / $m9_step)} {incr k} {
-  set x [expr {$first_strap + $k * $m9_step}]
-  set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
-  foreach {column rail} $columns {
-    if {abs($x - $column) < 3 * $m9_step} { set net $rail }
-  }
-  lappend m9_nets $net
+foreach {x rail} [exec python3 scripts/bump_points.py --straps --die $die_width $die_height] {
+  lappend m9_x $x
+  lappend m9_nets $rail
 }
+set m9_step [expr {([lindex $m9_x end] - [lindex $m9_x 0]) / ([llength $m9_x] - 1)}]
+set first_strap [lindex $m9_x 0]
 
 # Lay the M9 straps as one set across the die
 set m9_width 1.8
@@ -146,16 +118,110 @@ add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 
-# Find the VDD straps that stop under the north pins
-# The M5 pins there stand 144 nm apart, so the VDD straps of the centre stop
-# 0.3 um short of the rail on the core's upper edge, and the top row would
-# draw its current along that rail from 40 um away.
+# Add two stacks beside pdngen's on the bank pins next to the mid-height
+# A stack holds at most 8 cuts under the M6 and M7 pad limit, and the bank's
+# M5 pin costs 3.9 ohm/um, so the solver's drop at a bank lies mostly in the
+# pins and stacks next to the mid-height. The two straps of each rail
+# nearest that height therefore take two more stacks on every bank pin,
+# 0.68 um above and below pdngen's, each with pdngen's M6 fill. Their M7 to
+# M8 via spans 0.64 um of the strap, where pdngen's spans all of it.
+set dbu [$block getDbUnitsPerMicron]
+set shift [expr {round(0.68 * $dbu)}]
+set near {}
+foreach k {-2 -1 0 1} {
+  set centre [expr {$middle + ($k + 0.5) * $row_step}]
+  lappend near [expr {round(($centre - $row_width / 2) * $dbu)}] [expr {round(($centre + $row_width / 2) * $dbu)}]
+}
+set bank_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sb_bank"} {
+    lappend bank_spans [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set narrow_via NULL
+set added 0
+foreach net_name {VDD VSS} {
+  # Collect each stack's vias and fill by place
+  set places [dict create]
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        if {[[$via getBottomLayer] getName] ni {M5 M6 M7}} continue
+        lassign [$box getViaXY] x y
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        continue
+      }
+      set inside 0
+      foreach {low high} $near {
+        if {$y > $low && $y < $high} { set inside 1 }
+      }
+      foreach {left right} $bank_spans {
+        if {$inside && $x > $left && $x < $right} { dict lappend places "$x $y" [list $wire $box] }
+      }
+    }
+  }
+
+  # Copy each stack above and below itself
+  dict for {place found} $places {
+    lassign $place x y
+    foreach entry $found {
+      lassign $entry wire box
+      foreach dy [list -$shift $shift] {
+        if {![$box isVia]} {
+          odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $dy}] \
+            [$box xMax] [expr {[$box yMax] + $dy}] DRCFILL
+          continue
+        }
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        if {[[$via getTopLayer] getName] eq "M8"} {
+          if {$narrow_via eq "NULL"} {
+            set narrow_via [odb::dbVia_create $block via7_8_stack_beside]
+            $narrow_via setViaGenerateRule [$via getViaGenerateRule]
+            set params [$via getViaParams]
+            $params setYTopEnclosure [expr {(round(0.64 * $dbu) - [$params getNumCutRows] * [$params getYCutSize] \
+              - ([$params getNumCutRows] - 1) * [$params getYCutSpacing]) / 2}]
+            $narrow_via setViaParams $params
+          }
+          set via $narrow_via
+        }
+        odb::dbSBox_create $wire $via $x [expr {$y + $dy}] STRIPE
+      }
+    }
+    incr added 2
+  }
+}
+puts "Added $added stacks beside the banks' mid-height"
+
+# Find the straps that stop under the north pins
+# The M5 pins there stand 144 nm apart, so the centre's straps of the rail
+# on the core's upper edge stop 0.3 um short of it, and the top row would
+# draw its current along that rail from 40 um away. Which net that rail is
+# follows from the row count: with an even count it is VSS, with an odd
+# one VDD, so the net is read from the rail's own wire.
 set top_rail [$core yMax]
 set rail_below [expr {$top_rail - 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set vdd [$block findNet VDD]
+set rail_net ""
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M1" \
+          && [$box yMin] < $top_rail && [$box yMax] > $top_rail} {
+        set rail_net $net_name
+      }
+    }
+  }
+}
+if {$rail_net eq ""} {
+  error "no M1 rail on the core's upper edge"
+}
+set rail [$block findNet $rail_net]
 set reaching {}
 set stacks {}
-foreach wire [$vdd getSWires] {
+foreach wire [$rail getSWires] {
   foreach box [$wire getWires] {
     if {![$box isVia]} {
       if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] >= $top_rail} { lappend reaching [$box xMin] [$box xMax] }
@@ -171,7 +237,7 @@ foreach wire [$vdd getSWires] {
 # Join the top rail to the rail below under each of them
 # A short M3 strap runs from the strap's via stack on the rail below to a
 # copy of its M2 to M3 via on the top rail.
-set vdd_wire [lindex [$vdd getSWires] 0]
+set rail_wire [lindex [$rail getSWires] 0]
 set m3 [[ord::get_db_tech] findLayer M3]
 set m3_half [expr {[$m3 getWidth] / 2}]
 set feeds 0
@@ -181,11 +247,14 @@ foreach {x via} $stacks {
     if {$left < $x && $right > $x} { set stopped 0 }
   }
   if {!$stopped} continue
-  odb::dbSBox_create $vdd_wire $via $x $top_rail STRIPE
-  odb::dbSBox_create $vdd_wire $m3 [expr {$x - $m3_half}] $rail_below [expr {$x + $m3_half}] $top_rail STRIPE
+  odb::dbSBox_create $rail_wire $via $x $top_rail STRIPE
+  odb::dbSBox_create $rail_wire $m3 [expr {$x - $m3_half}] $rail_below [expr {$x + $m3_half}] $top_rail STRIPE
   incr feeds
 }
-puts "Top row fed by $feeds M3 straps"
+puts "Top row's $rail_net rail fed by $feeds M3 straps"
+if {$feeds == 0} {
+  error "the top row's $rail_net rail has no feed from the rail below"
+}
 
 # Check that each supply is in one piece
 check_power_grid -net VDD
