@@ -55,11 +55,13 @@ def main():
     probes = {}
     fences = []
     figures = {}
-    for line in lines:
+    places = {}
+    for number, line in enumerate(lines, start=1):
         match = PROBE_LINE.search(line)
         if match:
             port, bank, low, high = (int(field) for field in match.groups())
             probes[(port, bank)] = (low, high)
+            places[(port, bank)] = number
             continue
         match = FIGURE_LINE.search(line)
         if match:
@@ -67,24 +69,25 @@ def main():
             continue
         match = FENCE_LINE.search(line)
         if match:
-            fences.append((match.group(1).rstrip(","), int(match.group(2))))
+            fences.append((match.group(1).rstrip(","), int(match.group(2)), number))
     if "BENCH PASS" not in (line.strip() for line in lines) or any(line.startswith("BENCH FAIL") for line in lines):
         failures.append("the latency run did not pass")
 
-    # Probe latency at every bank from both ports
-    print(f"\nprobe latency in cycles, port to port\n{'bank':>6}" + "".join(f"{'port ' + str(p):>10}" for p in range(PORTS)))
+    # Probe latency at every bank from both ports, with the log line of each
+    print(f"\nprobe latency in cycles, port to port, and its line in the log\n{'bank':>6}"
+          + "".join(f"{'port ' + str(p):>10}{'line':>6}" for p in range(PORTS)))
     for bank in range(BANKS):
         cells = []
         for port in range(PORTS):
             if (port, bank) not in probes:
-                cells.append("missing")
+                cells.append(("missing", "-"))
                 failures.append(f"no probe was measured at bank {bank} from port {port}")
                 continue
             low, high = probes[(port, bank)]
             if low < 0 or high < 0 or low > high:
                 failures.append(f"bank {bank} from port {port} has no valid measurement ({low} to {high})")
-            cells.append(str(high) if low == high else f"{low}-{high}")
-        print(f"{bank:>6}" + "".join(f"{cell:>10}" for cell in cells))
+            cells.append((str(high) if low == high else f"{low}-{high}", str(places[(port, bank)])))
+        print(f"{bank:>6}" + "".join(f"{cell:>10}{place:>6}" for cell, place in cells))
     if probes:
         slowest = max(high for _, high in probes.values())
         fastest = min(low for low, _ in probes.values())
@@ -101,8 +104,8 @@ def main():
                 failures.append(f"FIGURE {name} {figures[name]} disagrees with the measurements ({value})")
 
     # Fence completion
-    for case, cycles in fences:
-        print(f"fence: {case}: {cycles} cycles")
+    for case, cycles, number in fences:
+        print(f"fence: {case}: {cycles} cycles (line {number})")
     if "fence_latency_max" not in figures:
         failures.append("the log has no FIGURE fence_latency_max")
     else:
@@ -110,8 +113,8 @@ def main():
         print(f"fence latency: at most {fence_max} cycles over {len(fences)} cases")
         if fence_max > FENCE_LIMIT:
             failures.append(f"fence latency reaches {fence_max} cycles, the limit is {FENCE_LIMIT}")
-        if fences and max(cycles for _, cycles in fences) > fence_max:
-            failures.append(f"a fence case took {max(cycles for _, cycles in fences)} cycles, "
+        if fences and max(cycles for _, cycles, _ in fences) > fence_max:
+            failures.append(f"a fence case took {max(cycles for _, cycles, _ in fences)} cycles, "
                             f"more than FIGURE fence_latency_max {fence_max}")
         if not fences:
             failures.append("the log shows no fence case")
