@@ -39,8 +39,8 @@ list.
 | target | limit | measured | run |
 |---|---|---|---|
 | Sustained throughput | >= 64 GB/s | 64.0 GB/s | bench test=workload |
-| Probe latency, port to port | <= 13 cycles, equal at every bank | 8 cycles at all 16 bank and port pairs, spread 0 | `make check-latency`, r21 |
-| Fence completion after the last count reaches zero | <= 7 cycles | 5 cycles | `make check-latency`, r21 |
+| Probe latency, port to port | <= 13 cycles, equal at every bank | 8 cycles at all 16 bank and port pairs, spread 0 | `make check-latency` on commit 2192899 (latency measurements, section Probe latency) |
+| Fence completion after the last count reaches zero | <= 7 cycles | 5 cycles | `make check-latency` on commit 2192899 (latency measurements, section Fence completion) |
 | Drain rate | one sector a cycle | 1.000 (88 sectors in 88 cycles) | runs/r05 |
 | Bank cells (synthesis) | about 24,000 (limit 48,000) | 24,080 | r14 |
 | Top's own cells (synthesis) | about 15,000 (limit 30,000) | 20,232 | r14 |
@@ -98,7 +98,7 @@ that shows it failing on a bad input from `tests/cases/`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface specification, design review, integration notes |
+| `doc/` | specification, interface specification, design review, integration notes, latency measurements |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register file's simulation model |
 | `tb/` | the self-checking testbench, twelve runs |
 | `model/` | reference model and the Murphi protocol models |
