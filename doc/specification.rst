@@ -761,19 +761,30 @@ Floorplan
 Partition size
 --------------
 
-The partition outline follows from 54% utilization of its cells and macros.
-The planned 24,000 cells at about 0.14 um\ :sup:`2` each take about
-3,400 um\ :sup:`2`. Five macros of 8.36 x 33.6 um take 5 x 281 = about
-1,400 um\ :sup:`2`. At 54% the partition needs (3,400 + 1,400) / 0.54 = about
-8,900 um\ :sup:`2`, first drawn as 66 x 135 um (8,910 um\ :sup:`2`). It is
-redrawn from the first synthesis, which also sets ``LINES`` (see Sizes).
+The partition outline follows from 54% utilization of its cells, taps and
+macros as placed. Synthesis and the scan swap give the bank 3,449 um\ :sup:`2`
+of cells, and taps, port buffers and timing repair grow that by a factor of
+1.18 once placed (4,078 um\ :sup:`2` in run r17). Five macros of
+8.36 x 33.6 um take 5 x 281 = about 1,400 um\ :sup:`2`. The core is therefore
+sized for (1.18 x 3,449 + 1,400) / 0.54 = about 10,140 um\ :sup:`2`, with
+the plan's ratio of height to width of 135 to 66, which gives
+70.416 x 143.910 um. A margin of 1.08 um
+on each side, with the width rounded up to 24 nm past a multiple of 96 nm so
+that the M5 pins stay on track under MY, makes the die 72.600 x 146.070 um
+(10,604.7 um\ :sup:`2`, against the ceiling of 10,650 um\ :sup:`2`). Run r20
+placed the bank on this outline at 53.41%, 48.47% at the floorplan and
+56.27% routed.
+
+The plan first drew the partition as 66 x 135 um for 24,000 cells, and run
+r17's outline of 70.584 x 142.020 um, sized for a growth of 1.09, placed at
+57.34%, outside the floorplan check's 54 +- 2%.
 
 Strip
 -----
 
 The block is a strip between the GPU crossbar to the north and the row of L2
 slices to the south, with the banks in one row and each bank above its own
-L2 slice.
+L2 slice. The top's floorplan derives the strip from the bank's abstract.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -786,25 +797,32 @@ L2 slice.
      - 6 um each
      - Ring and scan ports, tie cells for the outer banks' chain inputs.
    * - Banks, four a side
-     - 66 x 135 um each
+     - 72.600 x 146.070 um each
      - Banks 4 to 7 mirrored (MY), so every bank's inner edge faces the
        center.
    * - Channels
-     - 12 um between neighbouring banks
+     - 11.976 um between neighbouring banks
      - Clock branch points, M6 repeaters of the request lanes.
    * - Center
-     - about 100 um wide
+     - 100.008 um wide
      - Crossbar, fence sequencer, response ports, top ring node.
    * - North band
-     - 5 um
-     - Port pins and their buffers.
+     - 5.130 um
+     - Port pins and their buffers, the core clock's trunks.
    * - South band
-     - 6 um
-     - Drain port buffers under each bank, ring clock.
+     - 6.480 um
+     - Drain port buffers under each bank, the ring clock's feed and
+       trunks.
 
-The strip is 8 x 66 + 6 x 12 + 100 + 2 x 6 = 712 um wide and
-5 + 135 + 6 = 146 um high, 4.9:1 and about 0.104 mm\ :sup:`2`. The outline is
-fixed when the RTL is frozen.
+Each bank's origin lies on a 48 nm grid across, the M5 pitch of the bank's
+north and south pins, and on a 2,160 nm grid up, the least common multiple of
+the M4 pitch and the 270 nm period of the M2 tracks of its side pins. Each
+later bank of a side snaps down onto the grid, so the channels are 11.976 um
+and none exceeds 12 um. The strip is
+2 x 6 + 8 x 72.600 + 6 x 11.976 + 100.008 = 764.664 um wide and
+6.480 + 146.070 + 5.130 = 157.680 um high, 584 rows of 270 nm, of which the
+core holds 582. That is 4.85:1 and 120,572 um\ :sup:`2`, against the ceiling
+of 120,700 um\ :sup:`2`. Run r21 built the top on this strip.
 
 .. list-table:: Bank positions (lower left corner, um)
    :header-rows: 1
@@ -819,23 +837,23 @@ fixed when the RTL is frozen.
      - 6
      - 7
    * - x
-     - 6
-     - 84
-     - 162
-     - 240
-     - 406
-     - 484
-     - 562
-     - 640
+     - 6.000
+     - 90.576
+     - 175.152
+     - 259.728
+     - 432.336
+     - 516.912
+     - 601.488
+     - 686.064
    * - y
-     - 6
-     - 6
-     - 6
-     - 6
-     - 6
-     - 6
-     - 6
-     - 6
+     - 6.480
+     - 6.480
+     - 6.480
+     - 6.480
+     - 6.480
+     - 6.480
+     - 6.480
+     - 6.480
    * - Orientation
      - R0
      - R0
@@ -846,8 +864,8 @@ fixed when the RTL is frozen.
      - MY
      - MY
 
-The center runs from x = 306 to 406 um, and the strip's center line is at
-x = 356 um.
+The center runs from x = 332.328 to 432.336 um, and the strip's center line
+is at x = 382.332 um. The banks' mid-height is at y = 79.515 um.
 
 Pins
 ----
@@ -864,29 +882,29 @@ north edge. The response chain, the ``zero`` chain and the ``hold`` chain
 (2 x 289 + 48 + 8 = 634 pins each way) cross from the outer to the inner edge
 on M2 and M4, in pin windows above the macro row on both side edges. The
 drain, ring and scan pins lie on the south edge. Mirroring moves a pin at x to
-66 - x, so ``core_clk`` sits at the partition's on-grid center for the
+72.600 - x, so ``core_clk`` sits at the partition's on-grid center for the
 H-tree to stay balanced, and the ring and scan pins are placed in pairs
 symmetric about the center line. Every ring hop is then about one bank pitch
-(78 um) on both sides of the center. The drain bit order under banks 4 to 7
-is the mirror of that under banks 0 to 3.
+(84.576 um) on both sides of the center. The drain bit order under banks 4
+to 7 is the mirror of that under banks 0 to 3.
 
 Wiring across the inner banks
 -----------------------------
 
 The outer banks lie half the strip's length from the crossbar. The request
 lanes are broadcast on each side, 2 x 332 = 664 wires on M6, with repeaters in
-the channels. At the M6 pitch of 64 nm, 135 um gives about 2,100 tracks, so
-the lanes take 32% of them.
+the channels. At the M6 pitch of 64 nm, the bank's 146.070 um give about
+2,280 tracks, so the lanes take 29% of them.
 
 The response lanes (2 x 289), the count-zero chain (48) and the hold chain (8)
 pass through each partition as feedthroughs, 634 wires on M4. At the M4 pitch
-of 48 nm, 135 um gives about 2,800 tracks. The macro row with its halo blocks
-M1 to M4 over about 41 um of the height, about 850 tracks, so about 1,950
-remain and the feedthroughs take a third of them. The bank ORs its own
+of 48 nm, 146.070 um give about 3,040 tracks. The macro row with its halo
+blocks M1 to M4 over about 41 um of the height, about 850 tracks, so about
+2,190 remain and the feedthroughs take 29% of them. The bank ORs its own
 response, ANDs its own zero bits and ORs its hold bits into the chains. The
 outer banks' chain inputs are tied at the top. Each chain path is one cycle
 from bank 0 (or 7) to the center register. These track counts are estimates
-from the layer pitches, and the first global route of ``sb_bank`` checks them.
+from the layer pitches, and the global routes of ``sb_bank`` check them.
 
 Inside the partition
 --------------------
@@ -906,30 +924,63 @@ and M9 carry power only.
 Clock distribution
 ==================
 
-``core_clk`` enters at the north edge on the strip's center line, beside the
-ports. On each side a balanced H-tree on M6 and M7 reaches the four
-partitions' clock pins. On the west side its first branch point is in the
-channel between banks 1 and 2 (x = 156 um), 200 um from the pin, and its
-second branch points are in the channels between banks 0 and 1 (x = 78 um)
-and between banks 2 and 3 (x = 234 um). Each of those is 39 um from the two
-clock pins that it feeds, at the banks' centers (x = 39, 117, 195 and
-273 um). The east side is the mirror image about x = 356 um, so all eight
-pins see the same delay. Each partition builds its own tree from its pin. The
-top's own registers are clocked at the mean arrival of the partitions'
+``core_clk`` enters at the north edge on the M7 track nearest the strip's
+center line (x = 382.352 um), beside the ports, and its root buffer stands in
+the north band beside the pin. On each side a balanced H-tree reaches the
+four partitions' clock pins. A trunk runs along the north band, with a
+repeater halfway, to the first branch point in the channel between banks 1
+and 2 (x = 169.164 um on the west side, 213.168 um from the center line). The
+second branch points are in the channels between banks 0 and 1
+(x = 84.588 um) and between banks 2 and 3 (x = 253.740 um). Each is
+84.576 um from the first and 42.288 um from the two clock pins that it feeds,
+at the banks' centers (x = 42.300, 126.876, 211.452 and 296.028 um). Every
+pin has a buffer of its own in the north band beside it, so the long wires of
+the tree reach no register's clock pin. The east side is the mirror image
+about x = 382.332 um, so all eight pins see the same wires and buffers. Each
+partition builds its own tree from its pin.
+
+The top's own registers are clocked at the mean arrival of the partitions'
 registers, at SS and at FF alike. A partition pin's path is mostly long wire
 and the top's tree mostly cells, and the two scale apart between corners, so
-the top's tree is fed through a copy of one pin's branch: the same buffers,
-each driving the same length of wire along the north band, then a port
-buffer like the partition's own. Buffers ahead of the trunks then set the
-difference between the corners, and the copy's wire length sets the mean.
-The ring clock's top registers are fed the same way from the ring's root.
+the top's register tree is fed through a copy of one pin's branch, drawn in
+the north band just above the bank row. The copy starts with a buffer beside
+the root, has the same buffers as the branch, each driving the same length of
+wire as its hop of the branch, and ends on a port buffer like the
+partition's own. Delay buffers are then added one at a time ahead of the
+banks' trunks, or else ahead of the copy, as long as each narrows the
+difference between the two corners' offsets by 0.5 ps or more. Last, the
+copy's wire is stretched or shrunk, in at most five rounds, until the mean
+of the two offsets is within 1 ps of zero. The top's ring registers are fed the same way from the
+ring's root.
 
-``ring_clk`` and ``ring_rst_n`` enter at the west edge with the ring input
-and run along the south band to each partition's ring clock pin and to the
-top's ring node. The ring clock and the ring data both travel west to east,
-so each hop sees a later capture clock, which uses up hold margin. The hop's
-wire of about one bank pitch covers it, and the first clock tree run checks
-it.
+``ring_clk`` and ``ring_rst_n`` enter at the west edge with the ring input.
+The ring clock runs along the south band through repeaters about every 90 um
+to its root on the center line, which feeds an H-tree to the partitions'
+ring clock pins, with its branch points in the same channels as the core's,
+and the copy of a branch for the top's ring registers. The ring data travels
+west to east from node to node, one bank pitch a hop, and the H-tree gives
+every node's clock pin the same delay, so no hop is planned to see a later
+capture clock.
+
+.. list-table:: Clock arrival in the flow's final timing (run r21)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS
+     - FF
+   * - ``core_clk`` skew at the eight partitions' pins
+     - 9.1 ps
+     - 5.6 ps
+   * - ``ring_clk`` skew at the eight partitions' pins
+     - 17.3 ps
+     - 14.3 ps
+   * - Top's core registers against the banks' mean
+     - +3.7 ps
+     - +4.8 ps
+   * - Top's ring registers against the banks' mean
+     - -10.8 ps
+     - -2.5 ps
 
 Power
 =====
@@ -944,19 +995,19 @@ logic plus 15 mW, 23.4 mW in all, in place of the 51.1 mW of the bank's own
 run.
 
 Power enters at 16 um square bump pads on M9, three to a column, on the
-strip's mid-height and 40 um above and below it (y = 36.815, 76.815 and
-116.815 um on the strip as drawn). The main columns stand 40 um apart,
-symmetric about the center line, with a VDD column 20 um east of it, so VDD
-and VSS alternate outward on each side, as many as leave room for an end
-column at least 20 um beyond the outer ones. An end column of the other rail
-stands a whole number of M9 strap steps beyond each outer column, as near
-the edge as its six straps fit, one strap spacing inside the die, so that
-banks 0 and 7 also have pads of both rails on both sides.
-``scripts/bump_points.py`` places the columns from the die's size, and both
-the grid script and the sign-off configuration's feed points take them from
-it. On the strip as drawn (748.536 um wide) there are 18 main columns, the
-end columns stand 22.857 um beyond the outer ones, and the pads lie as
-follows.
+strip's mid-height and 40 um above and below it (y = 38.840, 78.840 and
+118.840 um). The main columns stand 40 um apart, symmetric about the center
+line, with a VDD column 20 um east of it, so VDD and VSS alternate outward
+on each side, as many as leave at least 20 um to the nearest place of an end
+column. An end column of the other rail stands a whole number of M9 strap
+steps beyond each outer column, as near the edge as its six straps fit, one
+strap spacing inside the die, so that banks 0 and 7 also have pads of both
+rails on both sides. ``scripts/bump_points.py`` places the columns from the
+die's size, and both the grid script and the sign-off configuration's feed
+points take them from it. ``make check-bump-points`` compares the
+configuration's lists with the script's for the built floorplan. On the
+764.664 um strip there are 18 main columns, the end columns stand 11 strap
+steps (31.429 um) beyond the outer ones, and the pads lie as follows.
 
 .. list-table:: Bump pads
    :header-rows: 1
@@ -967,11 +1018,11 @@ follows.
      - Columns
      - Pads
    * - VDD
-     - 11.411, and 74.268 + 80 *i* for *i* = 0 to 8
+     - 10.903, and 82.332 + 80 *i* for *i* = 0 to 8
      - 10
      - 30
    * - VSS
-     - 34.268 + 80 *i* for *i* = 0 to 8, and 737.125
+     - 42.332 + 80 *i* for *i* = 0 to 8, and 753.761
      - 10
      - 30
 
@@ -987,16 +1038,15 @@ together cover the pad.
      - Straps
      - Width and spacing
    * - M9
-     - Vertical, 260 from x = 4.268 to 744.231 um. The 6 under a column's
-       pads are of the column's rail, and those between two columns
-       alternate.
+     - Vertical, 266 from x = 3.761 to 760.903 um at a step of 2.857 um
+       (40 / 14). The 6 under a column's pads are of the column's rail, and
+       those between two columns alternate.
      - 1.8 um, 1.057 um apart
    * - M8
      - Horizontal, VSS and VDD alternating. A pair lies in each band above
        and below the banks. The bank row's straps stand at a 3 um pitch,
        placed so that the banks' mid-height falls in the middle of the gap
-       between a VSS strap below and a VDD strap above (46 straps on the
-       strip as drawn).
+       between a VSS strap below and a VDD strap above.
      - 1.2 um in the bands and 2 um in the bank row, 1 um apart. The bank
        row keeps at least 3 um from the band straps.
    * - M5
@@ -1004,8 +1054,8 @@ together cover the pad.
        channels and bands, which run to the die's edge
      - 0.12 um, pairs 0.6 um apart at a 5.4 um pitch
    * - M3
-     - 17 short VDD straps under the north pins, from the top row's VDD rail
-       to the one below
+     - Short straps under the north pins, from the rail on the core's upper
+       edge to the rail of the same net two rows below
      - 0.018 um
    * - M1, M2
      - Rails of the top's rows
@@ -1016,28 +1066,61 @@ stack of one column of at most 8 cuts, whose M6 and M7 pads are 0.6 um tall,
 under the 640 nm width limit of both layers. On the two straps of each rail
 nearest the banks' mid-height, every bank pin has two more stacks, 0.68 um
 above and below that one, so three stacks share each of those straps. M8
-joins M9 at a cut pitch of 0.114 um. Under the north pin field the M5 pins
-stand 144 nm apart, so the center's VDD straps stop 0.3 um short of the top
-row's VDD rail, and the M3 straps feed that rail from the rail below. Over
-each bank the stacks block 585 of its 2,219 M6 tracks and 52 of its 1,102
-M7 tracks.
+joins M9 at a cut pitch of 0.114 um. In trial r23, on run r18's bank of
+142.020 um, the stacks blocked 585 of a bank's 2,219 M6 tracks and 52 of its
+1,102 M7 tracks.
+
+Under the north pin field the M5 pins stand 144 nm apart, so the center's
+straps of the rail on the core's upper edge stop 0.3 um short of it, and the
+M3 straps feed that rail from the rail of the same net below. Which net the
+upper rail is follows from the row count, VSS for an even count and VDD for
+an odd one. The grid script reads it from the rail's own wire and stops the
+stage if it feeds none. On the present strip of 582 rows the rail is VSS.
 
 The IR analysis models each bank as one node tied to the middle of each of
-its M5 supply pins, at y = 77.49 um, and draws the bank's whole current
+its M5 supply pins, at y = 79.515 um, and draws the bank's whole current
 there. In the bank, the rows feed the pins along their whole height, which
 the bank's own IR check covers.
 
 Under this model most of the top's drop at a bank lies on the bank's own pins
 and the stacks nearest that height. An M5 pin 0.12 um wide costs 3.9 ohm/um,
 and a stack of 8 cuts about 3.5 ohm, so both rails' straps stand 0.5 um from
-that height and carry three stacks on every bank pin there. The run records
-give the figures.
+that height and carry three stacks on every bank pin there.
 
 The project's own IR check (``make check-ir-spread``) spreads each bank's
 23.4 mW evenly along its VDD and VSS pins, in 1 um sinks, and feeds the
 same bump points. It counts the top's own cells at the timer's power with
 default activity, which is higher than the workload's, and it is judged
 against the same 2.5%.
+
+The grid above has not yet been built on the present strip, so the
+sign-off figures come from two runs. Run r21 built the present strip with
+the grid script of commit 13e99bd, which laid a 0.64 um VSS strap on the
+banks' mid-height between two VDD straps, 1.8 um straps in the rest of the
+bank row with one stack a crossing, end columns 8 strap steps beyond the
+outer ones, and the north feed for VDD alone, which left the strip's VSS
+rail unfed. Its figures are in the first column. Trial r23 rebuilt the grid of run r18's routed top, on that run's
+narrower strip, with the present grid script, and read those in the second.
+
+.. list-table:: Static IR drop in the sign-off command
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run r21
+     - Trial r23
+   * - Bank, VDD and VSS (limit 0.5%)
+     - 0.37% and 0.40%
+     - not run
+   * - Top, VDD (limit 2.5%)
+     - 2.41%
+     - 1.95%, 13.7 mV at ``u_bank1``
+   * - Top, VSS (limit 2.5%)
+     - 2.905% on the unfed north rail, at most 2.06% elsewhere
+     - 2.17%, 15.2 mV at ``u_bank6``
+   * - ``make check-ir-spread``, VDD and VSS
+     - 1.22% and 1.64%
+     - 1.06% and 0.99%
 
 Timing budgets
 ==============
@@ -1479,4 +1562,6 @@ output is unknown after reset, and flat timing across both levels.
      - 5 cycles
 
 The measured figures are from the RTL runs ``test=workload`` and
-``test=latency``. They have not been measured on a netlist yet.
+``test=latency``. The Sortie-SB latency measurements give the run and the log
+line of each latency figure. The figures have not been printed from a
+netlist.
