@@ -1176,36 +1176,77 @@ name as the risk.
 Sizes
 =====
 
-.. list-table:: Sizes (estimates)
+The plan estimated 24,000 cells a bank, 15,000 of the top's own and 207,000
+in all. The figures below are those of the built design at ``LINES`` = 30,
+and replace the estimates. No logic was added or removed to move them
+toward the estimates.
+
+The synthesis figures come from the flow's synthesis script run as each
+level's make file runs it, with its outputs in a build folder of its own, on
+commit 7871d69, whose RTL is that of the RTL freeze. The bank is synthesized
+whole, and the top with ``sb_bank`` and the register file as black boxes.
+The flops include the two stages of each of a level's two reset
+synchronizers.
+
+.. list-table:: Sizes from synthesis (``LINES`` = 30, commit 7871d69)
    :header-rows: 1
-   :widths: 18 34 38 10
+   :widths: 22 20 20 20 18
 
    * - Level
      - Cells
      - Flops
+     - Clock gates
      - Macros
    * - ``sb_bank``
-     - 24,000
-     - 4,500 (tag array 900, lane and pipeline 1,300, counters 340, drain
-       skid 650)
+     - 24,080
+     - 4,367
+     - 6
      - 5
    * - ``sortie_sb`` own
-     - 15,000 planned, about 19,000 expected with 3,900 port buffers and
-       1,300 to 4,000 lane repeaters
-     - 8,000 (input queues 4,050, lane registers 1,330, response lanes and
-       pins 1,800)
+     - 20,232
+     - 8,491
+     - 24
      - 0
    * - All levels
-     - 207,000
-     - 44,000
+     - 212,872
+     - 43,427
+     - 72
+     - 40
+
+Placement adds port buffers and timing repair, and the clock trees, hold
+repair and the ECOs add more by the final database. The placed and final
+figures are those of the last recorded runs, with taps and end caps not
+counted: the bank of run r20 (run r21 repeated its ECO on the same routed
+database) and the top of run r21, built on that bank.
+
+.. list-table:: Sizes as placed and as built (runs r20 and r21)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Cells as placed
+     - Cells in the final database
+     - Macros
+   * - ``sb_bank``
+     - 27,201 (r20)
+     - 28,994 (r21)
+     - 5
+   * - ``sortie_sb`` own
+     - 30,495 (r21)
+     - 37,006 (r21)
+     - 0
+   * - All levels
+     - 248,103
+     - 268,958
      - 40
 
 Lines per bank (``LINES``) may be 24 to 32, and it is set to bring
 ``sb_bank`` nearest 24,000 cells. It is 30, chosen from the first synthesis
 sweep, which synthesized the bank at 28 to 32 lines with the flow's synthesis
-script (run r04, lines per bank from synthesis).
+script (run r04, lines per bank from synthesis). The counts of that sweep
+include the bank's 5 macros.
 
-.. list-table:: Bank cells from synthesis (run r04)
+.. list-table:: Bank cells from synthesis, macros included (run r04)
    :header-rows: 1
    :widths: 20 40 40
 
