@@ -458,7 +458,14 @@ response cycles show which one happened.
    * - Store to a sector that is in-drain (read, not yet accepted)
      - The store merges and sets the sector's rewritten bit. Probes see the
        new bytes. The L2 receives the earlier copy and then a later copy with
-       the new bytes. The sweep does not free the line.
+       the new bytes. The sweep does not free the line. The same holds for a
+       store whose tag match (edge 4) falls in the cycle of the drain read,
+       or in the cycle in which the L2 accepts the earlier copy.
+   * - Store to a line in the cycle in which the L2 accepts the line's last
+       sector
+     - The line is not freed. It keeps the store's bytes, which reach the L2
+       in a later drain of the line, and any fence mark that it held, so a
+       fence that waits for the line waits for that drain.
    * - Store to a sector of a line being swept, before the drain reads it
      - The drain read carries the new bytes. No extra copy is sent.
    * - Drain read and store write to the same sector in the same cycle
@@ -473,7 +480,8 @@ response cycles show which one happened.
        cycles in a row the bank raises drain-wait, and the top dispatches no
        probe or store to that bank for one cycle, which reaches the read
        port 4 cycles later and in which the drain reads. A probe or store
-       can therefore wait one cycle more.
+       can therefore wait one cycle more. A device or system fence is still
+       dispatched in that cycle, since it does not use the read port.
    * - Store of source *t* to a line owned by source *s*
      - The store merges and the line passes to *t*. A conflict record keeps
        the counts of *s*, and the line is drained next. A fence of *s*
@@ -490,10 +498,15 @@ response cycles show which one happened.
    * - Requests of a source after its device or system fence, on either port
      - They wait at the head of their port until the fence completes, and
        block that port. The other port goes on.
-   * - Device or system fence and a request of another source at the other
-       port's head
+   * - Device or system fence and a store, probe, device fence or system
+       fence of another source at the other port's head
      - The fence goes alone, and the ports take turns, so the order is free.
        A fence does not cover other sources' stores.
+   * - Workgroup fence and any request of another source at the other port's
+       head
+     - Both leave in the same cycle, because a workgroup fence goes to no
+       bank. Response credits, store-hold and drain-wait never hold a
+       workgroup fence back.
    * - Two fences of one source
      - The second waits until the first completes, also when they are at the
        two port heads in one cycle. Their fence-done pulses come in order,
@@ -501,6 +514,12 @@ response cycles show which one happened.
    * - Fences of many sources completing in one cycle
      - Each sets its source's bit in that cycle on its own port's field.
        There is no limit and no credit.
+   * - Fence-done and the responses to earlier stores and probes of its
+       source
+     - The fence-done pulse can come before the ack or probe data of an
+       earlier request of its source. A fence that does not wait completes
+       4 cycles after its request, and a response takes at least 8. The
+       earlier responses still come at their fixed latency.
    * - Workgroup fence
      - Keeps its place in its source's order, completes at dispatch, goes to
        no bank and holds nothing.
@@ -531,6 +550,10 @@ response cycles show which one happened.
      - Takes effect in the core within 8 ``ring_clk`` cycles after the packet
        passes the node. The point at which it applies among the requests is
        free.
+   * - Two ring writes to one node's CONTROL less than 8 ``ring_clk``
+       cycles apart
+     - The later value takes effect in the core within 8 cycles of the later
+       write. The core may act on the earlier value in between, or never.
    * - Ring read of STATUS
      - Returns a snapshot of the core state at most 8 ``ring_clk`` cycles
        old.
@@ -706,7 +729,8 @@ port drops in the cycle the reset is asserted.
      - Goes on.
    * - Response
      - No responses or fence-done bits. Response credits are ignored. You
-       clear your credit counts and forget every outstanding response.
+       clear your credit counts and forget every outstanding response and
+       every fence that has not completed, whose fence-done bit never comes.
      - Goes on.
    * - Drain
      - ``drainB_valid`` drops at once. The L2 forgets a transfer that was

@@ -90,8 +90,9 @@ operation to each bank in each cycle. The rules are:
   on that port, which is accepted because a source normally waits for its
   fence.
 * A device or system fence meets every bank, so it is dispatched alone, and
-  the other port's head waits that cycle. A workgroup fence completes at
-  dispatch, is not sent to the banks and holds nothing.
+  the other port's head waits that cycle unless it is a workgroup fence of
+  another source. A workgroup fence completes at dispatch, is not sent to the
+  banks, meets no other request and holds nothing.
 * When the two heads meet on one bank, or one of them is a device or system
   fence, the ports take turns, unless per-source order decides.
 * A store or probe is dispatched only when a response credit of its port can
