@@ -7,9 +7,7 @@ each fence a fixed number of cycles after its last drain. The requirements
 limit a probe to the farthest bank to 13 cycles port to port, with every bank
 answering in the same number of cycles, and a fence to 7 cycles after the
 last bank's count reaches zero. The pipeline that sets these figures is in
-the Sortie-SB specification, sections Pipeline and Fence completion. This
-document gives the measured figures and the run that measured them, so that
-you can repeat it.
+the Sortie-SB specification, sections Pipeline and Fence completion.
 
 How the testbench measures
 ==========================
