@@ -89,10 +89,16 @@ check-budgets-bad:
 # Build both levels to GDS, run signoff on each and every own check
 # Every step runs even after a failure, so that one run shows every miss.
 # A step whose inputs failed to build then fails on their absence. A level
-# passes only with SIGNOFF PASS, since OPEN leaves items pending.
+# passes only with SIGNOFF PASS, since OPEN leaves items pending. The
+# bank's sign-off runs beside the top's build, and the own checks beside
+# the top's sign-off, each at its own pinned thread count. The top's
+# levels check reads the bank's sign-off, so the top's waits for it.
 SIGNOFF_BANK_STAGES ?= synth floorplan pdn place clock route eco final views
 SIGNOFF_TOP_STAGES ?= synth floorplan pdn place clock route final
 SIGNOFF_CHECKS ?= check-floorplan-sb_bank check-flat-timing check-budgets check-ir-spread check-bump-points check-scan-shift check-reset check-latency check-layout-figures
+SIGNOFF_BANK_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
 
 define newline
 
@@ -102,22 +108,39 @@ endef
 # Run one step and record its result, with an optional line that its log
 # must hold to pass
 define signoff_step
+	@mkdir -p $(SIGNOFF_STEPS)
 	@echo "signoff step $(1): started $$(date -u +%H:%M:%S), log in $(SIGNOFF_OUT)/$(1).log"
 	@if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then status=PASS; else status=FAIL; fi; \
 	  $(if $(3),grep -q "$(3)" $(SIGNOFF_OUT)/$(1).log || status=FAIL;) \
 	  echo "$(1) $$status" >> $(SIGNOFF_OUT)/steps.txt; \
 	  echo "signoff step $(1): $$status $$(date -u +%H:%M:%S)"; \
 	  if [ $$status = FAIL ]; then tail -n 15 $(SIGNOFF_OUT)/$(1).log; fi
+	@touch $(SIGNOFF_STEPS)/$(1)
 endef
 
-signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/steps.txt
+$(SIGNOFF_STEPS)/build-sb_bank:
 	$(call signoff_step,build-sb_bank,$(MAKE) --no-print-directory THREADS=$(THREADS) $(addsuffix -sb_bank,$(SIGNOFF_BANK_STAGES)))
+
+$(SIGNOFF_STEPS)/build-sortie_sb: $(SIGNOFF_STEPS)/build-sb_bank
 	$(call signoff_step,build-sortie_sb,$(MAKE) --no-print-directory THREADS=$(THREADS) $(addsuffix -sortie_sb,$(SIGNOFF_TOP_STAGES)))
-	$(call signoff_step,signoff-sb_bank,signoff run signoff/sb_bank.toml -j $(THREADS),SIGNOFF PASS)
-	$(call signoff_step,signoff-sortie_sb,signoff run signoff/sortie_sb.toml -j $(THREADS),SIGNOFF PASS)
+
+$(SIGNOFF_STEPS)/signoff-sb_bank: $(SIGNOFF_STEPS)/build-sb_bank
+	$(call signoff_step,signoff-sb_bank,signoff run signoff/sb_bank.toml -j $(SIGNOFF_BANK_JOBS),SIGNOFF PASS)
+
+$(SIGNOFF_STEPS)/signoff-sortie_sb: $(SIGNOFF_STEPS)/build-sortie_sb $(SIGNOFF_STEPS)/signoff-sb_bank
+	$(call signoff_step,signoff-sortie_sb,signoff run signoff/sortie_sb.toml -j $(SIGNOFF_TOP_JOBS),SIGNOFF PASS)
+
+# Run the own checks one after another
+$(SIGNOFF_STEPS)/checks: $(SIGNOFF_STEPS)/build-sortie_sb
 	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))$(newline))
+	@touch $@
+
+signoff-steps: $(SIGNOFF_STEPS)/signoff-sortie_sb $(SIGNOFF_STEPS)/checks
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/steps.txt
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory -j 2 signoff-steps
 	@echo "Sign-off steps:"
 	@column -t $(SIGNOFF_OUT)/steps.txt
 	@if grep -q " FAIL$$" $(SIGNOFF_OUT)/steps.txt; then echo "signoff: FAIL"; exit 1; fi
@@ -151,4 +174,4 @@ handoff:
 	  echo "handoff: $$(wc -l < MANIFEST.sha256) files listed in $(HANDOFF)/MANIFEST.sha256"; \
 	  if [ $$missing = 1 ]; then echo "handoff: FAIL, some views are missing"; exit 1; fi
 
-.PHONY: flat-timing-sessions check-flat-timing check-budgets check-flat-timing-bad check-budgets-bad signoff handoff
+.PHONY: flat-timing-sessions check-flat-timing check-budgets check-flat-timing-bad check-budgets-bad signoff signoff-steps handoff
