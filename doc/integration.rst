@@ -489,8 +489,7 @@ x = 69.420 (``VDD``) and 69.612 um (``VSS``) from y = 7.27 to 43.76 um. The
 top joins each pin to every M8 strap that crosses it through a stack on M6
 and M7, and adds two more stacks on each pin at each of the two M8 straps of
 its rail nearest the bank's mid-height (the Sortie-SB specification, section
-Power). The bank's
-own share of the IR-drop limit is 0.5%.
+Power). The bank's own share of the IR-drop limit is 0.5%.
 
 Clocks and resets
 -----------------
@@ -687,10 +686,10 @@ The full table for each context comes from run r24's budget check.
      - Where
    * - ``u_bank3``, least of all contexts
      - +9.8 ps
-     - ``ring_out_addr[1]``, early, func at SS
+     - ``ring_out_addr[1]``, early, at SS
    * - ``u_bank7``, least of the lanes
      - +30.5 ps
-     - ``lane0_data[170]``, late, func at SS
+     - ``lane0_data[170]``, late
    * - ``u_bank0`` to ``u_bank2``, ``u_bank4`` to ``u_bank7``
      - at least +9.8 ps
      - not recorded for each context
@@ -701,8 +700,9 @@ Timing views
 The bank flow writes the views from the routed bank, one Liberty model a
 corner (``sb_bank_SS.lib``, ``sb_bank_TT.lib`` and ``sb_bank_FF.lib``) and
 the abstract ``sb_bank.lef`` with ``sb_bank.gds``. The arcs are the same at
-the three corners. Every figure read from the views rests on the abstract,
-so it is an estimate of the bank's own timing.
+the three corners. Any timing of the top that uses the views in place of the
+bank's netlist is an estimate. The flat timing and the budget check above
+use the netlist.
 
 .. list-table:: Arcs of the views (run r24)
    :header-rows: 1
@@ -741,15 +741,14 @@ so it is an estimate of the bank's own timing.
      - None.
 
 The views are written from the functional constraints, read with the
-variable ``writing_views`` set, the corner's extracted wires and the clock
-tree in place. Three things differ from sign-off's reading:
+variable ``writing_views`` set, with the corner's extracted wires and the
+clock tree in place, so the models carry the tree's latency as the clock
+tree path arcs. Two things differ from sign-off's reading:
 
 * No port and no clock pin has a driving cell, because the model would count
   the driver into every arc, and the top drives the pins itself.
 * ``scan_en`` is left free rather than held at 0, so that one model serves
   both modes. The scan arcs and ``scan_en``'s own arcs come from this.
-* The clock latency counts from the built tree, so the model carries it to
-  the top as the clock tree path arcs.
 
 ``test_mode`` stays held at 0, since the tester holds both resets steady
 while it shifts, so it has no arc. The shift mode at the top uses the same
