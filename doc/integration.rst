@@ -769,7 +769,9 @@ each file's SHA-256 in ``MANIFEST.sha256``.
    * - View
      - Content
    * - GDS
-     - The top with the eight placed banks, and ``sb_bank`` alone.
+     - The top with the eight placed banks, and ``sb_bank`` alone. The kit
+       has no layout of ``fakeregfile_128x64``, so each register file is an
+       empty cell that your flow must fill.
    * - LEF
      - The abstract of ``sb_bank``, with its pins and blockages.
    * - Liberty
@@ -790,8 +792,8 @@ Figures to be refreshed
 
 The pin positions, the bank's abstract and the bank's views above are read
 from run r24's floorplan and views, and the bump columns from the bump point
-script for this die. Run r24 had not
-reached its routed top when these notes were written. The clock latency from
-the top pins and the budget margins are run r21's, and will be replaced with
-run r24's final timing and budget check once it completes. Run r21 ended the
-top SIGNOFF OPEN on its VSS drop alone, so the block is not signed off yet.
+script for this die. Run r24 had not reached its routed top when these notes
+were written. The clock latency from the top pins and the budget margins are
+run r21's, and will be replaced with run r24's final timing and budget check
+once it completes. Run r21 ended the top SIGNOFF OPEN on its VSS drop alone,
+so the block is not signed off yet.
