@@ -431,7 +431,7 @@ Outline
 
 ``sb_bank`` is 72.600 x 146.070 um, with its core of 70.416 x 143.910 um at
 1.080 um from each edge. Its five register files stand in a row from
-y = 8.640 to 42.240 um. It routes signals on M2 to M5, and its abstract
+y = 8.640 to 42.240 um in run r24's floorplan. It routes signals on M2 to M5, and its abstract
 blocks M1 to M5 over the whole outline, so the top crosses it on M6 and M7
 alone. The width is 24 nm past a multiple of 96 nm, so that MY keeps every M5
 pin on track. Place the bank with R0 or MY only, with its origin on a 48 nm
@@ -482,8 +482,8 @@ so each chain runs from the outer bank toward it.
 Power
 -----
 
-The bank's ``VDD`` and ``VSS`` pins are M5 straps 0.12 um wide. Thirteen of
-each run from y = 1.06 to 145.01 um, ``VSS`` at x = 1.380 + 5.4 *k* um and
+The bank's ``VDD`` and ``VSS`` pins are M5 straps 0.12 um wide, as run
+r24's abstract gives them. Thirteen of each run from y = 1.06 to 145.01 um, ``VSS`` at x = 1.380 + 5.4 *k* um and
 ``VDD`` 0.192 um east of each (*k* = 0 to 12), and one more pair stands at
 x = 69.420 (``VDD``) and 69.612 um (``VSS``) from y = 7.27 to 43.76 um. The
 top joins each pin to every M8 strap that crosses it through a stack on M6
