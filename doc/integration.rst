@@ -431,11 +431,12 @@ Outline
 
 ``sb_bank`` is 72.600 x 146.070 um, with its core of 70.416 x 143.910 um at
 1.080 um from each edge. Its five register files stand in a row from
-y = 8.640 to 42.240 um in run r24's floorplan. It routes signals on M2 to M5, and its abstract
-blocks M1 to M5 over the whole outline, so the top crosses it on M6 and M7
-alone. The width is 24 nm past a multiple of 96 nm, so that MY keeps every M5
-pin on track. Place the bank with R0 or MY only, with its origin on a 48 nm
-grid across and a 2,160 nm grid up, and every pin stays on the top's tracks.
+y = 8.640 to 42.240 um in run r24's floorplan. It routes signals on M2 to
+M5, and its abstract blocks M1 to M5 over the whole outline, so the top
+crosses it on M6 and M7 alone. The width is 24 nm past a multiple of 96 nm,
+so that MY keeps every M5 pin on track. Place the bank with R0 or MY only,
+with its origin on a 48 nm grid across and a 2,160 nm grid up, and every pin
+stays on the top's tracks.
 
 Pins
 ----
