@@ -617,8 +617,8 @@ against 120,700.
        columns, rows and IR node height.
      - ``make check-ir-spread`` and the sign-off IR check on the top of
        run r21, fed at the new points (VDD 1.22% and 2.41%). The
-       specification's power section and the integration notes still give
-       the old strip's figures.
+       specification's power section and the integration notes give the
+       new strip's columns, rows and node height from run r24 on.
    * - 3
      - With the end column 8 M9 steps beyond the outer column, the outer
        11.4 um of the strip on each side, the margin and 5.4 um of the outer
@@ -630,8 +630,12 @@ against 120,700.
        which is as near as their straps fit (2.9 um from the edges) and
        gives 266 straps, or the specification restates the rule at 8 steps.
        The grid script and the bump point script must change together.
-     - Not changed yet: run r21 keeps the end columns 8 steps beyond, and
-       the grid script and the bump point script still agree on it.
+     - The bump point script places the end columns as near the edges as
+       their straps fit (11 steps on this strip, at 10.903 and
+       753.761 um), and the grid script reads its M9 straps from that
+       script, so the two cannot disagree. ``make check-bump-points``
+       compares the sign-off configuration's lists with the script's.
+       Run r24 is the first top built so.
    * - 4
      - The outline leaves 45.3 um\ :sup:`2` under the bank's ceiling and
        127.8 um\ :sup:`2` under the top's. One more row in the bank
