@@ -25,7 +25,8 @@ SORTIE_SB_eco_INPUTS = $(SORTIE_SB_BUILD)/route.odb flow/sortie_sb/extract.tcl f
   flow/lib/top_eco.tcl flow/lib/top_clock.tcl flow/lib/top_budgets.tcl $(SORTIE_SB_ECO_ROUTE) $(SORTIE_SB_SETUP) \
   constraints/sortie_sb.shift.sdc $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
 SORTIE_SB_eco_hold_INPUTS = $(SORTIE_SB_BUILD)/eco.odb flow/sortie_sb/extract.tcl flow/sortie_sb/eco_hold.tcl \
-  flow/lib/top_eco.tcl $(SORTIE_SB_ECO_ROUTE) $(SORTIE_SB_SETUP) constraints/sortie_sb.shift.sdc $(SORTIE_SB_BANK_VIEWS)
+  flow/lib/top_eco.tcl flow/lib/top_clock.tcl flow/lib/top_budgets.tcl $(SORTIE_SB_ECO_ROUTE) $(SORTIE_SB_SETUP) \
+  constraints/sortie_sb.shift.sdc $(SORTIE_SB_BANK_VIEWS) $(SORTIE_SB_BANK_INSERTION)
 SORTIE_SB_final_INPUTS = $(SORTIE_SB_BUILD)/eco_hold.odb flow/sortie_sb/final.tcl $(SORTIE_SB_SETUP) \
   $(SORTIE_SB_BANK_VIEWS)
 
@@ -120,16 +121,16 @@ else
 	$(call sortie_sb_eco_route,eco)
 endif
 
-# Extract the ECO's routed wires and repair hold on them as sign-off reads
-# them, then route the hold cells in detail
-# The stage passes the database on as it stands when hold is met.
+# Extract the ECO's routed wires and repair slew, lane budgets and hold on
+# them as sign-off reads them, then route the edits in detail
+# The stage passes the database on as it stands when nothing needs an edit.
 $(SORTIE_SB_BUILD)/eco_hold.odb: $(SORTIE_SB_BUILD)/eco_hold.hash
 ifeq ($(SORTIE_SB_ECO),0)
 	cp $(SORTIE_SB_BUILD)/eco.odb $@
 else
 	$(call sortie_sb_run,eco_extract,$(SORTIE_SB_ENV) EXTRACT_STAGE=eco openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/extract.tcl)
 	$(call sortie_sb_run,eco_hold,$(SORTIE_SB_ENV) openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/eco_hold.tcl)
-	@if [ "$$(cat $(SORTIE_SB_BUILD)/eco_hold_cells.txt)" = 0 ]; then cp $(SORTIE_SB_BUILD)/eco.odb $@; \
+	@if [ "$$(cat $(SORTIE_SB_BUILD)/eco_hold_edits.txt)" = 0 ]; then cp $(SORTIE_SB_BUILD)/eco.odb $@; \
 	  else $(MAKE) --no-print-directory sortie_sb_eco_hold_route; fi
 endif
 

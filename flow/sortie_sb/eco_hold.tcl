@@ -2,6 +2,8 @@
 
 source flow/sortie_sb/setup.tcl
 source flow/lib/top_eco.tcl
+source flow/lib/top_clock.tcl
+source flow/lib/top_budgets.tcl
 open_extracted eco eco.spef
 set block [ord::get_db_block]
 
@@ -14,12 +16,83 @@ proc report_hold {label} {
   puts "$label hold: [join $figures {, }] ps"
 }
 
+# Move each delay cell whose output nears the slew limit next to its load
+# The ECO's hold repair put delay cells for the lanes into banks 3 and 4
+# beside the lanes' repeaters in the centre, each then driving up to 76 um
+# of wire to its bank pin, and run r24 read 11 of them over the 320 ps limit
+# at SS (0.377 ns worst). Beside the load, the repeater drives the wire.
+# A moved cell counts as new, so that it is legalized with the new cells.
+# The timer keeps a moved cell's extracted wires, so a cell moves once.
+set moved_cells [dict create]
+proc move_slow_delay_cells {limit} {
+  global masters_before moved_cells
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]] || [dict exists $moved_cells [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [get_property [get_pins [$inst getName]/Y] slew_max] <= $limit} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [$net getITerms] $output]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set box [[lindex $loads 0] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict unset masters_before [$inst getName]
+    dict set moved_cells [$inst getName] 1
+    incr moved
+  }
+  return $moved
+}
+
+# Count the nets whose pins the edits changed
+proc count_changed_nets {} {
+  global nets_before
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
 # Note each net's pins and each cell's master before the edits
 note_netlist
 set cells_before [llength [$block getInsts]]
 
 # Route again only what the edits below change
 global_route -start_incremental
+
+# Move the delay cells that drive long wires, with 10% of the limit in hand
+set slew_limit 288.0
+puts "[move_slow_delay_cells $slew_limit] delay cells moved next to their loads"
+
+# Hold the lanes to their setup budgets on the routed clock
+# The ECO's detailed route can take the wires of the top's register clock
+# on another way than the one the ECO timed: in run r24 the top's registers
+# came out 18 ps later at SS than at the ECO, and one lane into u_bank7
+# missed its budget by 0.5 ps in flat timing. This session reads the clock
+# as routed.
+set insertions [dict create]
+foreach corner {SS FF} {
+  dict set insertions core_clk $corner [bank_insertion $corner]
+}
+puts "[assign_bank_lane_setups $insertions] bank lane inputs meet their setup budgets"
+repair_timing -setup -repair_tns 100 -setup_margin 5
 
 # Repair functional hold behind the port buffers, with 5 ps in hand
 # This session reads the constraints on the extracted wires as sign-off
@@ -49,16 +122,20 @@ unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 func_mode
 
-# Leave the database as it is when nothing needed repair
+# Move the delay cells that hold repair put beside long wires
+puts "[move_slow_delay_cells $slew_limit] delay cells of hold repair moved next to their loads"
+
+# Leave the database as it is when nothing needed an edit
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-set file [open $build_dir/eco_hold_cells.txt w]
-puts $file $added
+set changed [count_changed_nets]
+set file [open $build_dir/eco_hold_edits.txt w]
+puts $file $changed
 close $file
-if {$added == 0} {
-  puts "Hold met with $margin ps in hand in both modes; the routed database stands"
+if {$changed == 0} {
+  puts "Slew, lane budgets and hold met in both modes; the routed database stands"
   exit
 }
-puts "$added cells added for hold"
+puts "$added cells added, $changed nets changed"
 
 # Legalize the new cells and route their nets globally
 legalize_new
