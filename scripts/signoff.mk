@@ -94,7 +94,7 @@ check-budgets-bad:
 # the top's sign-off, each at its own pinned thread count. The top's
 # levels check reads the bank's sign-off, so the top's waits for it.
 SIGNOFF_BANK_STAGES ?= synth floorplan pdn place clock route eco final views
-SIGNOFF_TOP_STAGES ?= synth floorplan pdn place clock route final
+SIGNOFF_TOP_STAGES ?= synth floorplan pdn place clock route final views
 SIGNOFF_CHECKS ?= check-floorplan-sb_bank check-flat-timing check-budgets check-ir-spread check-bump-points check-scan-shift check-reset check-latency check-layout-figures
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 10
@@ -146,6 +146,35 @@ signoff:
 	@if grep -q " FAIL$$" $(SIGNOFF_OUT)/steps.txt; then echo "signoff: FAIL"; exit 1; fi
 	@echo "signoff: PASS"
 
+# Abstract and timing views of the top, one corner a session
+# With several corners loaded, the fast model would take the slow corner's
+# delays. Beside each model go the checksums of the database, extraction
+# and bank view that it was written from, which the hand-off holds it to.
+TOP_VIEWS_BUILD ?= build/sortie_sb
+TOP_VIEWS_BANK ?= build/sb_bank/views
+TOP_VIEWS_OUT ?= $(TOP_VIEWS_BUILD)/views
+TOP_VIEWS_CORNERS := SS TT FF
+TOP_VIEWS_LIBS := $(foreach corner,$(TOP_VIEWS_CORNERS),$(TOP_VIEWS_OUT)/sortie_sb_$(corner).lib)
+TOP_VIEWS_SCRIPTS := flow/sortie_sb/views.tcl flow/sortie_sb/setup.tcl flow/lib/platform.tcl flow/lib/stage.tcl \
+  flow/lib/scan.tcl constraints/sortie_sb.func.sdc
+
+$(TOP_VIEWS_LIBS): $(TOP_VIEWS_OUT)/sortie_sb_%.lib: $(TOP_VIEWS_BUILD)/final.odb $(TOP_VIEWS_BUILD)/final_%.spef \
+  $(TOP_VIEWS_BANK)/sb_bank_%.lib $(TOP_VIEWS_SCRIPTS)
+	@mkdir -p $(@D)
+	@echo "sortie_sb views $*: running, log in $(@D)/views_$*.log"
+	@start=$$(date +%s); \
+	  BUILD_DIR=$(TOP_VIEWS_BUILD) BANK_VIEWS=$(TOP_VIEWS_BANK) VIEWS_DIR=$(TOP_VIEWS_OUT) VIEW_CORNER=$* THREADS=$(THREADS) \
+	  openroad -exit -no_init -threads $(THREADS) flow/sortie_sb/views.tcl > $(@D)/views_$*.log 2>&1 || \
+	  { tail -n 40 $(@D)/views_$*.log; exit 1; }; \
+	  echo "sortie_sb views $*: done in $$(( $$(date +%s) - start )) s"
+	@sha256sum $(filter-out $(TOP_VIEWS_SCRIPTS),$^) > $(@D)/sortie_sb_$*.inputs.sha256
+
+# The abstract is written in the SS session
+$(TOP_VIEWS_OUT)/sortie_sb.lef: $(TOP_VIEWS_OUT)/sortie_sb_SS.lib
+	@test -f $@ || { echo "sortie_sb views: the SS session wrote no $@"; exit 1; }
+
+views-sortie_sb: $(TOP_VIEWS_OUT)/sortie_sb.lef $(TOP_VIEWS_LIBS)
+
 # Hand-off views
 # The manifest gives each file's SHA-256, so that sha256sum -c checks a copy.
 HANDOFF_FILES = \
@@ -174,4 +203,5 @@ handoff:
 	  echo "handoff: $$(wc -l < MANIFEST.sha256) files listed in $(HANDOFF)/MANIFEST.sha256"; \
 	  if [ $$missing = 1 ]; then echo "handoff: FAIL, some views are missing"; exit 1; fi
 
-.PHONY: flat-timing-sessions check-flat-timing check-budgets check-flat-timing-bad check-budgets-bad signoff signoff-steps handoff
+.PHONY: flat-timing-sessions check-flat-timing check-budgets check-flat-timing-bad check-budgets-bad signoff signoff-steps \
+  views-sortie_sb handoff

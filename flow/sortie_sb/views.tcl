@@ -1,0 +1,56 @@
+# sortie_sb abstract and timing views
+
+source flow/sortie_sb/setup.tcl
+
+# Read one corner alone, with the bank's view of that corner
+# With several corners loaded, the fast model takes the slow corner's
+# delays, so each corner has a session of its own.
+set view_corner $::env(VIEW_CORNER)
+read_platform_libs $view_corner [dict create $view_corner [list $bank_views/sb_bank_$view_corner.lib]]
+read_db $build_dir/final.odb
+read_spef $build_dir/final_$view_corner.spef
+
+# Read the functional constraints against the built tree, without drivers
+# The wires come first, so that the budgets take their reference register
+# on them, as sign-off does. write_timing_model would count a port's
+# driving cell into every arc, and the chip drives the pins itself, so the
+# SDC's set_driving_cell does nothing in this session.
+set ::clock_tree_built 1
+proc ::set_driving_cell {args} {}
+read_sdc $func_sdc
+namespace import -force ::sta::set_driving_cell
+set_propagated_clock [all_clocks]
+
+# Write each view under a temporary name and rename it, so that a reader
+# never sees half a file
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
+file mkdir $views_dir
+if {$view_corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/sortie_sb.lef.new
+  file rename -force $views_dir/sortie_sb.lef.new $views_dir/sortie_sb.lef
+  puts "Wrote $views_dir/sortie_sb.lef"
+}
+
+# Give the model an unconnected input that comes last in port order
+# write_timing_model leaves no clocked arrival in the fan-out of the last
+# input that it searches from, which dropped a clock-to-output arc from the
+# bank's views in run r17. The extra input feeds nothing, exists only in
+# this session, after the abstract is written, and is taken out of the
+# written model.
+set order_port zzz_model_order
+set order_net [odb::dbNet_create [ord::get_db_block] $order_port]
+[odb::dbBTerm_create $order_net $order_port] setIoType INPUT
+set liberty $views_dir/sortie_sb_$view_corner.lib
+write_timing_model -library_name sortie_sb_$view_corner -cell_name sortie_sb $liberty.new
+set handle [open $liberty.new]
+set text [read $handle]
+close $handle
+set pin_group [format {\n    pin\("%s"\) \{\n      direction : input;\n      capacitance : [0-9.]+;\n    \}} $order_port]
+if {[regsub $pin_group $text {} text] != 1 || [string first $order_port $text] >= 0} {
+  error "the model's extra input $order_port was not found alone in $liberty.new"
+}
+set handle [open $liberty.new w]
+puts -nonewline $handle $text
+close $handle
+file rename -force $liberty.new $liberty
+puts "Wrote $liberty"
