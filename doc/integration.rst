@@ -760,8 +760,14 @@ by 10% in place of 5%.
 Hand-off views
 ==============
 
-``make handoff`` copies the views below into ``build/handoff/`` and lists
-each file's SHA-256 in ``MANIFEST.sha256``.
+``make signoff`` builds both levels and their views. ``make handoff
+HANDOFF_RUN=r24`` then copies the views below from that build into
+``build/handoff/``, one folder for each level, and fails if a view or a
+level's sign-off verdict is missing. ``MANIFEST.txt`` names the run, the
+commit and each level's verdict and lists every file with its size,
+``MANIFEST.sha256`` lets you check a copy with ``sha256sum -c``, and the
+folder's ``README.rst`` marks the views that rest on the register file's
+typical-only model or on an abstract as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -770,23 +776,25 @@ each file's SHA-256 in ``MANIFEST.sha256``.
    * - View
      - Content
    * - GDS
-     - The top with the eight placed banks, and ``sb_bank`` alone. The kit
+     - The top with the eight banks merged, and ``sb_bank`` alone. The kit
        has no layout of ``fakeregfile_128x64``, so each register file is an
        empty cell that your flow must fill.
    * - LEF
-     - The abstract of ``sb_bank``, with its pins and blockages.
+     - The abstracts of the top and of ``sb_bank``, with their pins and
+       blockages.
    * - Liberty
-     - Timing models of ``sb_bank`` at SS, TT and FF, and its mean clock
-       latency at each corner.
+     - Timing models of the top and of ``sb_bank`` at SS, TT and FF, each
+       written in a session of its corner alone, and the bank's mean clock
+       latency at each corner. The top's models hold ``scan_en`` and
+       ``test_mode`` at 0, so they serve the functional mode only.
    * - Netlist
      - Verilog netlists of the top and of ``sb_bank`` after routing and scan
        stitching.
    * - SPEF
-     - Extracted parasitics of the top at SS and FF, and of ``sb_bank`` at
-       SS, TT and FF.
+     - Extracted parasitics of both levels at SS, TT and FF.
    * - SDC
-     - The constraints of both levels in the ``func`` and ``shift`` modes,
-       and the bank flow's margins.
+     - The sign-off constraints of both levels in the ``func`` and ``shift``
+       modes. The bank flow's margins are not handed off.
 
 Figures to be refreshed
 =======================

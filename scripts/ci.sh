@@ -59,6 +59,7 @@ check_lane() {
   step latency-fails make check-latency-bad
   step layout-figures-fails make check-layout-figures-bad
   step bump-points-fails make check-bump-points-bad
+  step handoff-fails make check-handoff-bad
   step top-synth make synth-sortie_sb THREADS="${check_threads}"
   step top-early signoff run signoff/sortie_sb.toml -j "${check_threads}" --out "${logs}/top-early" \
     --early build/sortie_sb/synth.v

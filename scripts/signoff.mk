@@ -140,6 +140,7 @@ signoff-steps: $(SIGNOFF_STEPS)/signoff-sortie_sb $(SIGNOFF_STEPS)/checks
 signoff:
 	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/steps.txt
 	@mkdir -p $(SIGNOFF_OUT)
+	@echo "commit $$(git rev-parse HEAD), $$(git status --porcelain | wc -l) changed paths" > $(SIGNOFF_OUT)/commit.txt
 	@$(MAKE) --no-print-directory -j 2 signoff-steps
 	@echo "Sign-off steps:"
 	@column -t $(SIGNOFF_OUT)/steps.txt
@@ -175,33 +176,63 @@ $(TOP_VIEWS_OUT)/sortie_sb.lef: $(TOP_VIEWS_OUT)/sortie_sb_SS.lib
 
 views-sortie_sb: $(TOP_VIEWS_OUT)/sortie_sb.lef $(TOP_VIEWS_LIBS)
 
-# Hand-off views
-# The manifest gives each file's SHA-256, so that sha256sum -c checks a copy.
+# Hand-off views from the signed-off build
+# HANDOFF_RUN names the run and must be given. The sign-off SDC of each
+# level are added from its configuration. The folder is replaced only when
+# every view is there, each level's verdict is found, and every view that
+# sign-off or a model read is the file that it read.
+HANDOFF ?= build/handoff
+HANDOFF_FROM ?= build
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS_OUT)
+HANDOFF_REPORTS ?= $(HANDOFF_FROM)/signoff
+HANDOFF_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+HANDOFF_CORNERS := SS TT FF
 HANDOFF_FILES = \
-  build/sortie_sb/final.gds:sortie_sb.gds \
-  build/sortie_sb/final.v:sortie_sb.v \
-  build/sortie_sb/final_SS.spef:sortie_sb_SS.spef \
-  build/sortie_sb/final_FF.spef:sortie_sb_FF.spef \
-  build/sb_bank/views/sb_bank.lef:sb_bank.lef \
-  build/sb_bank/views/sb_bank.gds:sb_bank.gds \
-  $(foreach corner,SS TT FF,build/sb_bank/views/sb_bank_$(corner).lib:sb_bank_$(corner).lib) \
-  $(foreach corner,SS TT FF,build/sb_bank/views/sb_bank_insertion_$(corner)_ps.txt:sb_bank_insertion_$(corner)_ps.txt) \
-  build/sb_bank/final.v:sb_bank.v \
-  $(foreach corner,SS TT FF,build/sb_bank/final_$(corner).spef:sb_bank_$(corner).spef) \
-  $(foreach sdc,$(wildcard constraints/*.sdc),$(sdc):$(notdir $(sdc)))
+  $(HANDOFF_FROM)/sortie_sb/final.gds:sortie_sb/sortie_sb.gds \
+  $(HANDOFF_TOP_VIEWS)/sortie_sb.lef:sortie_sb/sortie_sb.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/sortie_sb_$(corner).lib:sortie_sb/sortie_sb_$(corner).lib) \
+  $(HANDOFF_FROM)/sortie_sb/final.v:sortie_sb/sortie_sb.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/sortie_sb/final_$(corner).spef:sortie_sb/sortie_sb_$(corner).spef) \
+  $(HANDOFF_FROM)/sb_bank/views/sb_bank.gds:sb_bank/sb_bank.gds \
+  $(HANDOFF_FROM)/sb_bank/views/sb_bank.lef:sb_bank/sb_bank.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/sb_bank/views/sb_bank_$(corner).lib:sb_bank/sb_bank_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/sb_bank/views/sb_bank_insertion_$(corner)_ps.txt:sb_bank/sb_bank_insertion_$(corner)_ps.txt) \
+  $(HANDOFF_FROM)/sb_bank/final.v:sb_bank/sb_bank.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/sb_bank/final_$(corner).spef:sb_bank/sb_bank_$(corner).spef)
+HANDOFF_STAMPS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/sortie_sb_$(corner).inputs.sha256)
+HANDOFF_COMMAND = python3 scripts/handoff.py --run $(HANDOFF_RUN) --out $(HANDOFF) --build $(HANDOFF_FROM) \
+  --reports $(HANDOFF_REPORTS) --signoff-out $(HANDOFF_SIGNOFF_OUT) --config signoff/sb_bank.toml --config signoff/sortie_sb.toml \
+  $(addprefix --stamp ,$(HANDOFF_STAMPS)) $(HANDOFF_FILES)
 
 handoff:
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
-	@missing=0; \
-	  for pair in $(HANDOFF_FILES); do \
-	    source=$${pair%%:*}; target=$${pair##*:}; \
-	    if [ -f $$source ]; then cp $$source $(HANDOFF)/$$target; echo "handoff: $$target from $$source"; \
-	    else echo "handoff: missing $$source"; missing=1; fi; \
-	  done; \
-	  cd $(HANDOFF) && sha256sum $$(ls | grep -v '^MANIFEST') > MANIFEST.sha256; \
-	  echo "handoff: $$(wc -l < MANIFEST.sha256) files listed in $(HANDOFF)/MANIFEST.sha256"; \
-	  if [ $$missing = 1 ]; then echo "handoff: FAIL, some views are missing"; exit 1; fi
+	$(if $(HANDOFF_RUN),,$(error make handoff needs the run's name, as in make handoff HANDOFF_RUN=r24))
+	@$(HANDOFF_COMMAND)
+
+# Show that the hand-off fails on a build without the top's FF model
+# Every other view stands in the partial build as a file of one line.
+HANDOFF_BAD_OUT ?= build/handoff_bad
+HANDOFF_BAD_MISSING = $(HANDOFF_BAD_OUT)/build/sortie_sb/views/sortie_sb_FF.lib
+check-handoff-bad: HANDOFF_FROM = $(HANDOFF_BAD_OUT)/build
+check-handoff-bad: HANDOFF_TOP_VIEWS = $(HANDOFF_BAD_OUT)/build/sortie_sb/views
+check-handoff-bad: HANDOFF_SIGNOFF_OUT = $(HANDOFF_BAD_OUT)/build/signoff_run
+check-handoff-bad: HANDOFF = $(HANDOFF_BAD_OUT)/handoff
+check-handoff-bad: HANDOFF_RUN = bad
+check-handoff-bad:
+	@rm -rf $(HANDOFF_BAD_OUT)
+	@for pair in $(HANDOFF_FILES); do \
+	  source=$${pair%%:*}; \
+	  if [ $$source != $(HANDOFF_BAD_MISSING) ]; then mkdir -p $$(dirname $$source); echo placeholder > $$source; fi; \
+	done
+	@echo "check-handoff-bad: handing off $(HANDOFF_FROM) without $(notdir $(HANDOFF_BAD_MISSING))"
+	@if $(HANDOFF_COMMAND) > $(HANDOFF_BAD_OUT)/handoff.log 2>&1; then \
+	  cat $(HANDOFF_BAD_OUT)/handoff.log; echo "check-handoff-bad: the hand-off passed a build without a view"; exit 1; \
+	fi
+	@grep "^FAIL\|FAIL (" $(HANDOFF_BAD_OUT)/handoff.log
+	@grep -q "^FAIL missing .*/sortie_sb/views/sortie_sb_FF\.lib$$" $(HANDOFF_BAD_OUT)/handoff.log || \
+	  { echo "check-handoff-bad: the hand-off failed, but not on the missing model"; exit 1; }
+	@test ! -e $(HANDOFF) -a ! -e $(HANDOFF).new || \
+	  { echo "check-handoff-bad: the failed hand-off left a folder"; exit 1; }
+	@echo "check-handoff-bad: the hand-off failed as it must"
 
 .PHONY: flat-timing-sessions check-flat-timing check-budgets check-flat-timing-bad check-budgets-bad signoff signoff-steps \
-  views-sortie_sb handoff
+  views-sortie_sb handoff check-handoff-bad

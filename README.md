@@ -80,7 +80,8 @@ installs.
 | `make final-sb_bank views-sb_bank` | the bank from synthesis to routed GDS, extraction and its views, into `build/sb_bank/` |
 | `make final-sortie_sb` | the top from synthesis to its final database, into `build/sortie_sb/`, through the timing ECO and the hold ECO on its extracted wires; with `SORTIE_SB_ECO=0` the routed database passes to the final stage without either |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` at both levels and every own check (hours); this is the flow of runs r20 and r21 |
-| `make handoff` | copies the hand-off views into `build/handoff/` with their checksums |
+| `make views-sortie_sb` | the top's abstract and its Liberty at SS, TT and FF, one corner a session, into `build/sortie_sb/views/` (part of `make signoff`) |
+| `make handoff HANDOFF_RUN=r24` | copies the hand-off views of the signed-off build into `build/handoff/`, with a manifest that names the run, the commit and each level's verdict, SHA-256 checksums and a README that marks the estimates; `make check-handoff-bad` shows it failing on a missing view |
 | `make check-floorplan-sb_bank` | holds the placed bank to the floorplan and scan targets (in CI and in `make signoff`) |
 | `make check-reset` | four-state reset simulation of the top in Icarus |
 | `make check-scan-shift` | shifts a pattern through every chain of both levels' netlists |
