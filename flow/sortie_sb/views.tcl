@@ -8,18 +8,22 @@ source flow/sortie_sb/setup.tcl
 set view_corner $::env(VIEW_CORNER)
 read_platform_libs $view_corner [dict create $view_corner [list $bank_views/sb_bank_$view_corner.lib]]
 read_db $build_dir/final.odb
-read_spef $build_dir/final_$view_corner.spef
 
 # Read the functional constraints against the built tree, without drivers
-# The wires come first, so that the budgets take their reference register
-# on them, as sign-off does. write_timing_model would count a port's
-# driving cell into every arc, and the chip drives the pins itself, so the
-# SDC's set_driving_cell does nothing in this session.
+# write_timing_model would count a port's driving cell into every arc, and
+# the chip drives the pins itself, so the SDC's set_driving_cell does
+# nothing in this session.
 set ::clock_tree_built 1
 proc ::set_driving_cell {args} {}
 read_sdc $func_sdc
 namespace import -force ::sta::set_driving_cell
 set_propagated_clock [all_clocks]
+
+# Take the wires from this corner's extraction, after the constraints
+# Read before them, the SPEF leaves the SDC's load on each output under
+# every load that the model steps through: a trial on the bank's final
+# database gave its output arcs 10 fF more load than their tables state.
+read_spef $build_dir/final_$view_corner.spef
 
 # Write each view under a temporary name and rename it, so that a reader
 # never sees half a file
