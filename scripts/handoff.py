@@ -175,8 +175,8 @@ def write_readme(path, run, commit, dirty, verdicts, files, sdcs, flow_sdcs):
     out += paragraph(text)
     out += paragraph("The bank's timing models come from ``sb_bank.func.sdc`` with its port drivers left out and "
                      "``scan_en`` free, so that one model serves both modes. The top's come from "
-                     "``sortie_sb.func.sdc`` with its port drivers left out, so they hold ``scan_en`` and "
-                     "``test_mode`` at 0 and model the functional mode only.")
+                     "``sortie_sb.func.sdc`` with its port drivers left out. That file holds ``scan_en`` and "
+                     "``test_mode`` at 0, so the top's models serve the functional mode only.")
     out += paragraph("Every SDC sources ``/opt/signoff/sdc.tcl``, the sign-off command's file, for "
                      "``at_mean_arrival``, which counts each budget from the register nearest the mean clock "
                      "arrival. Your timing tool needs that file.")
