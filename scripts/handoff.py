@@ -244,9 +244,14 @@ def main():
 
     # Hold each view that sign-off read to the content that it judged
     # Sign-off names its inputs from the project's root, with the build
-    # folder as build/.
+    # folder as build/. A view copied from such an input, as the bank's GDS
+    # is, counts as read where its content is the same.
     judged = {}
     build = os.path.abspath(arguments.build)
+    read = {}
+    for entries in inputs.values():
+        for level, digest in entries:
+            read.setdefault(digest, set()).add(level)
     for source, target in copied:
         absolute = os.path.abspath(source)
         key = shown(source)
@@ -255,7 +260,8 @@ def main():
         for level, digest in inputs.get(key, []):
             if digest != digests[target]:
                 problems.append(f"{shown(source)} has changed since the sign-off run of {level}")
-            judged.setdefault(target, []).append(level)
+        if digests[target] in read:
+            judged[target] = sorted(read[digests[target]])
 
     # Hold each view to the inputs that it was written from
     cache = {}
