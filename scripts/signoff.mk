@@ -98,6 +98,9 @@ SIGNOFF_TOP_STAGES ?= synth floorplan pdn place clock route final views
 SIGNOFF_CHECKS ?= check-floorplan-sb_bank check-flat-timing check-budgets check-ir-spread check-bump-points check-scan-shift check-reset check-latency check-layout-figures
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 10
+
+# Give --record to write the measured figures once they have moved on purpose
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
 
 define newline
@@ -125,10 +128,10 @@ $(SIGNOFF_STEPS)/build-sortie_sb: $(SIGNOFF_STEPS)/build-sb_bank
 	$(call signoff_step,build-sortie_sb,$(MAKE) --no-print-directory THREADS=$(THREADS) $(addsuffix -sortie_sb,$(SIGNOFF_TOP_STAGES)))
 
 $(SIGNOFF_STEPS)/signoff-sb_bank: $(SIGNOFF_STEPS)/build-sb_bank
-	$(call signoff_step,signoff-sb_bank,signoff run signoff/sb_bank.toml -j $(SIGNOFF_BANK_JOBS),SIGNOFF PASS)
+	$(call signoff_step,signoff-sb_bank,signoff run signoff/sb_bank.toml -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_ARGS),SIGNOFF PASS)
 
 $(SIGNOFF_STEPS)/signoff-sortie_sb: $(SIGNOFF_STEPS)/build-sortie_sb $(SIGNOFF_STEPS)/signoff-sb_bank
-	$(call signoff_step,signoff-sortie_sb,signoff run signoff/sortie_sb.toml -j $(SIGNOFF_TOP_JOBS),SIGNOFF PASS)
+	$(call signoff_step,signoff-sortie_sb,signoff run signoff/sortie_sb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),SIGNOFF PASS)
 
 # Run the own checks one after another
 $(SIGNOFF_STEPS)/checks: $(SIGNOFF_STEPS)/build-sortie_sb
