@@ -522,6 +522,36 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 37,006
      - 120,572 die
+   * - `r23 <r23-top-grid-trial.rst>`_
+     - sortie_sb
+     - grid rebuilt on r18's routed top, ir only (trial)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - r18's
+     - 115,000 die
+   * - `r24 <r24-clean-build.rst>`_
+     - sb_bank
+     - empty build folder to sign-off
+     - +0.0005
+     - 0
+     - +0.0124 (FF)
+     - 0
+     - 0
+     - 28,994
+     - 10,605 die
+   * - `r24 <r24-clean-build.rst>`_
+     - sortie_sb
+     - empty build folder to sign-off
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - 72
+     - 0
+     - 36,683 placed
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
