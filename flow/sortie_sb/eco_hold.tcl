@@ -16,42 +16,34 @@ proc report_hold {label} {
   puts "$label hold: [join $figures {, }] ps"
 }
 
-# Move each delay cell whose output nears the slew limit next to its load
+# Put a buffer after each delay cell whose output nears the slew limit
 # The ECO's hold repair put delay cells for the lanes into banks 3 and 4
 # beside the lanes' repeaters in the centre, each then driving up to 76 um
 # of wire to its bank pin, and run r24 read 11 of them over the 320 ps limit
-# at SS (0.377 ns worst). Beside the load, the repeater drives the wire.
-# A moved cell counts as new, so that it is legalized with the new cells.
-# The timer keeps a moved cell's extracted wires, so a cell moves once.
-set moved_cells [dict create]
-proc move_slow_delay_cells {limit} {
-  global masters_before moved_cells
+# at SS (0.377 ns worst). Run r25 moved such cells next to their loads, but
+# the repeater's net then reached the bank pin too, and 3 repeater inputs
+# missed the limit (0.349 ns worst), which the timer could not see, since it
+# keeps a moved cell's extracted wires. A new buffer beside the delay cell
+# drives the wire instead, and the timer estimates the nets it makes.
+proc buffer_slow_delay_cells {limit prefix} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set moved 0
+  set count 0
   foreach inst [$block getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]] || [dict exists $moved_cells [$inst getName]]} {
+    if {![string match HB* [[$inst getMaster] getName]]} {
       continue
     }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL" || [get_property [get_pins [$inst getName]/Y] slew_max] <= $limit} {
+    set output [get_pins [$inst getName]/Y]
+    if {[get_property $output slew_max] <= $limit} {
       continue
     }
-    set loads [lsearch -all -inline -not [$net getITerms] $output]
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set box [[lindex $loads 0] getBBox]
-    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict unset masters_before [$inst getName]
-    dict set moved_cells [$inst getName] 1
-    incr moved
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_out
+    incr count
   }
-  return $moved
+  return $count
 }
 
 # Count the nets whose pins the edits changed
@@ -77,9 +69,9 @@ set cells_before [llength [$block getInsts]]
 # Route again only what the edits below change
 global_route -start_incremental
 
-# Move the delay cells that drive long wires, with 10% of the limit in hand
+# Buffer the delay cells that drive long wires, with 10% of the limit in hand
 set slew_limit 288.0
-puts "[move_slow_delay_cells $slew_limit] delay cells moved next to their loads"
+puts "[buffer_slow_delay_cells $slew_limit slew_eco] delay cells buffered"
 
 # Hold the lanes to their setup budgets on the routed clock
 # The ECO's detailed route can take the wires of the top's register clock
@@ -122,8 +114,8 @@ unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 func_mode
 
-# Move the delay cells that hold repair put beside long wires
-puts "[move_slow_delay_cells $slew_limit] delay cells of hold repair moved next to their loads"
+# Buffer the delay cells that hold repair put before long wires
+puts "[buffer_slow_delay_cells $slew_limit slew_hold_eco] delay cells of hold repair buffered"
 
 # Leave the database as it is when nothing needed an edit
 set added [expr {[llength [$block getInsts]] - $cells_before}]
