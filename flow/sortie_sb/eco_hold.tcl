@@ -38,8 +38,9 @@ proc buffer_slow_delay_cells {limit prefix} {
     }
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     set box [$inst getBBox]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
-      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
       -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_out
     incr count
   }
