@@ -16,11 +16,11 @@ distribution and Power.
 
 The first part of these notes is for you if you place the block in the chip.
 The second is for you if you integrate or re-time the ``sb_bank`` abstract.
-Each figure names the run that made it. Run r21 is the last complete build of
-both levels. Run r24 is a clean build of both levels from one checkout, and
-the pin positions, the bank's abstract and its timing views below are read
-from it. The figures of run r21 will be replaced with those of run r24 once
-it completes (see Figures to be refreshed). Figures that rest on the bank's
+Each figure names the run that made it. Run r24 built both levels from an
+empty build folder, and the pin positions, the bank's abstract and its
+timing views below are read from it. Run r26 redid the top from its hold
+ECO stage in the same folder, and the budget margins come from its flat
+timing. Figures that rest on the bank's
 abstract or on the register file's typical-only model are marked as
 estimates.
 
@@ -358,10 +358,11 @@ files, whose only view is typical). Every input is driven by a
      - 10 fF
 
 The latency from each clock pin to the registers, which you need to balance
-the block into the chip's tree, was read in run r21's final timing. It rests
-on the bank's timing views, so it is an estimate.
+the block into the chip's tree, was read in run r26's final timing
+(``clock_pins_func.rpt``). It rests on the bank's timing views, so it is an
+estimate.
 
-.. list-table:: Clock latency from the top pin (run r21, estimate)
+.. list-table:: Clock latency from the top pin (run r26, estimate)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -369,20 +370,23 @@ on the bank's timing views, so it is an estimate.
      - SS
      - FF
    * - ``core_clk`` at the eight bank pins
-     - 264.3 to 273.5 ps
-     - 164.3 to 169.9 ps
+     - 237.0 to 245.6 ps
+     - 149.4 to 154.6 ps
    * - ``core_clk``, mean at the banks' registers
-     - 507.8 ps
-     - 315.0 ps
+     - 479.8 ps
+     - 299.6 ps
    * - ``core_clk``, mean at the top's registers
-     - 511.5 ps
-     - 319.8 ps
+     - 498.0 ps
+     - 309.0 ps
+   * - ``ring_clk`` at the eight bank pins
+     - 461.6 to 478.8 ps
+     - 298.5 to 312.4 ps
    * - ``ring_clk``, mean at the banks' registers
-     - 528.9 ps
-     - 344.1 ps
+     - 524.2 ps
+     - 340.3 ps
    * - ``ring_clk``, mean at the top's registers
-     - 518.1 ps
-     - 341.6 ps
+     - 518.2 ps
+     - 341.5 ps
 
 What you must provide
 ---------------------
@@ -673,27 +677,42 @@ and compares it with the group's budget. ``scripts/budgets.py report``
 gathers the least margin of each group, bank, side and session, and fails on
 any miss.
 
-In run r21 every budget held in all four sessions and all eight contexts.
-The run's record keeps the two least margins below and not the table for
-each context, so each context is known only to hold by at least 9.8 ps.
-The full table for each context comes from run r24's budget check.
+In run r26 every budget held in all four sessions and all eight contexts.
+The least margin of each context came in functional mode at FF, on the
+early side. The lanes keep at least +18.1 ps on the late side
+(``lane1_data[180]`` into ``u_bank0`` at SS).
 
-.. list-table:: Least budget margins (run r21, to be refreshed from run r24)
+.. list-table:: Least budget margin of each context (run r26)
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 20 14 66
 
    * - Context
      - Margin
      - Where
-   * - ``u_bank3``, least of all contexts
-     - +9.8 ps
-     - ``ring_out_addr[1]``, early, at SS
-   * - ``u_bank7``, least of the lanes
-     - +30.5 ps
-     - ``lane0_data[170]``, late
-   * - ``u_bank0`` to ``u_bank2``, ``u_bank4`` to ``u_bank7``
-     - at least +9.8 ps
-     - not recorded for each context
+   * - ``u_bank0``
+     - +11.9 ps
+     - ``drain_addr[21]``, early, func at FF
+   * - ``u_bank1``
+     - +11.9 ps
+     - ``drain_addr[24]``, early, func at FF
+   * - ``u_bank2``
+     - +16.1 ps
+     - ``drain_data[253]``, early, func at FF
+   * - ``u_bank3``
+     - +3.7 ps
+     - ``rsp_out1_mask[11]``, early, func at FF
+   * - ``u_bank4``
+     - +4.9 ps
+     - ``rsp_out0_data[177]``, early, func at FF
+   * - ``u_bank5``
+     - +16.1 ps
+     - ``drain_addr[33]``, early, func at FF
+   * - ``u_bank6``
+     - +11.8 ps
+     - ``drain_data[8]``, early, func at FF
+   * - ``u_bank7``
+     - +11.7 ps
+     - ``drain_data[192]``, early, func at FF
 
 Timing views
 ------------
@@ -795,14 +814,3 @@ typical-only model or on an abstract as estimates.
    * - SDC
      - The sign-off constraints of both levels in the ``func`` and ``shift``
        modes. The bank flow's margins are not handed off.
-
-Figures to be refreshed
-=======================
-
-The pin positions, the bank's abstract and the bank's views above are read
-from run r24's floorplan and views, and the bump columns from the bump point
-script for this die. Run r24 had not reached its routed top when these notes
-were written. The clock latency from the top pins and the budget margins are
-run r21's, and will be replaced with run r24's final timing and budget check
-once it completes. Run r21 ended the top SIGNOFF OPEN on its VSS drop alone,
-so the block is not signed off yet.
