@@ -552,6 +552,26 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 36,683 placed
      - 120,572 die
+   * - `r25 <r26-hold-eco-buffers.rst>`_
+     - sortie_sb
+     - hold ECO moving delay cells, final timing (stopped)
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - not run
+     - 0
+     - 36,683 placed
+     - 120,572 die
+   * - `r26 <r26-hold-eco-buffers.rst>`_
+     - sortie_sb
+     - hold ECO buffering delay cells, final, sign-off
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - not run
+     - 0
+     - 36,697 placed
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
