@@ -110,3 +110,16 @@ wires of the branch copy that feeds them and nothing rebalances it after
 the route. The run is not one ``make signoff`` from an empty folder at a
 single commit: the top was redone from its hold ECO stage in run r24's
 build folder.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=r26 SIGNOFF_OUT=build/signoff_run_r26`` on
+commit 65c1a4b copied 27 files (651 MB) from this build into
+``build/handoff``, with both levels' verdicts and the steps of ``make
+signoff`` in its manifest, and ``sha256sum -c`` on ``MANIFEST.sha256``
+passed. Its largest files are the top's GDS with the banks merged
+(179.0 MB), the top's SPEF at each corner (88.4 MB each) and the bank's SPEF
+at each corner (53.5 MB each). The views of the top (LEF and Liberty at SS,
+TT and FF, one corner a session) were written by ``make signoff`` in this
+run.
