@@ -161,9 +161,10 @@ Open, in the order they will be taken:
   short.
 * The ring clock's pins spread 17.2 ps at SS once routed (run r18:
   6.3 ps), between the west and east halves of its H-tree.
-* Release 1.0: `signoff run --release` of the top, `make handoff` with
-  both levels' real verdicts, the README and the run table marked 1.0,
-  and the tag. The bank's `--release` run passed in run r24.
+* Release 1.0: `signoff run --release` of the top, the README and the
+  run table marked 1.0, and the tag. The bank's `--release` run passed in
+  run r24, and `make handoff` copied run r26's views with both levels'
+  SIGNOFF PASS verdicts (`runs/r26-hold-eco-buffers.rst`).
 * Two pairs of repeated code: the model writer's extra input in both
   levels' view scripts, and the changed-net test of the hold ECO and
   `flow/lib/top_eco.tcl`.
