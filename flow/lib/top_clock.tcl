@@ -365,6 +365,41 @@ proc balance_tree {clock insertions register_roots trunks} {
   return $steps
 }
 
+# Level the top's registers with the banks' on the routed clock wires, one
+# buffer a step ahead of the banks' trunks or ahead of the top's registers,
+# and return the number of steps
+# Insertions map each corner to the banks' register latency behind the pin.
+# A new buffer's nets carry no extracted wire, so the steps are counted once
+# from the routed offsets: a BUFx4f step is about 16 ps at SS and 9 ps at
+# FF. The register side of each root is every load of the root's net but
+# the trunks and their delay buffers.
+proc level_top_registers {clock prefix insertions} {
+  set block [ord::get_db_block]
+  set step_ps 12.5
+  set offset [mean_offset [tree_offsets $clock $insertions]]
+  set steps [expr {int(abs($offset) / $step_ps + 0.5)}]
+  puts [format "%s: top registers %+.1f ps from the banks' on the mean of the corners, %d delay steps" \
+    $clock $offset $steps]
+  set root_net [[[$block findInst ${prefix}_root] findITerm Y] getNet]
+  set trunks [list [$block findInst ${prefix}_west_trunk] [$block findInst ${prefix}_east_trunk]]
+  set roots {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {_trunk(_\d+)?$} [[$iterm getInst] getName]]} {
+      lappend roots $iterm
+    }
+  }
+  for {set step 0} {$step < $steps} {incr step} {
+    if {$offset < 0} {
+      set roots [list [delay_buffer $roots ${clock}_delay_top]]
+    } else {
+      foreach trunk $trunks {
+        delay_buffer [list [$trunk findITerm A]] ${clock}_delay_[$trunk getName]
+      }
+    }
+  }
+  return $steps
+}
+
 # Read the midpoint of a bank clock pin's clock tree paths at a corner, in
 # ps, from the bank's Liberty view
 proc view_clock_tree_path {pin corner} {

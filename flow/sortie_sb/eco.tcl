@@ -25,37 +25,9 @@ global_route -start_incremental
 
 # Level the top's registers with the banks' on the routed clock wires
 # The estimates of the clock stage left the top's register trees 40 ps late
-# at SS against their routed wires. A new buffer's nets carry no extracted
-# wire, so the steps are counted once from the routed offsets: a BUFx4f
-# step is about 16 ps at SS and 9 ps at FF. The register side of each root
-# is every load of the root's net but the trunks and their delay buffers.
-set step_ps 12.5
+# at SS against their routed wires.
 foreach clock {core_clk ring_clk} prefix {core_clock ring_clock} {
-  set offsets {}
-  foreach corner {SS FF} {
-    set banks_at [expr {[bank_pin_mean $clock $corner] + [dict get $insertions $clock $corner]}]
-    lappend offsets [expr {[mean_clock_arrival $clock $corner] - $banks_at}]
-  }
-  set offset [expr {[tcl::mathop::+ {*}$offsets] / 2.0}]
-  set steps [expr {int(abs($offset) / $step_ps + 0.5)}]
-  puts [format "%s: top registers %+.1f ps from the banks' on the mean of SS and FF, %d delay steps" $clock $offset $steps]
-  set root_net [[[$block findInst ${prefix}_root] findITerm Y] getNet]
-  set trunks [list [$block findInst ${prefix}_west_trunk] [$block findInst ${prefix}_east_trunk]]
-  set roots {}
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {_trunk(_\d+)?$} [[$iterm getInst] getName]]} {
-      lappend roots $iterm
-    }
-  }
-  for {set step 0} {$step < $steps} {incr step} {
-    if {$offset < 0} {
-      set roots [list [delay_buffer $roots ${clock}_delay_top]]
-    } else {
-      foreach trunk $trunks {
-        delay_buffer [list [$trunk findITerm A]] ${clock}_delay_[$trunk getName]
-      }
-    }
-  }
+  level_top_registers $clock $prefix [dict get $insertions $clock]
 }
 
 # Hold the port nets and port buffers as they are

@@ -70,20 +70,30 @@ set cells_before [llength [$block getInsts]]
 # Route again only what the edits below change
 global_route -start_incremental
 
+# Level the top's registers with the banks' again on the ECO's routed wires
+# The ECO's detailed route can take the wires of the top's register clock
+# on another way than the one the ECO timed: in run r26 the ECO left the
+# top's core clock registers +1.9 ps from the banks' at SS and -3.4 ps at
+# FF, and its route of the branch copy's nets core_clock_top_1 to _3 added
+# 12 fF (a third), so that the final timing read +18.2 ps and +9.4 ps. The
+# steps are counted here from the extracted wires that sign-off reads.
+set insertions [dict create]
+foreach corner {SS FF} {
+  dict set insertions core_clk $corner [bank_insertion $corner]
+  dict set insertions ring_clk $corner [view_clock_tree_path ring_clk $corner]
+}
+foreach clock {core_clk ring_clk} prefix {core_clock ring_clock} {
+  level_top_registers $clock $prefix [dict get $insertions $clock]
+}
+
 # Buffer the delay cells that drive long wires, with 10% of the limit in hand
 set slew_limit 288.0
 puts "[buffer_slow_delay_cells $slew_limit slew_eco] delay cells buffered"
 
 # Hold the lanes to their setup budgets on the routed clock
-# The ECO's detailed route can take the wires of the top's register clock
-# on another way than the one the ECO timed: in run r24 the top's registers
-# came out 18 ps later at SS than at the ECO, and one lane into u_bank7
-# missed its budget by 0.5 ps in flat timing. This session reads the clock
-# as routed.
-set insertions [dict create]
-foreach corner {SS FF} {
-  dict set insertions core_clk $corner [bank_insertion $corner]
-}
+# In run r24 the top's registers came out 18 ps later at SS than at the
+# ECO, and one lane into u_bank7 missed its budget by 0.5 ps in flat
+# timing. This session reads the clock as routed.
 puts "[assign_bank_lane_setups $insertions] bank lane inputs meet their setup budgets"
 repair_timing -setup -repair_tns 100 -setup_margin 5
 
