@@ -124,7 +124,7 @@ SB_BANK_VIEWS_INPUTS := $(SB_BANK)/$(SB_BANK_VIEWS_FROM).odb \
   $(if $(filter final,$(SB_BANK_VIEWS_FROM)),$(SB_BANK)/final.gds $(SB_BANK)/final_SS.spef $(SB_BANK)/final_TT.spef $(SB_BANK)/final_FF.spef)
 
 $(SB_BANK)/views.hash: $(SB_BANK)/$(SB_BANK_VIEWS_FROM).odb $(if $(filter final,$(SB_BANK_VIEWS_FROM)),$(SB_BANK)/final.gds) FORCE
-	$(call sb_bank_stamp,THREADS=$(THREADS) FROM=$(SB_BANK_VIEWS_FROM) CORNERS=SS TT FF,$(SB_BANK_VIEWS_INPUTS) $(SB_BANK_FLOW) flow/sb_bank/views.tcl $(SB_BANK_SDC))
+	$(call sb_bank_stamp,THREADS=$(THREADS) FROM=$(SB_BANK_VIEWS_FROM) CORNERS=SS TT FF,$(SB_BANK_VIEWS_INPUTS) $(SB_BANK_FLOW) flow/sb_bank/views.tcl flow/lib/timing_model.tcl $(SB_BANK_SDC))
 
 $(SB_BANK)/views/sb_bank.lef: $(SB_BANK)/views.hash
 	$(call sb_bank_run,views_SS,VIEW_CORNER=SS VIEW_SOURCE=$(SB_BANK_VIEWS_FROM) openroad -no_init -exit flow/sb_bank/views.tcl)

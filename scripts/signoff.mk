@@ -159,7 +159,7 @@ TOP_VIEWS_BANK ?= build/sb_bank/views
 TOP_VIEWS_OUT ?= $(TOP_VIEWS_BUILD)/views
 TOP_VIEWS_CORNERS := SS TT FF
 TOP_VIEWS_LIBS := $(foreach corner,$(TOP_VIEWS_CORNERS),$(TOP_VIEWS_OUT)/sortie_sb_$(corner).lib)
-TOP_VIEWS_SCRIPTS := flow/sortie_sb/views.tcl flow/sortie_sb/setup.tcl flow/lib/platform.tcl flow/lib/stage.tcl \
+TOP_VIEWS_SCRIPTS := flow/sortie_sb/views.tcl flow/lib/timing_model.tcl flow/sortie_sb/setup.tcl flow/lib/platform.tcl flow/lib/stage.tcl \
   flow/lib/scan.tcl constraints/sortie_sb.func.sdc
 
 $(TOP_VIEWS_LIBS): $(TOP_VIEWS_OUT)/sortie_sb_%.lib: $(TOP_VIEWS_BUILD)/final.odb $(TOP_VIEWS_BUILD)/final_%.spef \

@@ -75,6 +75,16 @@ output_ns = [0.0, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Bank number strap, tied at the top: the constraints clock it from the
+# core clock 100 ps after the edge so that the registers that it alone
+# feeds are timed, and hold does not apply to a constant
+[[timing.port]]
+name = "bank_id*"
+modes = ["func"]
+input_ns = [0.025, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # Drain port to the abutting L2 slice
 # The specification's 350 ps at the top's pins, plus about 60 ps for the
 # top's port buffer and wire
@@ -117,7 +127,7 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [-0.06, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 10
 
 # Scan shift at 100 MHz, with the lanes as in the functional mode
 [[timing.port]]

@@ -81,25 +81,32 @@ proc legalize_new {} {
   }
 }
 
-# Take the wires off every net whose pins changed or moved, and count them
-proc unroute_changed_nets {} {
+# List the signal nets whose pins changed or moved since note_netlist
+proc changed_nets {} {
   global nets_before
-  set unrouted 0
+  set changed {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
-      continue
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      lappend changed $net
     }
-    incr unrouted
+  }
+  return $changed
+}
+
+# Take the wires off every net whose pins changed or moved, and count them
+proc unroute_changed_nets {} {
+  set changed [changed_nets]
+  foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  return $unrouted
+  return [llength $changed]
 }
 
 # Hold the port nets and port buffers as they are

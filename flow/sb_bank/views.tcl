@@ -1,6 +1,7 @@
 # sb_bank abstract and timing views
 
 source flow/sb_bank/setup.tcl
+source flow/lib/timing_model.tcl
 
 set view_corner $::env(VIEW_CORNER)
 set view_source $::env(VIEW_SOURCE)
@@ -37,30 +38,9 @@ if {$view_corner eq "SS"} {
   }
 }
 
-# Give the model an unconnected input that comes last in port order
-# write_timing_model reads the clock-to-output arrivals only after its
-# search from each input in turn, and the search from the last input
-# leaves no clocked arrival in that input's fan-out: run r17's views had no
-# core_clk arc at zero_out[0], behind zero_in[0], so the top neither timed
-# it from the bank's register nor held it to its budget. The extra input
-# feeds nothing; it exists only in this session, after the abstract is
-# written, and its pin is taken out of the written model.
-set order_port zzz_model_order
-set order_net [odb::dbNet_create [ord::get_db_block] $order_port]
-[odb::dbBTerm_create $order_net $order_port] setIoType INPUT
+# Write the timing model of this corner
 set liberty $views_dir/sb_bank_$view_corner.lib
-write_timing_model -library_name sb_bank_$view_corner -cell_name sb_bank $liberty.new
-set handle [open $liberty.new]
-set text [read $handle]
-close $handle
-set pin_group [format {\n    pin\("%s"\) \{\n      direction : input;\n      capacitance : [0-9.]+;\n    \}} $order_port]
-if {[regsub $pin_group $text {} text] != 1 || [string first $order_port $text] >= 0} {
-  error "the model's extra input $order_port was not found alone in $liberty.new"
-}
-set handle [open $liberty.new w]
-puts -nonewline $handle $text
-close $handle
-file rename -force $liberty.new $liberty
+write_ordered_timing_model $liberty sb_bank_$view_corner sb_bank
 
 # Write the mean register latency behind the core clock pin
 # The top clocks its own registers at the bank pins' arrival plus this.

@@ -47,22 +47,6 @@ proc buffer_slow_delay_cells {limit prefix} {
   return $count
 }
 
-# Count the nets whose pins the edits changed
-proc count_changed_nets {} {
-  global nets_before
-  set changed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-      incr changed
-    }
-  }
-  return $changed
-}
-
 # Note each net's pins and each cell's master before the edits
 note_netlist
 set cells_before [llength [$block getInsts]]
@@ -130,7 +114,7 @@ puts "[buffer_slow_delay_cells $slew_limit slew_hold_eco] delay cells of hold re
 
 # Leave the database as it is when nothing needed an edit
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-set changed [count_changed_nets]
+set changed [llength [changed_nets]]
 set file [open $build_dir/eco_hold_edits.txt w]
 puts $file $changed
 close $file

@@ -1,6 +1,7 @@
 # sortie_sb abstract and timing views
 
 source flow/sortie_sb/setup.tcl
+source flow/lib/timing_model.tcl
 
 # Read one corner alone, with the bank's view of that corner
 # With several corners loaded, the fast model takes the slow corner's
@@ -35,26 +36,7 @@ if {$view_corner eq "SS"} {
   puts "Wrote $views_dir/sortie_sb.lef"
 }
 
-# Give the model an unconnected input that comes last in port order
-# write_timing_model leaves no clocked arrival in the fan-out of the last
-# input that it searches from, which dropped a clock-to-output arc from the
-# bank's views in run r17. The extra input feeds nothing, exists only in
-# this session, after the abstract is written, and is taken out of the
-# written model.
-set order_port zzz_model_order
-set order_net [odb::dbNet_create [ord::get_db_block] $order_port]
-[odb::dbBTerm_create $order_net $order_port] setIoType INPUT
+# Write the timing model of this corner
 set liberty $views_dir/sortie_sb_$view_corner.lib
-write_timing_model -library_name sortie_sb_$view_corner -cell_name sortie_sb $liberty.new
-set handle [open $liberty.new]
-set text [read $handle]
-close $handle
-set pin_group [format {\n    pin\("%s"\) \{\n      direction : input;\n      capacitance : [0-9.]+;\n    \}} $order_port]
-if {[regsub $pin_group $text {} text] != 1 || [string first $order_port $text] >= 0} {
-  error "the model's extra input $order_port was not found alone in $liberty.new"
-}
-set handle [open $liberty.new w]
-puts -nonewline $handle $text
-close $handle
-file rename -force $liberty.new $liberty
+write_ordered_timing_model $liberty sortie_sb_$view_corner sortie_sb
 puts "Wrote $liberty"
