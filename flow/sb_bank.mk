@@ -116,6 +116,10 @@ $(SB_BANK)/final.gds: $(SB_BANK)/final.hash
 	$(call sb_bank_run,final_shift,TIMING_MODE=shift openroad -no_init -exit flow/sb_bank/timing.tcl)
 	$(call sb_bank_run,gds,FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/sb_bank/gds.py)
 
+# The final stage writes the database, netlist and extractions beside the GDS
+$(SB_BANK)/final.odb $(SB_BANK)/final.v $(SB_BANK)/final_SS.spef $(SB_BANK)/final_TT.spef $(SB_BANK)/final_FF.spef: \
+  $(SB_BANK)/final.gds ;
+
 # Abstract and timing views, one corner a session
 # They come from the final database, with each corner's extraction, once
 # it exists or is among the goals, and from the clock tree before that.
@@ -130,6 +134,10 @@ $(SB_BANK)/views/sb_bank.lef: $(SB_BANK)/views.hash
 	$(call sb_bank_run,views_SS,VIEW_CORNER=SS VIEW_SOURCE=$(SB_BANK_VIEWS_FROM) openroad -no_init -exit flow/sb_bank/views.tcl)
 	$(call sb_bank_run,views_TT,VIEW_CORNER=TT VIEW_SOURCE=$(SB_BANK_VIEWS_FROM) openroad -no_init -exit flow/sb_bank/views.tcl)
 	$(call sb_bank_run,views_FF,VIEW_CORNER=FF VIEW_SOURCE=$(SB_BANK_VIEWS_FROM) openroad -no_init -exit flow/sb_bank/views.tcl)
+
+# The views' session at SS writes the layout and the other corners' models beside the abstract
+$(SB_BANK)/views/sb_bank.gds $(SB_BANK)/views/sb_bank_SS.lib $(SB_BANK)/views/sb_bank_TT.lib \
+  $(SB_BANK)/views/sb_bank_FF.lib: $(SB_BANK)/views/sb_bank.lef ;
 
 synth-sb_bank: $(SB_BANK)/synth.v
 floorplan-sb_bank: $(SB_BANK)/floorplan.odb
