@@ -16,11 +16,12 @@ distribution and Power.
 
 The first part of these notes is for you if you place the block in the chip.
 The second is for you if you integrate or re-time the ``sb_bank`` abstract.
-Each figure names the run that made it. Run r24 built both levels from an
-empty build folder, and the pin positions, the bank's abstract and its
-timing views below are read from it. Run r26 redid the top from its hold
-ECO stage in the same folder, and the budget margins come from its flat
-timing. Figures that rest on the bank's
+Each figure names the run that made it. Run r28, the release 1.0 build,
+built both levels from an empty build folder at commit 9781ddd. It
+repeated run r24's floorplans and placements and the bank's abstract and
+timing views byte for byte, so the tables that name run r24 hold for the
+release; the clock latency and the budget margins come from run r28 itself.
+Figures that rest on the bank's
 abstract or on the register file's typical-only model are marked as
 estimates.
 
@@ -358,11 +359,11 @@ files, whose only view is typical). Every input is driven by a
      - 10 fF
 
 The latency from each clock pin to the registers, which you need to balance
-the block into the chip's tree, was read in run r26's final timing
+the block into the chip's tree, was read in run r28's final timing
 (``clock_pins_func.rpt``). It rests on the bank's timing views, so it is an
 estimate.
 
-.. list-table:: Clock latency from the top pin (run r26, estimate)
+.. list-table:: Clock latency from the top pin (run r28, estimate)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -370,14 +371,14 @@ estimate.
      - SS
      - FF
    * - ``core_clk`` at the eight bank pins
-     - 237.0 to 245.6 ps
-     - 149.4 to 154.6 ps
+     - 253.3 to 261.9 ps
+     - 158.6 to 163.8 ps
    * - ``core_clk``, mean at the banks' registers
-     - 479.8 ps
-     - 299.6 ps
+     - 496.1 ps
+     - 308.8 ps
    * - ``core_clk``, mean at the top's registers
-     - 498.0 ps
-     - 309.0 ps
+     - 496.8 ps
+     - 308.2 ps
    * - ``ring_clk`` at the eight bank pins
      - 461.6 to 478.8 ps
      - 298.5 to 312.4 ps
@@ -677,12 +678,12 @@ and compares it with the group's budget. ``scripts/budgets.py report``
 gathers the least margin of each group, bank, side and session, and fails on
 any miss.
 
-In run r26 every budget held in all four sessions and all eight contexts.
-The least margin of each context came in functional mode at FF, on the
-early side. The lanes keep at least +18.1 ps on the late side
-(``lane1_data[180]`` into ``u_bank0`` at SS).
+In run r28 every budget held in all four sessions and all eight contexts.
+The least margin of each context came in functional mode on the early
+side, at FF in all but ``u_bank3``. The lanes keep at least +19.7 ps on
+the late side (``lane0_mask[28]`` into ``u_bank7`` at SS).
 
-.. list-table:: Least budget margin of each context (run r26)
+.. list-table:: Least budget margin of each context (run r28)
    :header-rows: 1
    :widths: 20 14 66
 
@@ -690,29 +691,29 @@ early side. The lanes keep at least +18.1 ps on the late side
      - Margin
      - Where
    * - ``u_bank0``
-     - +11.9 ps
-     - ``drain_addr[21]``, early, func at FF
+     - +12.8 ps
+     - ``drain_data[122]``, early, func at FF
    * - ``u_bank1``
-     - +11.9 ps
+     - +12.8 ps
      - ``drain_addr[24]``, early, func at FF
    * - ``u_bank2``
-     - +16.1 ps
-     - ``drain_data[253]``, early, func at FF
+     - +17.0 ps
+     - ``drain_data[109]``, early, func at FF
    * - ``u_bank3``
-     - +3.7 ps
-     - ``rsp_out1_mask[11]``, early, func at FF
+     - +4.2 ps
+     - ``ring_out_addr[1]``, early, func at SS
    * - ``u_bank4``
-     - +4.9 ps
+     - +14.4 ps
      - ``rsp_out0_data[177]``, early, func at FF
    * - ``u_bank5``
-     - +16.1 ps
+     - +17.0 ps
      - ``drain_addr[33]``, early, func at FF
    * - ``u_bank6``
-     - +11.8 ps
-     - ``drain_data[8]``, early, func at FF
+     - +12.8 ps
+     - ``drain_data[110]``, early, func at FF
    * - ``u_bank7``
-     - +11.7 ps
-     - ``drain_data[192]``, early, func at FF
+     - +12.6 ps
+     - ``drain_data[15]``, early, func at FF
 
 Timing views
 ------------
@@ -780,7 +781,7 @@ Hand-off views
 ==============
 
 ``make signoff`` builds both levels and their views. ``make handoff
-HANDOFF_RUN=r24`` then copies the views below from that build into
+HANDOFF_RUN=r28 SIGNOFF_OUT=build/signoff_release`` then copies the views below from that build into
 ``build/handoff/``, one folder for each level, and fails if a view or a
 level's sign-off verdict is missing. ``MANIFEST.txt`` names the run, the
 commit and each level's verdict and lists every file with its size,

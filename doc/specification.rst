@@ -954,6 +954,15 @@ copy's wire is stretched or shrunk, in at most five rounds, until the mean
 of the two offsets is within 1 ps of zero. The top's ring registers are fed the same way from the
 ring's root.
 
+Once the top is routed, the timing ECO reads both clocks' arrivals on the
+extracted wires and adds a delay buffer ahead of the banks' trunks, or ahead
+of the top's registers, for each 12.5 ps of the mean offset over SS and FF.
+Its detailed route can then take the copy's wires on longer ways: in run r26
+it added a third to the capacitance of three of the copy's nets, and the
+top's core registers came out 18 ps after the banks' at SS. The hold ECO
+therefore takes the same step again on the extracted wires of that route
+(run r27).
+
 ``ring_clk`` and ``ring_rst_n`` enter at the west edge with the ring input.
 The ring clock runs along the south band through repeaters about every 90 um
 to its root on the center line, which feeds an H-tree to the partitions'
@@ -963,7 +972,7 @@ west to east from node to node, one bank pitch a hop, and the H-tree gives
 every node's clock pin the same delay, so no hop is planned to see a later
 capture clock.
 
-.. list-table:: Clock arrival in the flow's final timing (run r21)
+.. list-table:: Clock arrival in the flow's final timing (run r28)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -971,17 +980,17 @@ capture clock.
      - SS
      - FF
    * - ``core_clk`` skew at the eight partitions' pins
-     - 9.1 ps
-     - 5.6 ps
+     - 8.6 ps
+     - 5.2 ps
    * - ``ring_clk`` skew at the eight partitions' pins
-     - 17.3 ps
-     - 14.3 ps
+     - 17.2 ps
+     - 14.0 ps
    * - Top's core registers against the banks' mean
-     - +3.7 ps
-     - +4.8 ps
+     - +0.8 ps
+     - -0.6 ps
    * - Top's ring registers against the banks' mean
-     - -10.8 ps
-     - -2.5 ps
+     - -6.1 ps
+     - +1.2 ps
 
 Power
 =====
@@ -1094,14 +1103,13 @@ same bump points. It counts the top's own cells at the timer's power with
 default activity, which is higher than the workload's, and it is judged
 against the same 2.5%.
 
-The grid above has not yet been built on the present strip, so the
-sign-off figures come from two runs. Run r21 built the present strip with
-the grid script of commit 13e99bd, which laid a 0.64 um VSS strap on the
-banks' mid-height between two VDD straps, 1.8 um straps in the rest of the
-bank row with one stack a crossing, end columns 8 strap steps beyond the
-outer ones, and the north feed for VDD alone, which left the strip's VSS
-rail unfed. Its figures are in the first column. Trial r23 rebuilt the grid of run r18's routed top, on that run's
-narrower strip, with the present grid script, and read those in the second.
+Run r24 first built the grid above on the present strip, and run r28, the
+release build, repeated it. Before it, run r21 had built the strip with the
+grid script of commit 13e99bd, which laid a 0.64 um VSS strap on the banks'
+mid-height between two VDD straps, 1.8 um straps in the rest of the bank
+row with one stack a crossing, end columns 8 strap steps beyond the outer
+ones, and the north feed for VDD alone, which left the strip's VSS rail
+unfed.
 
 .. list-table:: Static IR drop in the sign-off command
    :header-rows: 1
@@ -1109,19 +1117,19 @@ narrower strip, with the present grid script, and read those in the second.
 
    * - Figure
      - Run r21
-     - Trial r23
+     - Run r28
    * - Bank, VDD and VSS (limit 0.5%)
      - 0.37% and 0.40%
-     - not run
+     - 0.37% and 0.40%
    * - Top, VDD (limit 2.5%)
      - 2.41%
-     - 1.95%, 13.7 mV at ``u_bank1``
+     - 1.85%, 13.0 mV at ``u_bank1``
    * - Top, VSS (limit 2.5%)
      - 2.905% on the unfed north rail, at most 2.06% elsewhere
-     - 2.17%, 15.2 mV at ``u_bank6``
+     - 2.07%, 14.5 mV at ``u_bank6``
    * - ``make check-ir-spread``, VDD and VSS
      - 1.22% and 1.64%
-     - 1.06% and 0.99%
+     - 0.92% and 1.08%
 
 Timing budgets
 ==============

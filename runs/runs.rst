@@ -572,6 +572,36 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 36,697 placed
      - 120,572 die
+   * - `r27 <r27-clock-level-trial.rst>`_
+     - sortie_sb
+     - hold ECO levelling the clocks, on a copy of r26's build (trial)
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - not run
+     - 0
+     - 36,699 placed
+     - 120,572 die
+   * - `r28 <r28-release.rst>`_
+     - sb_bank
+     - release 1.0: empty build folder to sign-off and --release
+     - +0.0005
+     - 0
+     - +0.0124 (FF)
+     - 0
+     - 0
+     - 28,994
+     - 10,605 die
+   * - `r28 <r28-release.rst>`_
+     - sortie_sb
+     - release 1.0: empty build folder to sign-off and --release
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - 72
+     - 0
+     - 36,699 placed
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
@@ -580,3 +610,6 @@ in `r06 <r06-mutants.rst>`_, and the answers to the survivors of the r17
 and r18 draws in `r22 <r22-mutant-survivors.rst>`_.
 
 The RTL is frozen at commit d034095.
+
+Release 1.0 is run r28, built from commit 9781ddd: both levels SIGNOFF
+PASS in ``make signoff`` and again with ``signoff run --release``.

@@ -24,7 +24,7 @@ sortie_sb,bench_fence_latency_max,5
 sortie_sb,bench_probe_latency_max,8
 sortie_sb,bench_probe_latency_spread,0
 sortie_sb,bench_sustained_gbps,64
-sortie_sb,cell_area_um2,6632.57
+sortie_sb,cell_area_um2,6632.81
 sortie_sb,core_area_um2,120156
 sortie_sb,die_area_um2,120572
 sortie_sb,excepted_endpoints,114
@@ -32,8 +32,8 @@ sortie_sb,exceptions,15
 sortie_sb,hold_slack_ns,0.005009
 sortie_sb,max_delays_ns,5
 sortie_sb,period_ns,1
-sortie_sb,power_mw,216.316
-sortie_sb,setup_slack_ns,0.018873
+sortie_sb,power_mw,216.32
+sortie_sb,setup_slack_ns,0.018874
 sortie_sb,synth_cells,20232
 sortie_sb,timed_endpoints,52008
 sortie_sb,wire_length_um,1.2271e+06
