@@ -58,7 +58,7 @@ Figures are from run r28 (commit 9781ddd) unless the row names another run.
 | Flat timing across both levels | met | func setup +5.2 ps SS, +240.9 ps FF, hold +17.1 ps SS, +5.0 ps FF; shift setup +1,263.2 and +1,518.4 ps, hold +17.1 and +5.0 ps | r28 |
 | Partition budgets in all eight contexts | met | met in all four sessions; least margin +4.2 ps (`ring_out_addr[1]` of `u_bank3`, early at SS); the lanes keep at least +19.7 ps late | r28 |
 | `signoff` at both levels | SIGNOFF PASS | bank **SIGNOFF PASS** (28 checks, and 29 with `--release`); top **SIGNOFF PASS** (29 checks, and 30 with `--release`) | r28 |
-| CI | about 20 minutes | 992 s for `.ci/run` on a fresh clone of commit a24a0b4, at the default `CI_JOBS=12` | CI |
+| CI | about 20 minutes | 923 s for `.ci/run` on a fresh clone of commit b52eef5 with an empty HOME, at the default `CI_JOBS=12`, 17 of 17 steps passing (992 s on commit a24a0b4) | CI |
 
 ## Using the repository
 
