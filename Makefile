@@ -17,6 +17,7 @@ help:
 -include scripts/checks.mk
 -include scripts/signoff.mk
 -include scripts/ir.mk
+-include eco/eco.mk
 
 .PHONY: help
 

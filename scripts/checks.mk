@@ -88,16 +88,16 @@ BUMP_POINTS_BAD_CASE := tests/cases/bump_points_wide_strip.rpt
 
 # Feed points of the top's [power] table against the strip of the built floorplan
 check-bump-points: $(BUMP_POINTS_FLOORPLAN)
-	python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_FLOORPLAN) --check signoff/sortie_sb.toml
+	python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_FLOORPLAN) --check signoff/sortie_sb.shared.toml
 
 # Write the script's feed points for the built floorplan into the [power] table
 bump-points: $(BUMP_POINTS_FLOORPLAN)
-	python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_FLOORPLAN) --update signoff/sortie_sb.toml
+	python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_FLOORPLAN) --update signoff/sortie_sb.shared.toml
 
 # Show that the check fails on the floorplan report of a strip 16 um wider
 check-bump-points-bad:
 	@mkdir -p $(BUMP_POINTS_OUT)
-	@if python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_BAD_CASE) --check signoff/sortie_sb.toml \
+	@if python3 scripts/bump_points.py --floorplan $(BUMP_POINTS_BAD_CASE) --check signoff/sortie_sb.shared.toml \
 	    > $(BUMP_POINTS_OUT)/bad.log 2>&1; then \
 	  cat $(BUMP_POINTS_OUT)/bad.log; echo "check-bump-points-bad: the check passed the feed points of another strip"; exit 1; \
 	fi

@@ -5,12 +5,14 @@ import argparse
 import hashlib
 import json
 import os
+import pathlib
 import re
 import shutil
 import subprocess
 import sys
 import textwrap
-import tomllib
+
+from budgets import read_config
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GENERATOR = "scripts/handoff.py"
@@ -53,8 +55,7 @@ def describe(name):
 def signoff_sdcs(configs):
     found = {}
     for config in configs:
-        with open(config, "rb") as handle:
-            settings = tomllib.load(handle)
+        settings = read_config(config, pathlib.Path(ROOT))
         level = os.path.splitext(os.path.basename(config))[0]
         for mode in settings.get("mode", []):
             sdcs = mode["sdc"] if isinstance(mode["sdc"], list) else [mode["sdc"]]

@@ -12,7 +12,7 @@ set segment_um 1.0
 file mkdir $out_dir
 
 # Read bank power from the sign-off configuration
-set toml [open signoff/sortie_sb.toml]
+set toml [open signoff/sortie_sb.shared.toml]
 regexp -line {^macro_mw\.sb_bank\s*=\s*([0-9.]+)} [read $toml] -> bank_mw
 close $toml
 puts "ir_spread: $bank_mw mW in each bank"
