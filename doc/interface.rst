@@ -650,15 +650,23 @@ CONTROL that are not listed read 0 and ignore writes.
      - The drain takes the oldest line while more lines than this are valid,
        not counting up to two lines being drained (one being read and one
        waiting for the L2 to accept its last sectors). The bank then keeps
-       exactly this many lines once its drains end. Keep it at 25 or less
-       (``LINES`` - ``HOLD_MARGIN``). At 26 or more the bank reaches
-       store-hold first, and its stores wait until a fence or a flush drains
-       it.
+       exactly this many lines once its drains end. The field saturates at
+       25 (``LINES`` - ``HOLD_MARGIN``). A write of 26 to 63 is stored as 25
+       and reads back as 25, so the bank drains to 25 lines before it can
+       reach store-hold.
    * - 8
      - flush
      - 0
      - Drain every valid line whatever the watermark, for as long as the bit
        is set.
+
+Release 1.0 does not saturate the watermark field, so you must keep it at 25
+or less there. With 26 or more, a source can fill a bank with 26 lines of
+system scope, which no fence drains, and the bank raises store-hold. The
+source's next store to that bank then waits at the head of port 0, a later
+request of the same source waits at the head of port 1 behind it, and no
+fence of any source can be dispatched until you set the bank's flush bit.
+Release 1.1 saturates the field as the table gives.
 
 .. list-table:: Bank STATUS (nodes 0 to 7)
    :header-rows: 1

@@ -380,7 +380,12 @@ Store-hold
    hold, so the stores that allocate in the 4 edges after the one that reached
    26 lines were already dispatched. One store a cycle then fills the bank to
    exactly 30 lines (or 16 records), and a margin of 4 would overrun it.
-   Background draining starts at the watermark, below that point.
+   Background draining starts at the watermark, below that point. From
+   release 1.1 the bank stores a watermark above 25 as 25, so a bank that
+   holds only system-scope lines, which no fence drains, still drains below
+   store-hold. In release 1.0 a watermark of 26 or more could stop both
+   request ports, as the interface specification describes under Bank
+   CONTROL.
 
 Drain-wait
    A bank raises its drain-wait bit for one cycle on the fourth cycle in a row
@@ -604,7 +609,9 @@ and passes every packet on.
 
 Each node keeps its registers in the ring domain. CONTROL is copied to the
 core, and STATUS from the core, by request and acknowledge handshakes on held
-data that repeat continuously. Each side passes the other domain's reset
+data that repeat continuously. A bank's node limits the watermark field to
+25 as it takes a write (release 1.1), in the ring domain, so the core copy
+and the drain's pick are as in release 1.0. Each side passes the other domain's reset
 through a plain two-flop synchronizer, and each handshake is reset on both
 sides while either domain is in reset, so a reset of one domain alone cannot
 leave the other waiting. The register map is in the interface specification,

@@ -5,6 +5,7 @@ ECO_SOURCE := $(ECO)/source
 ECO_PATCHES = $(wildcard eco/watermark/rtl.patch eco/watermark/testbench.patch eco/watermark/model.patch)
 ECO_BANK := $(ECO)/sb_bank
 ECO_TOP := $(ECO)/sortie_sb
+ECO_TOP_SYNTH := $(ECO)/sortie_sb_synth
 ECO_BANK_START := $(SB_BANK)/final.odb
 ECO_TOP_START := $(SORTIE_SB_BUILD)/final.odb
 
@@ -78,9 +79,11 @@ $(ECO_BANK)/views/sb_bank.gds $(ECO_BANK)/views/sb_bank_SS.lib $(ECO_BANK)/views
 eco-sb_bank: $(ECO_BANK)/final.gds $(ECO_BANK)/views/sb_bank.lef $(ECO_BANK)/synth.v
 
 # Synthesize the top from the patched copy with the top flow's own rule
+# The top flow's rules then name the synthesis folder, so it is kept apart
+# from the ECO top's.
 eco-synth-sortie_sb: $(ECO_SOURCE)/designs/sb_bank.json
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) SORTIE_SB_BUILD=$(ECO_TOP) SORTIE_SB_RTL="$(call eco_rtl,sortie_sb)" \
-	  $(ECO_TOP)/synth.v
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) SORTIE_SB_BUILD=$(ECO_TOP_SYNTH) SORTIE_SB_RTL="$(call eco_rtl,sortie_sb)" \
+	  $(ECO_TOP_SYNTH)/synth.v
 
 # Stream the unchanged top with the edited bank's layout
 $(ECO_TOP)/final.gds: $(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.gds

@@ -86,18 +86,23 @@ check-budgets-bad:
 	  { echo "check-budgets-bad: the check failed, but not on the lanes"; exit 1; }
 	@echo "check-budgets-bad: the check failed as it must"
 
-# Build both levels to GDS, run signoff on each and every own check
+# Build both levels of release 1.0 to GDS and its ECO on them, run signoff
+# on all four and every own check on both builds
 # Every step runs even after a failure, so that one run shows every miss.
 # A step whose inputs failed to build then fails on their absence. A level
 # passes only with SIGNOFF PASS, since OPEN leaves items pending. The
-# bank's sign-off runs beside the top's build, and the own checks beside
-# the top's sign-off, each at its own pinned thread count. The top's
-# levels check reads the bank's sign-off, so the top's waits for it.
+# bank's sign-offs and its ECO run beside the top's build, and the own
+# checks beside the top's two sign-offs, each at its own pinned thread
+# count. The top's levels check reads its bank's sign-off, so each top
+# waits for its bank.
 SIGNOFF_BANK_STAGES ?= synth floorplan pdn place clock route eco final views
 SIGNOFF_TOP_STAGES ?= synth floorplan pdn place clock route final views
 SIGNOFF_CHECKS ?= check-floorplan-sb_bank check-flat-timing check-budgets check-ir-spread check-bump-points check-scan-shift check-reset check-latency check-layout-figures
+SIGNOFF_ECO_CHECKS ?= eco-check-floorplan eco-check-flat-timing eco-check-budgets eco-check-ir-spread eco-check-scan-shift \
+  eco-check-reset eco-check-latency eco-check-layout-figures
 SIGNOFF_BANK_JOBS ?= 6
-SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_TOP_JOBS ?= 6
+SIGNOFF_ECO_TOP_JOBS ?= 6
 
 # Give --record to write the measured figures once they have moved on purpose
 SIGNOFF_ARGS ?=
@@ -138,13 +143,32 @@ $(SIGNOFF_STEPS)/checks: $(SIGNOFF_STEPS)/build-sortie_sb
 	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))$(newline))
 	@touch $@
 
-signoff-steps: $(SIGNOFF_STEPS)/signoff-sortie_sb $(SIGNOFF_STEPS)/checks
+# Edit the release's bank by the watermark ECO, and take the top's layout
+# with the edited bank's views
+$(SIGNOFF_STEPS)/build-sb_bank-eco: $(SIGNOFF_STEPS)/build-sb_bank
+	$(call signoff_step,build-sb_bank-eco,$(MAKE) --no-print-directory THREADS=$(THREADS) eco-source eco-sb_bank)
+
+$(SIGNOFF_STEPS)/build-sortie_sb-eco: $(SIGNOFF_STEPS)/build-sortie_sb $(SIGNOFF_STEPS)/build-sb_bank-eco
+	$(call signoff_step,build-sortie_sb-eco,$(MAKE) --no-print-directory THREADS=$(THREADS) eco-sortie_sb)
+
+$(SIGNOFF_STEPS)/signoff-sb_bank-eco: $(SIGNOFF_STEPS)/build-sb_bank-eco
+	$(call signoff_step,signoff-sb_bank-eco,signoff run signoff/sb_bank-eco.toml -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_ARGS),SIGNOFF PASS)
+
+$(SIGNOFF_STEPS)/signoff-sortie_sb-eco: $(SIGNOFF_STEPS)/build-sortie_sb-eco $(SIGNOFF_STEPS)/signoff-sb_bank-eco
+	$(call signoff_step,signoff-sortie_sb-eco,signoff run signoff/sortie_sb-eco.toml -j $(SIGNOFF_ECO_TOP_JOBS) $(SIGNOFF_ARGS),SIGNOFF PASS)
+
+$(SIGNOFF_STEPS)/eco-checks: $(SIGNOFF_STEPS)/build-sortie_sb-eco
+	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))$(newline))
+	@touch $@
+
+signoff-steps: $(SIGNOFF_STEPS)/signoff-sortie_sb $(SIGNOFF_STEPS)/checks $(SIGNOFF_STEPS)/signoff-sortie_sb-eco \
+  $(SIGNOFF_STEPS)/eco-checks
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/steps.txt
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "commit $$(git rev-parse HEAD), $$(git status --porcelain | wc -l) changed paths" > $(SIGNOFF_OUT)/commit.txt
-	@$(MAKE) --no-print-directory -j 2 signoff-steps
+	@$(MAKE) --no-print-directory -j 3 signoff-steps
 	@echo "Sign-off steps:"
 	@column -t $(SIGNOFF_OUT)/steps.txt
 	@if grep -q " FAIL$$" $(SIGNOFF_OUT)/steps.txt; then echo "signoff: FAIL"; exit 1; fi

@@ -12,7 +12,7 @@ build = "build/sortie_sb"
 bank_views = "build/eco/sb_bank/views"
 
 [files]
-synth = "build/eco/sortie_sb/synth.v"
+synth = "build/eco/sortie_sb_synth/synth.v"
 odb = "$build/final.odb"
 gds = "build/eco/sortie_sb/final.gds"
 

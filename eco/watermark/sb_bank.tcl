@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Find the watermark bits of the ring side's CONTROL register
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_ring_node\.control_ring\[([0-5])\]} [$inst getName] -> bit]} {
+  if {[regexp {^u_ring_node\.control_ring\[([0-5])\]} [string map {\\ {}} [$inst getName]] -> bit]} {
     dict set flops $bit $inst
   }
 }
@@ -152,7 +152,7 @@ set written [new_net eco_watermark_bit5]
 lappend added [add_cell eco_watermark_bit5 TIELOx1_ASAP7_75t_L [list L $written] $pin]
 $pin disconnect
 $pin connect $written
-puts "Added [llength $added] cells: [lmap inst $added {[$inst getName]}]"
+puts "Added [llength $added] cells: [lmap inst $added {$inst getName}]"
 
 # Place the new cells in free sites, every other cell locked
 legalize_new
