@@ -1,5 +1,9 @@
 # Watermark ECO of release 1.1
 
+# The flows' own rules, which the ECO calls for its folders, read this
+# file again, and ECO_CALLED keeps its rules out of those calls
+ifndef ECO_CALLED
+
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES = $(wildcard eco/watermark/rtl.patch eco/watermark/testbench.patch eco/watermark/model.patch)
@@ -55,7 +59,7 @@ $(ECO_BANK)/eco_global.odb: $(ECO_BANK)/eco.hash
 
 # Route the edited nets in detail, keeping every other wire
 $(ECO_BANK)/eco.odb: $(ECO_BANK)/eco_global.odb flow/sb_bank/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) SB_BANK=$(ECO_BANK) sb_bank-eco-route
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 SB_BANK=$(ECO_BANK) sb_bank-eco-route
 
 # Fill, extract, time and stream the edited bank with the flow's own scripts
 $(ECO_BANK)/final.gds: $(ECO_BANK)/eco.odb flow/sb_bank/final.tcl flow/sb_bank/timing.tcl flow/sb_bank/gds.py
@@ -82,7 +86,7 @@ eco-sb_bank: $(ECO_BANK)/final.gds $(ECO_BANK)/views/sb_bank.lef $(ECO_BANK)/syn
 # The top flow's rules then name the synthesis folder, so it is kept apart
 # from the ECO top's.
 eco-synth-sortie_sb: $(ECO_SOURCE)/designs/sb_bank.json
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) SORTIE_SB_BUILD=$(ECO_TOP_SYNTH) SORTIE_SB_RTL="$(call eco_rtl,sortie_sb)" \
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 SORTIE_SB_BUILD=$(ECO_TOP_SYNTH) SORTIE_SB_RTL="$(call eco_rtl,sortie_sb)" \
 	  $(ECO_TOP_SYNTH)/synth.v
 
 # Stream the unchanged top with the edited bank's layout
@@ -102,8 +106,10 @@ $(ECO_TOP)/final.gds: $(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.gds
 
 # Write the top's views with the edited bank's
 eco-views-sortie_sb: $(ECO_BANK)/views/sb_bank.lef
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) TOP_VIEWS_BANK=$(ECO_BANK)/views TOP_VIEWS_OUT=$(ECO_TOP)/views views-sortie_sb
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 TOP_VIEWS_BANK=$(ECO_BANK)/views TOP_VIEWS_OUT=$(ECO_TOP)/views views-sortie_sb
 
 eco-sortie_sb: eco-synth-sortie_sb $(ECO_TOP)/final.gds eco-views-sortie_sb
 
 .PHONY: eco-source eco-sb_bank eco-synth-sortie_sb eco-sortie_sb eco-views-sortie_sb
+
+endif
