@@ -17,7 +17,7 @@ $(ECO_BENCH_RELEASE)/designs/sb_bank.json: $(ECO_BENCH_RELEASE).hash
 # Build the bench with Verilator
 # The kit's cell models are tables that Verilator does not time as the kit
 # does, so the two cells of the synchronizers and clock gates have plain
-# models here. The largest generated file takes most of an hour at -O1, so
+# models here. The largest generated file took over half an hour at -O1, so
 # the bench is built at -O0, which is fast enough for single runs.
 $(ECO_BENCH_RELEASE)/obj/bench: $(ECO_BENCH_RELEASE)/designs/sb_bank.json $(ECO_BENCH_CELLS)
 	@echo "eco bench: building the release 1.0 bench, log in $(ECO_BENCH_RELEASE)/build.log"

@@ -31,9 +31,14 @@ step() {
 }
 
 # Check the locked limits, design files, testbench, mutants and coverage
+# The watermark ECO's bench then runs on its patched copy of the sources,
+# which adds about 3.5 minutes (208 s on 4 threads) to this lane.
 bench_lane() {
   step bench signoff run signoff/sortie_sb.toml -j "${bench_threads}" --out "${logs}/bench" \
     --only lock,design,bench,mutants,coverage
+  step eco-source make eco-source
+  step eco-bench signoff run signoff/sb_bank-eco.toml -j "${bench_threads}" --out "${logs}/eco-bench" \
+    --only lock,design,bench
 }
 
 # Place the bank, check it and build its views
