@@ -14,7 +14,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the top places the bank by its 1.0 abstract and balances its clock to the 1.0 tree, so the ECO only adds cells in free sites and routes their nets"
 
 # Saturation logic: an OA211 and an OR2 decide it, an inverter gives its
-# complement, four gates set the written bits 0 to 4, and a tie cell
+# complement, five gates set the written bits 0 to 4, and a tie cell
 # clears bit 5
 [[goal]]
 figure = "cells_added"

@@ -124,9 +124,9 @@ set data_net [dict create]
 foreach bit {0 1 2 3 4 5} {
   dict set data_net $bit [[dict get $data $bit] getNet]
 }
-set high [new_net eco_watermark_high]
-set saturate [new_net eco_watermark_saturate]
-set saturate_n [new_net eco_watermark_saturate_n]
+set high [new_net watermark_high]
+set saturate [new_net watermark_saturate]
+set saturate_n [new_net watermark_saturate_n]
 set added {}
 lappend added [add_cell eco_watermark_high OA211x2_ASAP7_75t_L [list \
   A1 [dict get $data_net 1] A2 [dict get $data_net 2] B [dict get $data_net 3] C [dict get $data_net 4] Y $high] \
@@ -142,13 +142,13 @@ lappend added [add_cell eco_watermark_saturate_n INVx1_ASAP7_75t_L [list A $satu
 foreach {bit master other} {0 OR2x2_ASAP7_75t_L saturate 1 AND2x2_ASAP7_75t_L saturate_n 2 AND2x2_ASAP7_75t_L saturate_n
                             3 OR2x2_ASAP7_75t_L saturate 4 OR2x2_ASAP7_75t_L saturate} {
   set pin [dict get $data $bit]
-  set written [new_net eco_watermark_bit$bit]
+  set written [new_net watermark_written$bit]
   lappend added [add_cell eco_watermark_bit$bit $master [list A [dict get $data_net $bit] B [set $other] Y $written] $pin]
   $pin disconnect
   $pin connect $written
 }
 set pin [dict get $data 5]
-set written [new_net eco_watermark_bit5]
+set written [new_net watermark_written5]
 lappend added [add_cell eco_watermark_bit5 TIELOx1_ASAP7_75t_L [list L $written] $pin]
 $pin disconnect
 $pin connect $written
