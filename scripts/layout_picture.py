@@ -29,7 +29,7 @@ STYLES = {
     "pin_south": (0x6a3d9a, 0x6a3d9a, 1, 0),
     "pin_side": (0x404040, 0x404040, 1, 0),
     "quiet_pin": (0x9a9a9a, 0x9a9a9a, 1, 0),
-    "wire": (0xcc0066, 0xcc0066, 2, 0),
+    "wire": (0x0072b2, 0x0072b2, 2, 0),
     "mark": (0xcc0066, 0x000000, 1, 0),
     "ring": (0xcc0066, 0xcc0066, 1, 0),
     "frame": (0x000000, 0x000000, 1, 1),

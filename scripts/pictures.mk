@@ -7,7 +7,7 @@ PICTURE_BANK_DB ?= build/sb_bank/final.odb
 PICTURE_WIDTH ?= 700
 PICTURE_ECO_DB ?= build/eco/sb_bank/final.odb
 PICTURE_ECO_CELLS ?= eco_watermark_*
-PICTURE_ECO_WIDTH ?= 700
+PICTURE_ECO_WIDTH ?= 800
 picture_name = $(PICTURE_OUT)/$(1)$(if $(PICTURE_RUN),_$(PICTURE_RUN)).png
 
 # Draw the top with each bank's outline and register files, the top's cells and its pins
