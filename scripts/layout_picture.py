@@ -164,6 +164,8 @@ def main():
     parser.add_argument("--width", type=int, default=700, help="picture width in pixels")
     parser.add_argument("--output", required=True, help="PNG file to write")
     arguments = parser.parse_args()
+    if arguments.zoom and not arguments.highlight:
+        parser.error("--zoom needs --highlight")
     started = time.time()
 
     # Read the databases
@@ -178,12 +180,12 @@ def main():
         child = query(arguments.block_database)
     name = shapes["DIE"][0][0]
     die = box(shapes["DIE"][0])
-    counts = shapes["COUNT"][0]
+    counts = dict(zip(shapes["COUNT"][0][0::2], shapes["COUNT"][0][1::2]))
     print(f"layout picture: {name} {die.width():.3f} x {die.height():.3f} um, {len(shapes['CELL'])} cells, "
           f"{len(shapes['BLOCK'])} blocks, {len(shapes['PIN'])} pin shapes", flush=True)
     if arguments.highlight:
         print(f"layout picture: {len(shapes['MARK'])} cells match {arguments.highlight}, "
-              f"on {counts[counts.index('nets') + 1]} signal nets with {len(shapes['WIRE'])} wire shapes", flush=True)
+              f"on {counts['nets']} signal nets with {len(shapes['WIRE'])} wire shapes", flush=True)
         if not shapes["MARK"]:
             sys.exit(f"layout picture: no cell of {name} matches {arguments.highlight}")
 
@@ -231,8 +233,8 @@ def main():
         else:
             top.shapes(layer_of["macro"]).insert(outline)
             macros += 1
-    print(f"layout picture: {blocks} instances of {child_cell.name if child_cell else 'no hardened block'}, "
-          f"{macros} macros", flush=True)
+    if child_cell:
+        print(f"layout picture: {blocks} instances of {child_cell.name}, {macros} macros in all", flush=True)
 
     # Draw the pins as ticks that stay visible at any scale
     pins = pin_marks(top, layer_of, shapes["PIN"], die, pixel, arguments.highlight)
