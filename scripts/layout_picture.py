@@ -33,6 +33,7 @@ STYLES = {
     "mark": (0xcc0066, 0x000000, 1, 0),
     "ring": (0xcc0066, 0xcc0066, 1, 0),
     "frame": (0x000000, 0x000000, 1, 1),
+    "halo": (0xffffff, 0xffffff, 1, 0),
     "text": (0x202020, 0x202020, 1, 0),
 }
 ORIENTATIONS = {
@@ -61,13 +62,15 @@ def box(fields):
     return db.DBox(*(float(value) for value in fields[-4:]))
 
 
-def label(cell, layer, text, x, y, height, centre=True):
-    # Write text as polygons, so that it scales with the picture
+def label(cell, layer_of, text, x, y, height, centre=True):
+    # Write text as polygons on a white halo, so that it scales with the picture and stands out
+    dbu = cell.layout().dbu
     generator = db.TextGenerator.default_generator()
-    region = generator.text(text, cell.layout().dbu, height / (generator.dbu() * generator.height()))
+    region = generator.text(text, dbu, height / (generator.dbu() * generator.height()))
     shift = region.bbox().width() // 2 if centre else 0
-    region.move(int(round(x / cell.layout().dbu)) - shift, int(round(y / cell.layout().dbu)))
-    cell.shapes(layer).insert(region)
+    region.move(int(round(x / dbu)) - shift, int(round(y / dbu)))
+    cell.shapes(layer_of["text"]).insert(region)
+    cell.shapes(layer_of["halo"]).insert(region.sized(int(round(0.12 * height / dbu))))
 
 
 def pin_marks(cell, layer_of, pins, die, pixel, quiet):
@@ -127,7 +130,7 @@ def legend(cell, layer_of, entries, left, bottom, pixel):
     y = bottom - 8 * pixel - size
     for style, text in entries:
         cell.shapes(layer_of[style]).insert(db.DBox(x, y, x + size, y + size))
-        label(cell, layer_of["text"], text, x + size + 4 * pixel, y + 1 * pixel, 7 * pixel, centre=False)
+        label(cell, layer_of, text, x + size + 4 * pixel, y + 1 * pixel, 7 * pixel, centre=False)
         x += size + (4 + 6.2 * len(text) + 16) * pixel
     return y
 
@@ -228,7 +231,7 @@ def main():
             blocks += 1
             macros += len(child["BLOCK"])
             if arguments.labels:
-                label(top, layer_of["text"], instance.replace("\\", ""), outline.center().x,
+                label(top, layer_of, instance.replace("\\", ""), outline.center().x,
                       outline.top - 0.3 * outline.height(), 9 * pixel)
         else:
             top.shapes(layer_of["macro"]).insert(outline)
@@ -259,6 +262,14 @@ def main():
         target = db.DBox(die.right + margin, die.bottom, die.right + margin + die.height(), die.top)
         scale = zoom_panel(top, layer_of, area, target)
         print(f"layout picture: zoomed {side:.1f} um around the highlighted cells by {scale:.1f}", flush=True)
+
+        # Name each highlighted cell in the zoomed panel, without the pattern's common prefix
+        prefix = arguments.highlight.split("*")[0].split("?")[0]
+        for fields in shapes["MARK"]:
+            cell_box = box(fields)
+            x = target.left + (cell_box.right - area.left) * scale + 3 * pixel
+            y = target.bottom + (cell_box.center().y - area.bottom) * scale - 3 * pixel
+            label(top, layer_of, fields[0].replace("\\", "")[len(prefix):], x, y, 7 * pixel, centre=False)
 
     # Ring each highlighted cell, since it is a few pixels wide in the die
     for fields in shapes["MARK"]:
