@@ -71,11 +71,12 @@ def label(cell, layer_of, text, x, y, height, centre=True):
     region.move(int(round(x / dbu)) - shift, int(round(y / dbu)))
     cell.shapes(layer_of["text"]).insert(region)
     cell.shapes(layer_of["halo"]).insert(region.sized(int(round(0.12 * height / dbu))))
+    return region.bbox().width() * dbu
 
 
 def pin_marks(cell, layer_of, pins, die, pixel, quiet):
     # Draw each pin as a tick a few pixels long into the die, in its side's colour
-    depth = 4 * pixel
+    depth = 5 * pixel
     counts = {"north": 0, "south": 0, "side": 0}
     for fields in pins:
         pin = box(fields)
@@ -130,8 +131,8 @@ def legend(cell, layer_of, entries, left, bottom, pixel):
     y = bottom - 8 * pixel - size
     for style, text in entries:
         cell.shapes(layer_of[style]).insert(db.DBox(x, y, x + size, y + size))
-        label(cell, layer_of, text, x + size + 4 * pixel, y + 1 * pixel, 7 * pixel, centre=False)
-        x += size + (4 + 6.2 * len(text) + 16) * pixel
+        width = label(cell, layer_of, text, x + size + 4 * pixel, y + 1 * pixel, 8 * pixel, centre=False)
+        x += size + width + 24 * pixel
     return y
 
 
@@ -278,7 +279,7 @@ def main():
     # Add the legend
     if arguments.highlight:
         entries = [("macro", "register file"), ("quiet_cell", "cells"),
-                   ("mark", f"{arguments.highlight} ({len(shapes['MARK'])})"), ("wire", "their nets")]
+                   ("mark", f"{arguments.highlight} ({len(shapes['MARK'])} cells)"), ("wire", "their nets")]
     else:
         entries = [("block", "bank"), ("macro", "register file"), ("cell", "top cells"),
                    ("pin_north", "north pins"), ("pin_south", "south pins")]
