@@ -13,8 +13,8 @@ import klayout.lay as lay
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 QUERY = os.path.join(ROOT, "scripts", "layout_picture.tcl")
 
-# Fill, frame, frame width and pattern of each kind of shape, drawn in this
-# order; pattern 0 is solid and 1 hollow
+# Fill, frame, frame width and fill pattern of each kind of shape, in
+# drawing order, where pattern 0 is solid and 1 is hollow
 # The strong colours are from the Okabe and Ito palette, which readers with
 # a common colour deficiency can still tell apart, and large areas get pale
 # tints so that the small shapes on them stand out.
@@ -102,6 +102,7 @@ def pin_marks(cell, layer_of, pins, die, pixel, quiet):
 
 
 def ring(centre, radius, width, dbu):
+    # Draw a circle line around a point
     outer = db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(radius, radius), 48)
     inner = db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(radius - width, radius - width), 48)
     return db.Region(outer.to_itype(dbu)) - db.Region(inner.to_itype(dbu))
