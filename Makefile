@@ -19,6 +19,7 @@ help:
 -include scripts/ir.mk
 -include eco/eco.mk
 -include eco/bench.mk
+-include scripts/pictures.mk
 
 .PHONY: help
 

@@ -647,3 +647,112 @@ against 120,700.
      - None needed at this outline. A later redraw of the bank keeps its
        height at 146.070 um and its width at 72.696 um or less.
      - the die-area goals of the sign-off command at both levels
+
+Review of release 1.0
+=====================
+
+Release 1.0's RTL was read against the interface specification and the
+requirements, with 15 random simulations of about 1,500 requests each and a
+scoreboard written from the interface specification (conflicts, store-hold,
+L2 stalls of 20 to 100 cycles, watermarks 0, 3, 15 and 25, and a flush
+during traffic). No store was lost and every fence completed, on time. One
+case stops the block, and release 1.1 fixes it as an ECO on the routed bank
+(run r30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Source *s* fills bank *b* with 26 system-scope lines while CONTROL's
+       watermark is 26 or more, so the bank raises store-hold. The next
+       store of *s* to *b* waits at the head of port 0, and a later request
+       of *s* at the head of port 1 waits behind it by per-source order, so
+       neither port dispatches and no fence of any source can be sent.
+       System-scope lines never drain by a fence, so only a flush or a
+       lower watermark written over the ring frees the bank. The interface
+       specification said instead that such stores wait until a fence or a
+       flush drains the bank.
+     - serious
+     - The bank's watermark field saturates at ``LINES`` - ``HOLD_MARGIN``
+       (25): a larger write is stored, and reads back, as 25. The limit is
+       taken in the ring domain as the write is stored, so the core copy
+       and the drain's pick keep their timing. Made as an ECO of nine cells
+       on release 1.0's routed bank, and the interface specification was
+       corrected.
+     - ``test=ring,watermark`` case ``watermark_hold`` (bank 0 at 26, bank 5
+       at 63) stops on the bench's watchdog on release 1.0
+       (``make eco-bench-release``, run r30) and completes on release 1.1.
+       Cases ``watermark_saturation``, ``watermark_values``,
+       ``watermark_in_traffic`` and ``watermark_handshake`` check that 26,
+       40 and 63 read back 25 and that the bank then drains to 25 lines.
+
+Review of the watermark change
+==============================
+
+The change was worked through by a review that had no part in it: the RTL
+patch, the CONTROL handshake in both directions, reset values and read
+back, the nine cells of the bank ECO against the RTL for all 64 written
+values, and the changed tests. It found no fault in the RTL or the ECO
+cells. The patched bench passed, the new case stopped on release 1.0 and
+completed on release 1.1, and the added cells store the RTL's value for all
+64 written values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The interface specification said that a saturated bank drains to 25
+       lines before it can reach store-hold. With the watermark at 25,
+       background draining starts at the 26th line, which is also the
+       store-hold point, and a line leaves only when the L2 takes its last
+       sector. In ``test=ring,watermark`` store-hold rises on bank 0 with 26
+       lines and the L2 ready.
+     - minor
+     - The interface specification and the specification now say that a
+       bank at store-hold drains back to 25 lines, and store-hold clears,
+       once the L2 takes data.
+     - ``test=ring,watermark`` with a store-hold monitor bound in a copy of
+       the bench
+   * - 2
+     - The specification's list of runs still described release 1.0's
+       ``test=holds`` and ``age_reuse`` with background draining off, and
+       had no entry for the new cases.
+     - minor
+     - The specification's Verification section gives the release 1.1
+       changes and the ``watermark`` cases.
+     - reading the specification
+   * - 3
+     - The note on release 1.0 said only a flush frees the stopped bank.
+       Writing a watermark of 25 or less frees it too, as ``test=holds``
+       already does on bank 5.
+     - note
+     - The interface specification names both.
+     - 1.0's ``test=holds``, and the hold case on release 1.0 with its
+       watermark at 25
+   * - 4
+     - The rounds of ``test=order`` that write a watermark of 63 while
+       sources alternate ports never hold a bank, in release 1.0 or 1.1
+       (0 bank-cycles of store-hold between cycles 702 and 8516 at seed 8).
+       Only the directed first part holds bank 7.
+     - note
+     - Each round stops its bank's L2 so that it reaches store-hold.
+     - ``test=order``
+   * - 5
+     - ``make eco-bench-release`` passed when the 1.0 run stopped on the
+       watchdog after the start of ``watermark_hold``, without showing that
+       the stop came inside that case.
+     - note
+     - The check takes the case from the watchdog's stop.
+     - ``make eco-bench-release``

@@ -652,8 +652,8 @@ CONTROL that are not listed read 0 and ignore writes.
        waiting for the L2 to accept its last sectors). The bank then keeps
        exactly this many lines once its drains end. The field saturates at
        25 (``LINES`` - ``HOLD_MARGIN``). A write of 26 to 63 is stored as 25
-       and reads back as 25, so the bank drains to 25 lines before it can
-       reach store-hold.
+       and reads back as 25, so a bank that reaches store-hold drains back to
+       25 lines, and its store-hold clears, once the L2 takes data.
    * - 8
      - flush
      - 0
@@ -665,7 +665,8 @@ or less there. With 26 or more, a source can fill a bank with 26 lines of
 system scope, which no fence drains, and the bank raises store-hold. The
 source's next store to that bank then waits at the head of port 0, a later
 request of the same source waits at the head of port 1 behind it, and no
-fence of any source can be dispatched until you set the bank's flush bit.
+fence of any source can be dispatched until you set the bank's flush bit or
+write a watermark of 25 or less.
 Release 1.1 saturates the field as the table gives.
 
 .. list-table:: Bank STATUS (nodes 0 to 7)

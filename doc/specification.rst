@@ -380,12 +380,12 @@ Store-hold
    hold, so the stores that allocate in the 4 edges after the one that reached
    26 lines were already dispatched. One store a cycle then fills the bank to
    exactly 30 lines (or 16 records), and a margin of 4 would overrun it.
-   Background draining starts at the watermark, below that point. From
-   release 1.1 the bank stores a watermark above 25 as 25, so a bank that
-   holds only system-scope lines, which no fence drains, still drains below
-   store-hold. In release 1.0 a watermark of 26 or more could stop both
-   request ports, as the interface specification describes under Bank
-   CONTROL.
+   Background draining starts above the watermark, so at most at the
+   store-hold point itself. From release 1.1 the bank stores a watermark
+   above 25 as 25, so a bank that holds only system-scope lines, which no
+   fence drains, drains back below store-hold once the L2 takes data. In
+   release 1.0 a watermark of 26 or more could stop both request ports, as
+   the interface specification describes under Bank CONTROL.
 
 Drain-wait
    A bank raises its drain-wait bit for one cycle on the fourth cycle in a row
@@ -1585,6 +1585,32 @@ run is selected by ``+test=NAME``.
        CONTROL transfer.
    * - ``test=model``
      - Requests and expected results from the reference model.
+
+The table gives release 1.0's bench. Release 1.1 stores a watermark above 25
+as 25, so its bench holds lines above 25 by stopping the bank's L2 slice
+where release 1.0 wrote a watermark of 63. This changes ``test=holds`` (the
+full bank and ``every_line``, ``power_on_lines`` and ``age_reuse``, in which
+the two oldest lines and the next leave by the watermark) and
+``test=sharing`` (``record_owners`` and ``conflict_rotation``). The ring run
+becomes ``test=ring,watermark``, with these cases after it:
+
+* ``watermark_hold`` is the stop of release 1.0 that the interface
+  specification describes under Bank CONTROL, on bank 0 at a watermark of
+  26 and on bank 5 at 63. Every fence must complete, exactly the six oldest
+  lines drain in order, 25 lines stay and CONTROL reads 25. On release 1.0
+  the run stops on the bench's watchdog, which ``make eco-bench-release``
+  checks.
+* ``watermark_saturation`` writes 26, 40 and 63 to a full bank with its L2
+  stopped. Each must read back 25 and exactly the five oldest lines drain
+  in order once the L2 takes data.
+* ``watermark_values`` writes all 64 values to node 0 and the values around
+  25 to the other banks, with the unlisted bits and the top's node, and
+  reads CONTROL after a core reset (it keeps 25) and after a ring reset
+  (15).
+* ``watermark_in_traffic`` writes 40, 63, 26 and 63 during traffic, and the
+  bank must end with exactly 25 lines.
+* ``watermark_handshake`` writes 63 at six consecutive offsets across the
+  3 ``ring_clk`` cycles of a CONTROL transfer, and the core must take 25.
 
 Every run starts from a power-on reset with random register and SRAM
 contents. Latency is counted in ``core_clk`` cycles from the edge at which
