@@ -41,17 +41,43 @@ eco-bench-release-run: $(ECO_BENCH_RELEASE)/obj/bench
 	$(call eco_bench_run,$(ECO_BENCH_PLUSARGS))
 	@tail -n 5 $(ECO_BENCH_RELEASE)/run.log | grep -q "^BENCH PASS$$"
 
-# Show that the failing case of the ECO hangs on release 1.0
-# The run must stop on the watchdog in the watermark hold case, so the
-# target passes only when the bench fails in exactly that way.
-eco-bench-release: $(ECO_BENCH_RELEASE)/obj/bench
-	$(call eco_bench_run,+test=watermark +seed=13)
-	@if grep -q "^BENCH PASS$$" $(ECO_BENCH_RELEASE)/run.log; then \
+# Judge a log of the watermark run on release 1.0
+# The run must stop on the watchdog after the progress line of the
+# watermark hold case and before that of any later case or test, so the
+# verdict passes only when the bench fails in exactly that way.
+define eco_bench_verdict
+	@if grep -q "^BENCH PASS$$" $(1); then \
 	  echo "eco bench: FAIL, the watermark test passed on release 1.0"; exit 1; \
 	fi
-	@grep -q "^BENCH FAIL: watchdog stopped the run" $(ECO_BENCH_RELEASE)/run.log || \
+	@grep -q "^BENCH FAIL: watchdog stopped the run" $(1) || \
 	  { echo "eco bench: FAIL, the run on release 1.0 did not stop on the watchdog"; exit 1; }
-	@grep -q "case watermark_hold" $(ECO_BENCH_RELEASE)/run.log
+	@stage=$$(awk '/^PROGRESS cycle [0-9]+: (case|test) / { sub(/^PROGRESS cycle [0-9]+: /, ""); stage = $$0 } \
+	  /^BENCH FAIL: watchdog stopped the run/ { print stage; exit }' $(1)); \
+	  case "$$stage" in \
+	    "case watermark_hold "*) echo "eco bench: the watchdog stopped the run in $$stage";; \
+	    *) echo "eco bench: FAIL, the watchdog stopped the run in $${stage:-no case}, not in the watermark hold case"; exit 1;; \
+	  esac
 	@echo "eco bench: the watermark hold case stops on the watchdog on release 1.0, as it must"
+endef
 
-.PHONY: eco-bench-release eco-bench-release-run
+# Show that the failing case of the ECO hangs on release 1.0
+eco-bench-release: $(ECO_BENCH_RELEASE)/obj/bench
+	$(call eco_bench_run,+test=watermark +seed=13)
+	$(call eco_bench_verdict,$(ECO_BENCH_RELEASE)/run.log)
+
+# Show that the verdict fails on a log that stops in the saturation case
+eco-bench-release-bad:
+	@mkdir -p $(ECO_BENCH_RELEASE)
+	@if $(MAKE) --no-print-directory -s ECO_BENCH_LOG=tests/cases/eco_bench_stop_in_saturation.log \
+	    eco-bench-release-verdict > $(ECO_BENCH_RELEASE)/bad.log 2>&1; then \
+	  cat $(ECO_BENCH_RELEASE)/bad.log; echo "eco-bench-release-bad: the verdict passed a stop outside the hold case"; exit 1; \
+	fi
+	@grep -F "FAIL, the watchdog stopped the run in case watermark_saturation" $(ECO_BENCH_RELEASE)/bad.log || \
+	  { cat $(ECO_BENCH_RELEASE)/bad.log; echo "eco-bench-release-bad: the verdict failed, but not on the case"; exit 1; }
+	@echo "eco-bench-release-bad: the verdict failed as it must"
+
+# Judge a saved log given as ECO_BENCH_LOG
+eco-bench-release-verdict:
+	$(call eco_bench_verdict,$(ECO_BENCH_LOG))
+
+.PHONY: eco-bench-release eco-bench-release-run eco-bench-release-bad eco-bench-release-verdict
