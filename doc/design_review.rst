@@ -747,12 +747,17 @@ completed on release 1.1, and the added cells store the RTL's value for all
        (0 bank-cycles of store-hold between cycles 702 and 8516 at seed 8).
        Only the directed first part holds bank 7.
      - note
-     - Each round stops its bank's L2 so that it reaches store-hold.
-     - ``test=order``
+     - Open. Each round should stop its bank's L2 so that it reaches
+       store-hold. A first version of that change, which counts the held
+       STATUS reads of each round and fails below 20 of 30, saw no
+       store-hold on bank 0 in its first run and is not in the bench.
+     - ``test=order`` (open)
    * - 5
      - ``make eco-bench-release`` passed when the 1.0 run stopped on the
        watchdog after the start of ``watermark_hold``, without showing that
        the stop came inside that case.
      - note
-     - The check takes the case from the watchdog's stop.
-     - ``make eco-bench-release``
+     - The check passes only when the last case started before the
+       watchdog's stop is ``watermark_hold``.
+     - ``make eco-bench-release``, and ``make eco-bench-release-bad`` on a
+       saved log that stops in ``watermark_saturation``
