@@ -278,7 +278,8 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# Follow a net through buffers to the next scan input or to the chain's port
+# Follow a net through buffers and inverters to the next scan input or to the chain's port
+# Hold repair puts delay cells and inverters on the chains of a routed bank.
 proc next_in_chain {net out_port} {
   set queue [list $net]
   set found ""
@@ -296,7 +297,7 @@ proc next_in_chain {net out_port} {
       if {$pin eq "SI"} {
         return $inst
       }
-      if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+      if {$pin eq "A" && [regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output

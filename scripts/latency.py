@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -18,10 +19,15 @@ FENCE_LINE = re.compile(r"PROGRESS (.*fence.*?):? (\d+) cycles")
 FIGURE_LINE = re.compile(r"FIGURE (\w+) (\S+)")
 
 
-def run_bench(out):
+def run_bench(out, config):
     # Run the bench as sign-off does, and return the latency run's log
-    print(f"running the testbench through signoff into {os.path.relpath(out, ROOT)}")
-    command = ["signoff", "run", "signoff/sortie_sb.toml", "-j", "2", "--only", "bench", "--out", out]
+    print(f"running the testbench of {config} through signoff into {os.path.relpath(out, ROOT)}")
+    if not os.path.exists(os.path.join(ROOT, config)):
+        raise RuntimeError(f"no configuration {config}")
+    command = ["signoff", "run", config, "-j", "2", "--only", "bench", "--out", out]
+
+    # Clear an earlier run, so that its log is never read in place of this one's
+    shutil.rmtree(out, ignore_errors=True)
     os.makedirs(os.path.dirname(out), exist_ok=True)
     with open(out + ".log", "w") as log:
         subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=1800)
@@ -39,11 +45,12 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--log", help="log of the latency run")
     source.add_argument("--run", metavar="OUT", help="run the bench through signoff into this folder")
+    parser.add_argument("--config", default="signoff/sortie_sb.toml", help="sign-off configuration whose bench --run runs")
     arguments = parser.parse_args()
     failures = []
 
     try:
-        log = arguments.log or run_bench(os.path.abspath(arguments.run))
+        log = arguments.log or run_bench(os.path.abspath(arguments.run), arguments.config)
         print(f"reading {os.path.relpath(log, ROOT)}")
         lines = open(log).read().splitlines()
     except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:

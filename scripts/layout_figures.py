@@ -124,9 +124,12 @@ def main():
     parser.add_argument("--level", choices=["sb_bank", "sortie_sb", "both"], default="both")
     parser.add_argument("--def", dest="def_file", help="judge this DEF of the top instead of its database")
     parser.add_argument("--lef", action="append", default=[], help="LEF to read before the DEF")
+    parser.add_argument("--bank-database", help="judge this database of the bank instead of its latest stage")
+    parser.add_argument("--top-database", help="judge this database of the top instead of its latest stage")
     arguments = parser.parse_args()
     failures = []
     levels = ["sb_bank", "sortie_sb"] if arguments.level == "both" else [arguments.level]
+    given = {"sb_bank": arguments.bank_database, "sortie_sb": arguments.top_database}
 
     for level in levels:
         try:
@@ -134,12 +137,20 @@ def main():
                 print(f"sortie_sb: reading {arguments.def_file}")
                 check_top(os.path.abspath(arguments.def_file), [os.path.abspath(lef) for lef in arguments.lef], failures)
                 continue
-            stage, path = latest_database(level)
-            if path is None:
-                failures.append(f"no stage database of {level} in build/{level}")
-                continue
-            note = "" if stage == "final" else ", since final.odb does not exist yet"
-            print(f"{level}: reading build/{level}/{stage}.odb{note}")
+            if given[level]:
+                path = os.path.abspath(given[level])
+                stage = os.path.splitext(os.path.basename(path))[0]
+                if not os.path.exists(path):
+                    failures.append(f"{given[level]} of {level} is missing")
+                    continue
+                print(f"{level}: reading {given[level]}")
+            else:
+                stage, path = latest_database(level)
+                if path is None:
+                    failures.append(f"no stage database of {level} in build/{level}")
+                    continue
+                note = "" if stage == "final" else ", since final.odb does not exist yet"
+                print(f"{level}: reading build/{level}/{stage}.odb{note}")
             if level == "sb_bank":
                 check_bank(path, stage, failures)
             else:

@@ -25,6 +25,11 @@ FLAT_TIMING_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(foreach corner,$
   scripts/flat_timing.tcl scripts/budgets.tcl scripts/budgets.py
 FLAT_TIMING_MISSING = $(filter-out $(wildcard $(FLAT_TIMING_INPUTS)),$(FLAT_TIMING_INPUTS))
 
+# Files whose dates bring the sessions up to date
+# A build whose stages make must not visit gives a stamp of the inputs'
+# content instead, since the inputs' own rules would rebuild them.
+FLAT_TIMING_DEPENDS ?= $(wildcard $(FLAT_TIMING_INPUTS))
+
 # Convert the bank's port budgets for the timing sessions
 $(FLAT_TIMING_OUT)/budgets.tcl: $(FLAT_BUDGETS) scripts/budgets.py $(if $(FLAT_TIMING_MISSING),FORCE)
 	@mkdir -p $(@D)
@@ -33,7 +38,7 @@ $(FLAT_TIMING_OUT)/budgets.tcl: $(FLAT_BUDGETS) scripts/budgets.py $(if $(FLAT_T
 # Time one mode at one corner, and measure the budgets in the same session
 # A session that ends without its verdicts fails here, and the verdicts
 # themselves are judged by the checks below.
-$(FLAT_TIMING_OUT)/%/timing.txt: $(wildcard $(FLAT_TIMING_INPUTS)) $(FLAT_TIMING_OUT)/budgets.tcl \
+$(FLAT_TIMING_OUT)/%/timing.txt: $(FLAT_TIMING_DEPENDS) $(FLAT_TIMING_OUT)/budgets.tcl \
   $(if $(FLAT_TIMING_MISSING),FORCE)
 	@if [ -n "$(FLAT_TIMING_MISSING)" ]; then echo "flat timing $*: missing $(FLAT_TIMING_MISSING)"; exit 1; fi
 	@mkdir -p $(@D)

@@ -1,0 +1,78 @@
+# Own checks of the watermark ECO
+
+# The ECO's top is release 1.0's layout with the edited bank in its eight
+# places. These targets read the build and never name a flow stage as a
+# prerequisite, because the stages' stamps would be rewritten and their
+# databases rebuilt. An input that is not there fails the check.
+ECO_CHECKS := $(ECO)/checks
+ECO_TOP_BUILD := $(SORTIE_SB_BUILD)
+
+# Fail on each input that is not there
+define eco_check_inputs
+	@missing=$$(for file in $(1); do [ -e $$file ] || echo $$file; done); \
+	  if [ -n "$$missing" ]; then echo "$@: missing" $$missing; echo "$@: FAIL"; exit 1; fi
+endef
+
+# Flat timing and budgets with the edited bank in the 1.0 top
+ECO_FLAT = FLAT_TIMING_OUT=$(ECO_CHECKS)/flat_timing FLAT_BUDGETS=signoff/sb_bank-eco.toml \
+  FLAT_TOP_NETLIST=$(ECO_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/final_%.spef \
+  FLAT_BANK_NETLIST=$(ECO_BANK)/final.v FLAT_BANK_SPEF=$(ECO_BANK)/final_%.spef \
+  FLAT_TIMING_DEPENDS=$(ECO_CHECKS)/flat_timing/inputs.hash
+
+# Stamp the sessions' inputs by content
+# Only the sessions' own make reads this rule, and there FLAT_TIMING_INPUTS
+# lists the ECO's files.
+$(ECO_CHECKS)/flat_timing/inputs.hash: FORCE
+	$(call eco_stamp,$(FLAT_SESSIONS),$(FLAT_TIMING_INPUTS))
+
+eco-flat-timing-sessions:
+	@$(MAKE) --no-print-directory $(ECO_FLAT) flat-timing-sessions
+
+eco-check-flat-timing: eco-flat-timing-sessions
+	python3 scripts/flat_timing_report.py $(addprefix $(ECO_CHECKS)/flat_timing/,$(FLAT_SESSIONS))
+
+eco-check-budgets: eco-flat-timing-sessions
+	python3 scripts/budgets.py report $(addprefix $(ECO_CHECKS)/flat_timing/,$(FLAT_SESSIONS))
+
+# Scan shift through the edited bank's chains, alone and in the top
+eco-check-scan-shift: eco-check-scan-shift-sb_bank eco-check-scan-shift-sortie_sb
+
+eco-check-scan-shift-sb_bank:
+	$(call eco_check_inputs,$(ECO_BANK)/final.v)
+	python3 scripts/scan_shift.py --level sb_bank --out $(ECO_CHECKS)/scan_shift/sb_bank --bank-netlist $(ECO_BANK)/final.v
+
+eco-check-scan-shift-sortie_sb:
+	$(call eco_check_inputs,$(ECO_BANK)/final.v $(ECO_TOP_BUILD)/final.v)
+	python3 scripts/scan_shift.py --level sortie_sb --out $(ECO_CHECKS)/scan_shift/sortie_sb \
+	  --bank-netlist $(ECO_BANK)/final.v --top-netlist $(ECO_TOP_BUILD)/final.v
+
+# Four-state reset check of the patched RTL
+eco-check-reset:
+	RESET_CHECK_SOURCE=$(ECO_SOURCE) RESET_CHECK_OUT=$(ECO_CHECKS)/reset_check bash scripts/reset_check.sh
+
+# Latency from the patched bench
+eco-check-latency:
+	$(call eco_check_inputs,$(ECO_SOURCE)/designs/sortie_sb.json)
+	python3 scripts/latency.py --config signoff/sortie_sb-eco.toml --run $(ECO_CHECKS)/latency/signoff-bench
+
+# Layout figures of the edited bank and the 1.0 top
+eco-check-layout-figures:
+	python3 scripts/layout_figures.py --bank-database $(ECO_BANK)/final.odb --top-database $(ECO_TOP_BUILD)/final.odb
+
+# Static IR drop of the 1.0 top with the edited bank's views
+eco-check-ir-spread:
+	$(call eco_check_inputs,$(ECO_TOP_BUILD)/final.odb $(ECO_BANK)/views/sb_bank_TT.lib)
+	@$(MAKE) --no-print-directory IR_ODB=$(ECO_TOP_BUILD)/final.odb IR_BANK_VIEWS=$(ECO_BANK)/views \
+	  IR_OUT=$(ECO_CHECKS)/ir_spread check-ir-spread
+
+# Floorplan and scan targets on the edited bank, whose 1.0 cells keep their places
+eco-check-floorplan:
+	$(call eco_check_inputs,$(ECO_BANK)/final.odb)
+	CHECK_INPUT=$(ECO_BANK)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+eco-checks: eco-check-flat-timing eco-check-budgets eco-check-scan-shift eco-check-reset eco-check-latency \
+  eco-check-layout-figures eco-check-ir-spread eco-check-floorplan
+
+.PHONY: eco-flat-timing-sessions eco-check-flat-timing eco-check-budgets eco-check-scan-shift eco-check-scan-shift-sb_bank \
+  eco-check-scan-shift-sortie_sb eco-check-reset eco-check-latency eco-check-layout-figures eco-check-ir-spread \
+  eco-check-floorplan eco-checks
