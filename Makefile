@@ -18,6 +18,7 @@ help:
 -include scripts/signoff.mk
 -include scripts/ir.mk
 -include eco/eco.mk
+-include eco/checks.mk
 -include eco/bench.mk
 -include scripts/pictures.mk
 
