@@ -25,6 +25,19 @@ Figures that rest on the bank's
 abstract or on the register file's typical-only model are marked as
 estimates.
 
+Release 1.1 changes only the bank's CONTROL register, which stores a
+watermark above 25 as 25 (the interface specification, section Bank
+CONTROL). The change is an ECO of nine cells on release 1.0's routed bank
+(run r30). The bank's abstract is byte for byte release 1.0's, so its
+outline, pins and blockages are the same, and the top's layout is release
+1.0's. In the bank's timing models the setup arcs of ``ring_in_data[0]``
+to ``[5]`` grow by up to 127 ps at SS, through the new cells, against the
+ring's 10 ns period. Every other value moves by less than 3 ps, from the
+wires that the ECO's router touched up, and the clock latency files are
+unchanged. Flat timing and the budgets in all eight contexts pass with the
+edited bank (least margin +4.3 ps, against +4.2 ps in release 1.0), so the
+figures of these notes hold for release 1.1.
+
 Placing the block
 =================
 
