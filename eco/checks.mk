@@ -74,9 +74,35 @@ eco-check-floorplan:
 	$(call eco_check_inputs,$(ECO_BANK)/final.odb)
 	CHECK_INPUT=$(ECO_BANK)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Outputs of the patched RTL against the bank's synthesis
+# Sign-off's rtl check pairs registers by name, and the synthesis names
+# each merged register array by chunk, so this compares the bank's outputs
+# under random traffic instead. Release 1.0's synthesis keeps a watermark
+# above 25, so a CONTROL read must show it where the patched RTL reads 25.
+RTL_COSIM_THREADS := 4
+RTL_COSIM_BAD_OUT ?= build/rtl_cosim_bad
+
+eco-check-rtl-cosim:
+	$(call eco_check_inputs,$(ECO_SOURCE)/designs/sb_bank.json $(ECO_BANK)/synth.v)
+	python3 scripts/rtl_cosim.py --design $(ECO_SOURCE)/designs/sb_bank.json --netlist $(ECO_BANK)/synth.v \
+	  --out $(ECO_CHECKS)/rtl_cosim --seeds 8 --cycles 1000000 --threads $(RTL_COSIM_THREADS)
+
+check-rtl-cosim-bad:
+	$(call eco_check_inputs,$(ECO_SOURCE)/designs/sb_bank.json $(SB_BANK)/synth.v)
+	@mkdir -p $(RTL_COSIM_BAD_OUT)
+	@if python3 scripts/rtl_cosim.py --design $(ECO_SOURCE)/designs/sb_bank.json --netlist $(SB_BANK)/synth.v \
+	    --out $(RTL_COSIM_BAD_OUT) --seeds 1 --cycles 200000 --threads $(RTL_COSIM_THREADS) \
+	    > $(RTL_COSIM_BAD_OUT).log 2>&1; then \
+	  cat $(RTL_COSIM_BAD_OUT).log; echo "check-rtl-cosim-bad: the check passed release 1.0's netlist"; exit 1; \
+	fi
+	@grep -E "^rtl_cosim: FAIL seed [0-9]+ cycle [0-9]+: ring_out_data rtl 'h1?19 netlist " $(RTL_COSIM_BAD_OUT).log && \
+	  grep -E "^rtl_cosim:   ring_out packet: rtl write 0 node [0-9]+ addr 'h1," $(RTL_COSIM_BAD_OUT).log || \
+	  { cat $(RTL_COSIM_BAD_OUT).log; echo "check-rtl-cosim-bad: the check failed, but not on a CONTROL read"; exit 1; }
+	@echo "check-rtl-cosim-bad: the check failed as it must"
+
 eco-checks: eco-check-flat-timing eco-check-budgets eco-check-scan-shift eco-check-reset eco-check-latency \
-  eco-check-layout-figures eco-check-ir-spread
+  eco-check-layout-figures eco-check-ir-spread eco-check-rtl-cosim
 
 .PHONY: eco-flat-timing-sessions eco-check-flat-timing eco-check-budgets eco-check-scan-shift eco-check-scan-shift-sb_bank \
   eco-check-scan-shift-sortie_sb eco-check-reset eco-check-latency eco-check-layout-figures eco-check-ir-spread \
-  eco-check-floorplan eco-checks
+  eco-check-floorplan eco-check-rtl-cosim check-rtl-cosim-bad eco-checks
