@@ -11,7 +11,6 @@ ECO_BANK := $(ECO)/sb_bank
 ECO_TOP := $(ECO)/sortie_sb
 ECO_TOP_SYNTH := $(ECO)/sortie_sb_synth
 ECO_BANK_START := $(SB_BANK)/final.odb
-ECO_TOP_START := $(SORTIE_SB_BUILD)/final.odb
 
 # RTL of each level in the patched copy, models of macros aside
 eco_rtl = $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(ECO_SOURCE)/designs/$(1).json'))['files'] if '/rtl/models/' not in f))")
@@ -98,17 +97,22 @@ $(ECO_TOP)/final.gds: $(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.gds
 	  --lef-files $(filter-out $(SORTIE_SB_VIEWS)/sb_bank.lef,$(SORTIE_SB_LEFS)) $(ECO_BANK)/views/sb_bank.lef
 	@GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=sortie_sb -rd in_def=$(SORTIE_SB_BUILD)/final.def \
 	  -rd in_files="$(SORTIE_SB_GDS_CELLS) $(ECO_BANK)/views/sb_bank.gds" -rd seal_file= \
-	  -rd out_file=$@.new -rd tech_file=$(@D)/final.lyt -rd layer_map= \
+	  -rd out_file=$(@D)/final_new.gds -rd tech_file=$(@D)/final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
-	@mv $@.new $@
+	@mv $(@D)/final_new.gds $@
 	@grep -E "ERROR|WARNING" $(@D)/gds.log || true
 	@echo "eco top gds: done"
+
+# Read release 1.0's routed top with the edited bank's abstract
+$(ECO_TOP)/final.odb: $(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.lef eco/watermark/sortie_sb.tcl
+	$(call eco_run,$(ECO_TOP),database,BANK_LEF=$(ECO_BANK)/views/sb_bank.lef TOP_DEF=$(SORTIE_SB_BUILD)/final.def \
+	  openroad -no_init -exit eco/watermark/sortie_sb.tcl)
 
 # Write the top's views with the edited bank's
 eco-views-sortie_sb: $(ECO_BANK)/views/sb_bank.lef
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 TOP_VIEWS_BANK=$(ECO_BANK)/views TOP_VIEWS_OUT=$(ECO_TOP)/views views-sortie_sb
 
-eco-sortie_sb: eco-synth-sortie_sb $(ECO_TOP)/final.gds eco-views-sortie_sb
+eco-sortie_sb: eco-synth-sortie_sb $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds eco-views-sortie_sb
 
 .PHONY: eco-source eco-sb_bank eco-synth-sortie_sb eco-sortie_sb eco-views-sortie_sb
 

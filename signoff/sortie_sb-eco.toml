@@ -6,14 +6,15 @@ design = "build/eco/source/designs/sortie_sb.json"
 # About 207,000 cells flat with eight hardened banks
 patience = 6
 
-# The top's layout is release 1.0's, and the bank's views the ECO's
+# The top's layout is release 1.0's, read from its final DEF with the
+# edited bank's abstract, and the bank's views are the ECO's
 [vars]
 build = "build/sortie_sb"
 bank_views = "build/eco/sb_bank/views"
 
 [files]
 synth = "build/eco/sortie_sb_synth/synth.v"
-odb = "$build/final.odb"
+odb = "build/eco/sortie_sb/final.odb"
 gds = "build/eco/sortie_sb/final.gds"
 
 # Release 1.0's top, which the ECO leaves as it is
