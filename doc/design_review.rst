@@ -12,7 +12,8 @@ and a simulation of the bank alone, are in the table of later findings. The
 change to two sweeps in flight (later finding g) was reviewed again in the
 same way, and its finding is in its own table. The larger bank outline was
 worked through the top's budgets and power grid before the top is built on
-it, and its findings are in the last table. The testbench runs
+it, and its findings are in their own table. The review of release 1.0 and
+the review of its watermark change come last. The testbench runs
 are those of the specification, section Verification, and the Murphi models
 run with ``make model``. Each named run contains the case as a directed
 sequence with a checked outcome unless the row says otherwise.

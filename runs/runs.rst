@@ -602,6 +602,46 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 36,699 placed
      - 120,572 die
+   * - `r29 <r29-release-rebuild.rst>`_
+     - sb_bank
+     - release 1.0 again from an empty build folder on a new machine
+     - +0.0005
+     - 0
+     - +0.0124 (FF)
+     - 0
+     - 0
+     - 28,994
+     - 10,605 die
+   * - `r29 <r29-release-rebuild.rst>`_
+     - sortie_sb
+     - release 1.0 again; the sign-off inside make signoff killed for memory and run again
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - 72
+     - 0
+     - 36,699 placed
+     - 120,572 die
+   * - `r30 <r30-watermark-eco.rst>`_
+     - sb_bank
+     - watermark ECO on r29's routed bank: 9 cells added, none moved
+     - +0.0006
+     - 0
+     - +0.0124 (FF)
+     - 0
+     - 0
+     - 29,003
+     - 10,605 die
+   * - `r30 <r30-watermark-eco.rst>`_
+     - sortie_sb
+     - r29's top with the ECO's bank
+     - running
+     - 0
+     - +0.0171 (FF +0.0050)
+     - 72
+     - 0
+     - 36,699 placed
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
@@ -612,4 +652,10 @@ and r18 draws in `r22 <r22-mutant-survivors.rst>`_.
 The RTL is frozen at commit d034095.
 
 Release 1.0 is run r28, built from commit 9781ddd: both levels SIGNOFF
-PASS in ``make signoff`` and again with ``signoff run --release``.
+PASS in ``make signoff`` and again with ``signoff run --release``. Run r29
+built it again from an empty folder on a new machine with the same
+figures.
+
+Release 1.1 is not yet signed off. Its watermark ECO is run r30, on run
+r29's build: the bank ECO is SIGNOFF OPEN on its ``rtl`` row, a fault of
+the command.

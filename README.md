@@ -9,7 +9,7 @@ sector a cycle per bank. The top level (`sortie_sb`) holds the request and
 response ports, the dispatch crossbar, the fence sequencer and the register
 ring's top node.
 
-![Top level as routed in run r28](runs/images/sortie_sb_r28.png)
+![Top level as routed in run r29: the eight banks' outlines (blue) with their register files (orange), the top's own cells (green), and the north (orange-red) and south (purple) pin rows](runs/images/sortie_sb_r29.png)
 
 **Release 1.0**, built from commit 9781ddd in run r28
 (`runs/r28-release.rst`). The RTL is frozen at commit d034095.
@@ -23,8 +23,26 @@ and ended in **SIGNOFF PASS** for the bank (29 checks) and for the top
 is the 764.664 x 157.680 um strip with the eight banks in one row.
 
 Signed off: `sb_bank` and `sortie_sb`, each by the `signoff` command at
-its release bars. What stays open is listed under Open items below: none
-of it is a sign-off check, and `signoff/pending` is empty.
+its release bars. Run r29 built release 1.0 again from an empty `build/`
+on a new machine at commit d2f6408 (bank 1 h 14 min, top 2 h 0 min to
+their views) and repeated run r28's figures. Its top sign-off inside
+`make signoff` was killed when the machine ran out of memory, so that make
+run ended `signoff: FAIL`; run again alone, it ended **SIGNOFF PASS** with
+the record unchanged (`runs/r29-release-rebuild.rst`).
+
+**Release 1.1, not yet signed off.** A review of release 1.0 found that a
+CONTROL watermark of 26 or more lets a legal user stop both request ports
+(the design review, section Review of release 1.0). In release 1.1 the
+bank stores a watermark above 25 as 25. The change is an ECO of nine cells
+on release 1.0's routed bank, with the RTL, testbench and model changes as
+patches in `eco/` that make applies to a copy, and the top's layout is
+release 1.0's (run r30, `runs/r30-watermark-eco.rst`, figures from commits
+96f41c3 to 20f252a on run r29's build). The bank ECO's sign-off is
+**SIGNOFF OPEN** on one row, its `rtl` check, which is a fault of the
+command (`signoff/pending`, `tool:`); `make eco-check-rtl-cosim` stands in.
+The top's sign-off on the edited bank was still running at this commit, with every check that had ended passing and its `levels` check listed behind the bank's row. Every own check passes on the ECO's build. Still to do for
+release 1.1: a clean `make signoff` of all four configurations,
+`signoff run --release` on the ECO's two, the hand-off and the tag.
 
 ## Targets and results
 
@@ -58,7 +76,24 @@ Figures are from run r28 (commit 9781ddd) unless the row names another run.
 | Flat timing across both levels | met | func setup +5.2 ps SS, +240.9 ps FF, hold +17.1 ps SS, +5.0 ps FF; shift setup +1,263.2 and +1,518.4 ps, hold +17.1 and +5.0 ps | r28 |
 | Partition budgets in all eight contexts | met | met in all four sessions; least margin +4.2 ps (`ring_out_addr[1]` of `u_bank3`, early at SS); the lanes keep at least +19.7 ps late | r28 |
 | `signoff` at both levels | SIGNOFF PASS | bank **SIGNOFF PASS** (28 checks, and 29 with `--release`); top **SIGNOFF PASS** (29 checks, and 30 with `--release`) | r28 |
-| CI | about 20 minutes | 923 s for `.ci/run` on a fresh clone of commit b52eef5 with an empty HOME, at the default `CI_JOBS=12`, 17 of 17 steps passing (992 s on commit a24a0b4) | CI |
+| CI | about 20 minutes | 1,313 s for `.ci/run` on a fresh clone of commit e4e6c79 with an empty HOME, at the default `CI_JOBS=12`, 19 of 19 steps passing, with the ECO's bench (250 s) after the release bench and a top sign-off running beside it (release 1.0 alone: 923 s on commit b52eef5) | CI |
+
+### Release 1.1 watermark ECO
+
+Figures are from run r30, the ECO's stages on run r29's build with the
+scripts of commits 96f41c3 to 20f252a.
+
+| target | limit | measured |
+|---|---|---|
+| Watermark field | a write above 25 is stored and read back as 25 | pass: `test=ring,watermark` cases `watermark_saturation` (26, 40, 63 read back 25, the bank drains to 25 lines), `watermark_values`, `watermark_in_traffic`, `watermark_handshake` |
+| Finding 14's failing case | stops release 1.0, completes on release 1.1 | release 1.0 stops on the bench's watchdog at cycle 2451 inside `watermark_hold` (`make eco-bench-release`); release 1.1 completes it on banks 0 and 5, every fence 21 cycles after the next store |
+| Bank ECO | goals: 9 cells added, none removed, resized or moved, at most 45 nets rerouted | 9, 0, 0, 0 and 41; ports, pins, pin order, outline, placement and clock tree unchanged |
+| Bank ECO timing, sign-off | met at SS, TT and FF | func setup +0.60, +57.2, +73.7 ps; hold +21.0, +19.2, +12.4 ps; shift setup +251.6, +432.2, +531.1 ps |
+| Top on the edited bank, sign-off | met, nothing changed | frozen: netlist, clock tree, placement, pins and all layers unchanged; hold +17.1, +10.1, +5.0 ps at SS, TT, FF; slack, LVS, equivalence, `rtl`, IR, routing and gate-level simulation pass (DRC, mutants and `levels` still running at this commit) |
+| Flat timing and budgets with the edited bank | met | func setup +5.2 ps SS, +240.8 ps FF; hold +17.1 ps SS, +5.0 ps FF; budgets met in all eight contexts, least +4.3 ps (`ring_out_addr[1]` of `u_bank3`) |
+| Own checks on the ECO's build | pass | scan shift (4 bank and 8 top chains), four-state reset, latency (probe 8 cycles at all 16 pairs, fence 5), layout figures, IR spread (0.92%, 1.08%), RTL co-simulation (8 seeds of 1,000,000 cycles) |
+| Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 |
+| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF OPEN** (28 passed, open: `rtl`, a fault of the command); top still running at this commit, with every ended check passing |
 
 ## Using the repository
 
@@ -74,7 +109,12 @@ installs.
 | `make model` | the two Murphi models and the reference model's tests (outside CI, about 9 minutes) |
 | `make final-sb_bank views-sb_bank` | the bank from synthesis to routed GDS, extraction and its views, into `build/sb_bank/` |
 | `make final-sortie_sb` | the top from synthesis to its final database, into `build/sortie_sb/`, through the timing ECO and the hold ECO on its extracted wires; with `SORTIE_SB_ECO=0` the routed database passes to the final stage without either |
-| `make signoff` | every level from a clean checkout to GDS and its views, `signoff` at both levels and every own check, with the bank's sign-off beside the top's build and the own checks beside the top's sign-off (4 hours 2 minutes at `THREADS=8` from an empty `build/` in run r28); `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv` |
+| `make signoff` | every level of release 1.0 from a clean checkout to GDS and its views, the watermark ECO on them, `signoff` on all four configurations (`sb_bank`, `sortie_sb`, `sb_bank-eco`, `sortie_sb-eco`) and every own check on both builds; the bank's sign-offs and the ECO run beside the top's build, and the own checks beside the two top sign-offs (release 1.0 alone took 4 hours 2 minutes at `THREADS=8` from an empty `build/` in run r28; the four configurations have not yet run in one `make signoff`); `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv` |
+| `make eco-source` | the patched copy of `rtl/`, `tb/`, `model/`, `tests/` and `designs/` in `build/eco/source`, from the patches in `eco/watermark/` |
+| `make eco-sb_bank eco-sortie_sb` | the bank ECO on release 1.0's routed bank (`eco/watermark/sb_bank.tcl`), its final database, GDS, netlist, extraction and views, and the top's database, GDS and views with the edited bank, into `build/eco/` |
+| `make eco-bench-release` | the watermark hold case on release 1.0's RTL, which must stop on the bench's watchdog inside that case; `make eco-bench-release-bad` shows the verdict failing on a log that stops in another case |
+| `make eco-checks` | every own check on the ECO's build, with `make eco-check-rtl-cosim`, a co-simulation of the patched RTL against its synthesis that stands in for the bank ECO's `rtl` row; `make check-rtl-cosim-bad` shows it failing on release 1.0's netlist |
+| `make pictures PICTURE_RUN=r29` | the README's top picture and the picture of the ECO's cells |
 | `signoff run signoff/sb_bank.toml --release --out build/signoff_rel/sb_bank` (and the same for `sortie_sb`) | the release bars on a signed-off build, comparing its figures with the record; `--release` and `--record` do not go together, so the release run follows `make signoff` |
 | `make views-sortie_sb` | the top's abstract and its Liberty at SS, TT and FF, one corner a session, into `build/sortie_sb/views/` (part of `make signoff`) |
 | `make handoff HANDOFF_RUN=r28 SIGNOFF_OUT=build/signoff_release` | copies the hand-off views of the signed-off build into `build/handoff/`, with a manifest that names the run, the commit and each level's verdict, SHA-256 checksums and a README that marks the estimates; `make check-handoff-bad` shows it failing on a missing view |
@@ -102,7 +142,8 @@ that shows it failing on a bad input from `tests/cases/`.
 | `constraints/` | SDC of both levels in functional and shift modes, and the bank flow's margins (`sb_bank.flow.sdc`), which sign-off does not read |
 | `flow/` | Tcl flow library and the per-level setup, floorplan, power, placement, clock, route, ECO and final scripts |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `scripts/` | the project's own checks |
+| `eco/` | the watermark ECO of release 1.1: its RTL, testbench and model patches, the bank and top ECO scripts, and their make rules and own checks |
+| `scripts/` | the project's own checks and the layout pictures |
 | `runs/` | the table of runs and a record of each |
 | `tests/cases/` | inputs the project writes for its tests |
 
@@ -135,7 +176,30 @@ the interface states. Its flow reads them followed by
 that place, route and the ECO hold the feedthrough to 120 ps and keep 30 ps
 of it in hand.
 
-Open, none of them a sign-off check:
+Open in release 1.1 (run r30):
+
+* The bank ECO's `rtl` check fails, as a fault of the command: it pairs
+  the netlist's registers with the RTL's by name, and Yosys names each
+  merged register array by chunk, so it finds differences even between
+  the patched RTL and Yosys's own synthesis of it. Release 1.0, with the
+  same names, passes, and the check's files do not show why. A
+  co-simulation (`make eco-check-rtl-cosim`) stands in. The top ECO's
+  `levels` check follows the bank's verdict.
+* A clean `make signoff` of all four configurations, `signoff run
+  --release` on the ECO's two, the hand-off of release 1.1 and its tag.
+* The ECO's incremental detailed route touched up 26 nets beside its 15,
+  11 of them clock nets, by a few segments each. The bank's clock latency
+  and timing are unchanged to 0.1 ps, and the bank ECO's goal on rerouted
+  nets allows for them.
+* `test=order`'s rounds that write a watermark of 63 never held a bank,
+  in release 1.0 either (the design review, section Review of the
+  watermark change). A first change to stop each round's L2 did not reach
+  store-hold and is not in the bench.
+* The floorplan check does not run on the ECO's bank, which has no
+  placement stage; sign-off's frozen placement check shows that no cell
+  moved.
+
+Open in release 1.0, none of them a sign-off check:
 
 * The bank's worst setup path keeps only +0.52 ps at sign-off
   (`lane0_bank[0]` to `tap_data[204]` at SS): the ECO's sizing stops on the
