@@ -635,7 +635,7 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
    * - `r30 <r30-watermark-eco.rst>`_
      - sortie_sb
      - r29's top with the ECO's bank
-     - running
+     - n/a (sign-off running)
      - 0
      - +0.0171 (FF +0.0050)
      - 72

@@ -86,7 +86,7 @@ scripts of commits 96f41c3 to 20f252a.
 | target | limit | measured |
 |---|---|---|
 | Watermark field | a write above 25 is stored and read back as 25 | pass: `test=ring,watermark` cases `watermark_saturation` (26, 40, 63 read back 25, the bank drains to 25 lines), `watermark_values`, `watermark_in_traffic`, `watermark_handshake` |
-| Finding 14's failing case | stops release 1.0, completes on release 1.1 | release 1.0 stops on the bench's watchdog at cycle 2451 inside `watermark_hold` (`make eco-bench-release`); release 1.1 completes it on banks 0 and 5, every fence 21 cycles after the next store |
+| The stop found by the review of release 1.0 | stops release 1.0, completes on release 1.1 | release 1.0 stops on the bench's watchdog at cycle 2451 inside `watermark_hold` (`make eco-bench-release`); release 1.1 completes it on banks 0 and 5, every fence 21 cycles after the next store |
 | Bank ECO | goals: 9 cells added, none removed, resized or moved, at most 45 nets rerouted | 9, 0, 0, 0 and 41; ports, pins, pin order, outline, placement and clock tree unchanged |
 | Bank ECO timing, sign-off | met at SS, TT and FF | func setup +0.60, +57.2, +73.7 ps; hold +21.0, +19.2, +12.4 ps; shift setup +251.6, +432.2, +531.1 ps |
 | Top on the edited bank, sign-off | met, nothing changed | frozen: netlist, clock tree, placement, pins and all layers unchanged; hold +17.1, +10.1, +5.0 ps at SS, TT, FF; slack, LVS, equivalence, `rtl`, IR, routing and gate-level simulation pass (DRC, mutants and `levels` still running at this commit) |
