@@ -123,30 +123,42 @@ release 1.0's, since sign-off refuses a start database that is the final
 one itself. Its GDS merges the edited bank's layout, and its views are
 written with the edited bank's Liberty.
 
-``signoff run signoff/sortie_sb-eco.toml -j 4 --record`` started at 02:18.
-At this record's commit its DRC windows were still running (118 of 247
-done), with mutants, ``levels``, goals and the record to follow. Every
-check that had ended passed:
+``signoff run signoff/sortie_sb-eco.toml -j 4 --record`` ran from 02:18
+to 04:19:
 
 ::
 
    PASS  frozen       26 of 26 items passed, 364 s
    PASS  rtl          6 of 6 items passed, 539 s
    PASS  equiv        6 of 6 items passed, 737 s
-   PASS  lvs          7 of 7 items passed, 1062 s
    PASS  slack        36 of 36 items passed, 1153 s
-   PASS  bench        16 of 16 items passed, 1926 s
-   PASS  ir           2 of 2 items passed, 2656 s
-   PASS  routing      6 of 6 items passed, 2742 s
-   PASS  gatesim      24 of 24 items passed, 2850 s
+   FAIL  mutants      1 of 2 items passed, 6773 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 7193 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF FAIL sortie_sb-eco (not signed off): 28 passed; failed: mutants; open: levels; not applicable: antenna, rebuilt, faults, record
 
-and lock, design, size, structure, crossings, grid, placement, macros,
-power, parasitics, electrical, corners, clocks, constrained, exceptions,
-coverage and sdc. Hold is +17.1, +10.1 and +5.0 ps at SS, TT and FF in
-both modes, as release 1.0's. The frozen check finds the top's netlist,
-clock tree, placement, pins and every metal and via layer unchanged. The
-``levels`` check will follow the bank ECO's open verdict, and
-``signoff/pending`` lists it.
+The frozen check finds the top's ports, netlist, clock tree, placement,
+pins and every metal and via layer unchanged (0 cells added, removed,
+resized or moved, 0 nets rerouted). Timing is release 1.0's: func setup
++18.9, +171.0 and +242.2 ps and hold +17.1, +10.1 and +5.0 ps at SS, TT
+and FF, shift setup at least +1,653.4 ps. IR is 1.85% VDD and 2.07% VSS,
+DRC has no marker beyond the stock blocks' rules in its 247 windows, and
+LVS, equivalence and the ``rtl`` check pass. ``levels`` follows the bank
+ECO's open verdict.
+
+The mutants miss their bar on the patched bench. Of the 30 mutants that
+release 1.0's bench drew at the top, the same 30 were drawn, and two that
+``test=holds`` caught on release 1.0's bench survive on the patched one:
+mutants 16 (``u_bank2.u_line_match.remove_position[24]`` stuck at 1) and
+22 (bit 0 of ``order_q[i]`` stuck at 0 in ``order_q[i] == drain_line``).
+Both break the removal of a line from inside the age order. The patched
+``age_reuse`` case lets the oldest lines leave by the watermark where
+release 1.0's bench freed lines inside the order by fences, so it no longer
+reaches them. The case must be given such removals again, and the miss is
+in ``signoff/pending`` until then. The bank's own draw (29 of 30, 19 of 20)
+did not contain these two.
 
 The failing case, on release 1.0 and on release 1.1
 ---------------------------------------------------
@@ -215,6 +227,8 @@ What is open
 
 * The bank's ``rtl`` check, a fault of the command, and the top's
   ``levels`` check, which follows the bank's verdict.
+* The top's mutants on the patched bench: 25 of 30 against 26, with
+  mutants 16 and 22 surviving the changed ``age_reuse`` case.
 * A clean ``make signoff`` of all four configurations, ``signoff run
   --release`` on the ECO's two, the hand-off of release 1.1 and its tag.
 * ``test=order``: its rounds that write a watermark of 63 never held a bank,

@@ -635,7 +635,7 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
    * - `r30 <r30-watermark-eco.rst>`_
      - sortie_sb
      - r29's top with the ECO's bank
-     - n/a (sign-off running)
+     - +0.0189
      - 0
      - +0.0171 (FF +0.0050)
      - 72
@@ -658,4 +658,5 @@ figures.
 
 Release 1.1 is not yet signed off. Its watermark ECO is run r30, on run
 r29's build: the bank ECO is SIGNOFF OPEN on its ``rtl`` row, a fault of
-the command.
+the command, and the top on it SIGNOFF FAIL on its mutants (25 of 30 on
+the patched bench), with ``levels`` open behind the bank.

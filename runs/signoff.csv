@@ -56,3 +56,22 @@ sortie_sb,setup_slack_ns,0.018874
 sortie_sb,synth_cells,20232
 sortie_sb,timed_endpoints,52008
 sortie_sb,wire_length_um,1.2271e+06
+sortie_sb-eco,bench_cycles,8083
+sortie_sb-eco,bench_drain_sectors_per_cycle,1
+sortie_sb-eco,bench_fence_latency_max,5
+sortie_sb-eco,bench_probe_latency_max,8
+sortie_sb-eco,bench_probe_latency_spread,0
+sortie_sb-eco,bench_sustained_gbps,64
+sortie_sb-eco,cell_area_um2,6632.81
+sortie_sb-eco,core_area_um2,120156
+sortie_sb-eco,die_area_um2,120572
+sortie_sb-eco,excepted_endpoints,114
+sortie_sb-eco,exceptions,15
+sortie_sb-eco,hold_slack_ns,0.005009
+sortie_sb-eco,max_delays_ns,5
+sortie_sb-eco,period_ns,1
+sortie_sb-eco,power_mw,216.32
+sortie_sb-eco,setup_slack_ns,0.018874
+sortie_sb-eco,synth_cells,20276
+sortie_sb-eco,timed_endpoints,52008
+sortie_sb-eco,wire_length_um,1.2271e+06

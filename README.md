@@ -40,7 +40,7 @@ release 1.0's (run r30, `runs/r30-watermark-eco.rst`, figures from commits
 96f41c3 to 20f252a on run r29's build). The bank ECO's sign-off is
 **SIGNOFF OPEN** on one row, its `rtl` check, which is a fault of the
 command (`signoff/pending`, `tool:`); `make eco-check-rtl-cosim` stands in.
-The top's sign-off on the edited bank was still running at this commit, with every check that had ended passing and its `levels` check listed behind the bank's row. Every own check passes on the ECO's build. Still to do for
+The top's sign-off on the edited bank is **SIGNOFF FAIL** on its mutants (25 of 30 against 26, two mutants that release 1.0's `test=holds` caught survive the patched `age_reuse` case), with `levels` open behind the bank; its frozen check finds the top unchanged and its timing, DRC, LVS and IR are release 1.0's. Every own check passes on the ECO's build. Still to do for
 release 1.1: a clean `make signoff` of all four configurations,
 `signoff run --release` on the ECO's two, the hand-off and the tag.
 
@@ -89,11 +89,11 @@ scripts of commits 96f41c3 to 20f252a.
 | The stop found by the review of release 1.0 | stops release 1.0, completes on release 1.1 | release 1.0 stops on the bench's watchdog at cycle 2451 inside `watermark_hold` (`make eco-bench-release`); release 1.1 completes it on banks 0 and 5, every fence 21 cycles after the next store |
 | Bank ECO | goals: 9 cells added, none removed, resized or moved, at most 45 nets rerouted | 9, 0, 0, 0 and 41; ports, pins, pin order, outline, placement and clock tree unchanged |
 | Bank ECO timing, sign-off | met at SS, TT and FF | func setup +0.60, +57.2, +73.7 ps; hold +21.0, +19.2, +12.4 ps; shift setup +251.6, +432.2, +531.1 ps |
-| Top on the edited bank, sign-off | met, nothing changed | frozen: netlist, clock tree, placement, pins and all layers unchanged; hold +17.1, +10.1, +5.0 ps at SS, TT, FF; slack, LVS, equivalence, `rtl`, IR, routing and gate-level simulation pass (DRC, mutants and `levels` still running at this commit) |
+| Top on the edited bank, sign-off | met, nothing changed | frozen: ports, netlist, clock tree, placement, pins and all layers unchanged (0 cells added, moved or resized, 0 nets rerouted); func setup +18.9, +171.0, +242.2 ps and hold +17.1, +10.1, +5.0 ps at SS, TT, FF; IR 1.85% VDD, 2.07% VSS; DRC, LVS, equivalence and `rtl` pass |
 | Flat timing and budgets with the edited bank | met | func setup +5.2 ps SS, +240.8 ps FF; hold +17.1 ps SS, +5.0 ps FF; budgets met in all eight contexts, least +4.3 ps (`ring_out_addr[1]` of `u_bank3`) |
 | Own checks on the ECO's build | pass | scan shift (4 bank and 8 top chains), four-state reset, latency (probe 8 cycles at all 16 pairs, fence 5), layout figures, IR spread (0.92%, 1.08%), RTL co-simulation (8 seeds of 1,000,000 cycles) |
-| Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 |
-| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF OPEN** (28 passed, open: `rtl`, a fault of the command); top still running at this commit, with every ended check passing |
+| Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 19 of 20; top **25 of 30** (missed) and 16 of 20 |
+| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF OPEN** (28 passed, open: `rtl`, a fault of the command); top **SIGNOFF FAIL** (28 passed, failed: mutants, open: `levels`) |
 
 ## Using the repository
 
@@ -185,6 +185,11 @@ Open in release 1.1 (run r30):
   same names, passes, and the check's files do not show why. A
   co-simulation (`make eco-check-rtl-cosim`) stands in. The top ECO's
   `levels` check follows the bank's verdict.
+* The top's mutants on the patched bench miss their bar: mutants 16 and
+  22, which break the removal of a line from inside the age order, were
+  caught by release 1.0's `test=holds` and survive the patched
+  `age_reuse` case, which lets the oldest lines leave by the watermark.
+  The case needs such removals again (`signoff/pending`).
 * A clean `make signoff` of all four configurations, `signoff run
   --release` on the ECO's two, the hand-off of release 1.1 and its tag.
 * The ECO's incremental detailed route touched up 26 nets beside its 15,
