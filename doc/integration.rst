@@ -320,7 +320,8 @@ Clocks and resets
    * - ``ring_clk``
      - west, y = 1.012 um, M4
      - 100 MHz, asynchronous to ``core_clk``. It must run whenever either
-       reset is applied.
+       reset is applied, and may stop otherwise (interface specification,
+       Clocks, resets, scan and test).
    * - ``core_rst_n``
      - north, x = 382.224 um, M7
      - Active low, asserted asynchronously, at least 40 ns low with both

@@ -201,7 +201,9 @@ In the tables, *P* is the port number (0 or 1) and *B* the bank number (0 to
    * - ``ring_clk``
      - in
      - 1
-     - Ring clock, 100 MHz, asynchronous to ``core_clk``.
+     - Ring clock, 100 MHz, asynchronous to ``core_clk``. It may stop while
+       neither reset is applied: the core keeps its copy of CONTROL, and both
+       handshakes go on when the clock runs again.
    * - ``core_rst_n``
      - in
      - 1
@@ -267,13 +269,16 @@ cycle. The first is driven at the third ``core_clk`` edge after
 ``core_rst_n`` rises, and you sample it at the fourth. When the rise falls
 inside the setup window of the block's reset synchronizer, every pulse comes
 one edge later. The block then sends one pulse for each request that leaves
-its input queue, at the edge the request is dispatched. You must be counting
-credits before the block's reset is released, or the initial credits are
-lost.
+its input queue, at the edge the request is dispatched. A dispatch inside
+the initial burst sends its pulse at its dispatch edge, and the initial pulses
+still owed follow in the next cycles without a dispatch, one a cycle. You must
+be counting credits before the block's reset is released, or the initial
+credits are lost.
 
 A request that goes straight on is dispatched at edge 2 and its credit is
 driven at edge 2. You see it at edge 3 and can send the next request on it at
-edge 4, a loop of 4 cycles. The 6 credits cover that loop plus a turnaround of
+edge 4, a loop of 4 cycles. You may send a request at the edge at which you
+sample its credit. The 6 credits cover that loop plus a turnaround of
 2 cycles in the crossbar, which the block assumes. With a turnaround of
 *t* cycles beyond the first, one port carries 6 / (4 + *t*) requests a cycle,
 so full rate needs *t* of at most 2.
@@ -287,10 +292,13 @@ reserved a response credit of its port for it. After a core reset you send
 response credits on ``rspP_credit`` only after you have received the first
 request credit of port *P*, so none arrives while the block is in reset. You
 then grant at least 12 and at most 32 credits a port, and return one for each
-response you take. A credit is reserved at dispatch (edge 2), the response
-leaves at edge 8, and the credit can be back for a dispatch at edge 12, a
-loop of 10 cycles. With the 2-cycle turnaround, 12 credits keep the port at
-full rate.
+response you take. A credit is reserved at dispatch (edge 2) and the
+response leaves at edge 8. You sample the response at edge 9 and can drive
+its credit at edge 10; the block samples the credit at edge 11 and spends it
+on a dispatch at edge 12, a loop of 10 cycles. 12 credits keep the port at
+full rate with a turnaround of up to 2 cycles beyond the first, as for
+request credits: with each credit driven at edge 12, the two ports still
+carry 2 operations a cycle.
 
 Every store and probe that port *P* takes is answered on response port *P*,
 in request order, exactly 6 cycles after its dispatch. That is 8 cycles after
@@ -479,9 +487,12 @@ response cycles show which one happened.
        not buffered leaves the read port to the drain. After 4 refused drain
        cycles in a row the bank raises drain-wait, and the top dispatches no
        probe or store to that bank for one cycle, which reaches the read
-       port 4 cycles later and in which the drain reads. A probe or store
-       can therefore wait one cycle more. A device or system fence is still
-       dispatched in that cycle, since it does not use the read port.
+       port in the fifth cycle after the fourth refused one and in which the
+       drain reads. Under a probe of a buffered sector every cycle, the read
+       port thus gives 8 probe reads and then one drain read, every 9
+       cycles. A probe or store can therefore wait one cycle more. A device
+       or system fence is still dispatched in that cycle, since it does not
+       use the read port.
    * - Store of source *t* to a line owned by source *s*
      - The store merges and the line passes to *t*. A conflict record keeps
        the counts of *s*, and the line is drained next. A fence of *s*
@@ -497,7 +508,9 @@ response cycles show which one happened.
        after every earlier request of its source and before any later one.
    * - Requests of a source after its device or system fence, on either port
      - They wait at the head of their port until the fence completes, and
-       block that port. The other port goes on.
+       block that port. The other port goes on. The next request of the
+       source is dispatched at the edge at which the fence-done bit is
+       driven at the pins.
    * - Device or system fence and a store, probe, device fence or system
        fence of another source at the other port's head
      - The fence goes alone, and the ports take turns, so the order is free.
@@ -556,7 +569,8 @@ response cycles show which one happened.
        write. The core may act on the earlier value in between, or never.
    * - Ring read of STATUS
      - Returns a snapshot of the core state at most 8 ``ring_clk`` cycles
-       old.
+       old, counted in ``ring_clk`` cycles, so a stop of the clock does not
+       count.
    * - Ring write and then read of one register, back to back
      - The read returns the written value.
 
@@ -634,7 +648,8 @@ outputs carry no meaning.
      - Read 0.
 
 Writes to read-only registers and to unknown addresses are ignored. Bits of
-CONTROL that are not listed read 0 and ignore writes.
+CONTROL and STATUS that are not listed read 0, and those of CONTROL ignore
+writes.
 
 .. list-table:: Bank CONTROL (nodes 0 to 7)
    :header-rows: 1
@@ -689,10 +704,12 @@ Release 1.1 saturates the field as the table gives.
        seldom sees it.
    * - 10
      - counts zero
-     - Every workgroup and device count of the bank is zero.
+     - Every workgroup and device count of the bank is zero, counting those
+       that conflict records hold.
    * - 11
      - drained
-     - Every system count of the bank is zero.
+     - Every system count of the bank is zero, counting those that conflict
+       records hold.
 
 After a core reset, once refreshed, a bank's STATUS reads 0x00000C00.
 
@@ -708,8 +725,9 @@ After a core reset, once refreshed, a bank's STATUS reads 0x00000C00.
      - Nothing is writable. Reads 0.
    * - STATUS
      - 15:0
-     - Bit *s* is set while source *s* has a device or system fence
-       outstanding.
+     - Bit *s* is set from the cycle after the dispatch of a device or system
+       fence of source *s* until the fence completes. A fence that waits in
+       an input queue does not set it.
    * - STATUS
      - 16
      - Every bank's system counts are zero on both sides.
@@ -750,9 +768,11 @@ port drops in the cycle the reset is asserted.
      - Goes on, and CONTROL keeps its value in the ring. The bank's core
        copy of CONTROL returns to its reset value and takes the ring's value
        again within about 4 ``ring_clk`` cycles after the reset ends, so in
-       that time the bank drains by the reset watermark. STATUS reads 0 until
-       its first refresh, at most 10 ``ring_clk`` cycles after the reset
-       ends.
+       that time the bank drains by the reset watermark. The ring side
+       clears STATUS once it has seen the reset through its synchronizer,
+       within 4 ``ring_clk`` cycles of the assertion, and STATUS reads 0 from
+       then until its first refresh, at most 10 ``ring_clk`` cycles after the
+       reset ends.
      - ``ring_out_valid`` is 0, ``ring_in`` is ignored and packets on the
        ring are lost. CONTROL returns to its reset value, in the core as well.
 

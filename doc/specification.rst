@@ -394,7 +394,9 @@ Drain-wait
    cycle after that. Any other cycle restarts the count. The top dispatches no
    probe or store to that bank in the cycle in which it sees the bit, so
    probes cannot starve a fence. The free cycle reaches the bank's read port
-   4 cycles after the bank registers drain-wait.
+   in the fifth cycle after the fourth refused one, 4 edges after the edge
+   that registers drain-wait, so a probe every cycle leaves the drain one
+   read in every 9 cycles.
 
 Hold chain
    The bits travel inward on an 8-bit OR chain, two for each position on a
