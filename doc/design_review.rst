@@ -762,3 +762,19 @@ completed on release 1.1, and the added cells store the RTL's value for all
        watchdog's stop is ``watermark_hold``.
      - ``make eco-bench-release``, and ``make eco-bench-release-bad`` on a
        saved log that stops in ``watermark_saturation``
+   * - 6
+     - Found by the top ECO's ``mutants`` check in run r30, not by the
+       review: two mutants of ``sb_line_match``'s ``remove_position``
+       (``remove_position[24]`` stuck at 1 in ``u_bank2``, and bit 0 of
+       ``order_q[24]`` stuck at 0 in ``u_bank1``), which release 1.0's
+       ``test=holds`` caught, survived the patched bench: its
+       ``age_reuse`` no longer freed a line from places 24 to 26 of a bank
+       holding more than 25 lines, so the top's mutants reached 25 of 30
+       against 26.
+     - serious
+     - ``age_reuse`` begins with seven rounds that free one line each from a
+       full bank with its L2 stopped: at age 13, then at ages 26, 27 and 28
+       twice over, which leave from places 24, 25 and 26 of 28 with an even
+       and an odd line index, before the lines left drain by age.
+     - ``test=holds``; the top ECO's mutants, 27 of 30 and 16 of 20 with
+       both mutants caught by ``test=holds`` (run r31)

@@ -1593,8 +1593,14 @@ as 25, so its bench holds lines above 25 by stopping the bank's L2 slice
 where release 1.0 wrote a watermark of 63. This changes ``test=holds`` (the
 full bank and ``every_line``, ``power_on_lines`` and ``age_reuse``, in which
 the two oldest lines and the next leave by the watermark) and
-``test=sharing`` (``record_owners`` and ``conflict_rotation``). The ring run
-becomes ``test=ring,watermark``, with these cases after it:
+``test=sharing`` (``record_owners`` and ``conflict_rotation``). Since a fence
+can then free a line from a full bank only after the two oldest lines have
+left, ``age_reuse`` begins with seven rounds that each fill the bank to 30
+lines with its L2 stopped and free one line by a fence: first the line at
+age 13, then those at ages 26, 27 and 28 twice over, which leave from places
+24, 25 and 26 of 28, with an even index in one pass and an odd one in the
+other. The lines left must then drain in exactly their allocation order. The
+ring run becomes ``test=ring,watermark``, with these cases after it:
 
 * ``watermark_hold`` is the stop of release 1.0 that the interface
   specification describes under Bank CONTROL, on bank 0 at a watermark of

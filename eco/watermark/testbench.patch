@@ -66,7 +66,7 @@ index b7cac2f..3008075 100644
    endfunction
  
 diff --git a/tb/sortie_sb_tb.sv b/tb/sortie_sb_tb.sv
-index 18b5d4b..006f501 100644
+index 18b5d4b..aa89e64 100644
 --- a/tb/sortie_sb_tb.sv
 +++ b/tb/sortie_sb_tb.sv
 @@ -665,6 +665,21 @@ module sortie_sb_tb;
@@ -91,9 +91,94 @@ index 18b5d4b..006f501 100644
    // Check that a bank's lines reached the L2 in this order, by their first transfers
    function automatic void expect_line_order(int bank, int mark, request_t lines[$], string what);
      logic [32:0] seen[$];
-@@ -792,22 +807,30 @@ module sortie_sb_tb;
+@@ -791,31 +806,126 @@ module sortie_sb_tb;
+     age.delete(position);
    endtask
  
++  // Free lines from the young end of a full bank, in seven rounds
++  // Each round starts with the bank full behind its store-hold and the L2
++  // stopped, so the two oldest lines wait in the drain over the watermark
++  // of 25, and a fence marks one line. Once the L2 takes data, the two
++  // oldest lines leave, then the marked line, and then the next two oldest
++  // lines down to the watermark. The bank is filled again with the L2
++  // stopped for the next round. The first round marks the line at age 13.
++  // The others mark the lines at ages 26, 27 and 28, twice over, which
++  // leave from places 24, 25 and 26 of the 28 lines left: the youngest
++  // places that a fence can free a line from, other than the last, while
++  // the drain holds two lines above a watermark of at most 25. As lines take
++  // the lowest free index, the first round makes the line freed at each of
++  // these places have an even index in one pass and an odd one in the
++  // other. The lines left are at last drained in exactly their allocation
++  // order, which the removals must have kept. Each marked line belongs to
++  // a source of its own, the others to source 14.
++  task automatic free_young_end(int bank);
++    int places[7] = '{13, 26, 27, 28, 26, 27, 28};
++    request_t age[$];
++    request_t marked;
++    logic [34:0] sectors[$];
++    int mark;
++    int done_before;
++    for (int i = 0; i < LINES; i++) begin
++      age.push_back(fixed_store(bank, next_line(), i % 4, i == places[0] ? 1 : 14, '1));
++      send(0, age[i]);
++    end
++    foreach (places[r]) begin
++      wait_quiet();
++      tick(20);
++      expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES),
++                    $sformatf("free_young_end: bank full in round %0d", r));
++      marked = age[places[r]];
++      mark = transfer_mark(bank);
++      done_before = u_scoreboard.done_count[marked.source];
++      send(r % 2, make_fence(marked.source, SCOPE_DEVICE));
++      tick(30);
++      if (u_scoreboard.done_count[marked.source] != done_before) begin
++        fail($sformatf("free_young_end: fence of source %0d done while the L2 was stopped", marked.source));
++      end
++      l2_mode[bank] = L2_READY;
++      wait_fence(marked.source, done_before, FENCE_WAIT_LIMIT, "free_young_end");
++      wait_quiet();
++      tick(ACCEPT_WAIT);
++      sectors.delete();
++      sectors.push_back(age[0].addr[39:5]);
++      sectors.push_back(age[1].addr[39:5]);
++      sectors.push_back(marked.addr[39:5]);
++      sectors.push_back(age[2].addr[39:5]);
++      sectors.push_back(age[3].addr[39:5]);
++      expect_transfers(bank, mark, sectors, 1, $sformatf("free_young_end: round %0d, line at age %0d", r, places[r]));
++      age.delete(places[r]);
++      for (int i = 0; i < 4; i++) begin
++        age.delete(0);
++      end
++      expect_status(bank, 32'h0000_013f, 32'(WATERMARK_MAX), $sformatf("free_young_end: round %0d drained", r));
++
++      // Fill the bank again, the line to mark next with a source of its own
++      l2_mode[bank] = L2_LOW;
++      for (int i = age.size(); i < LINES; i++) begin
++        age.push_back(fixed_store(bank, next_line(), i % 4, r + 1 < 7 && i == places[(r + 1) % 7] ? r + 2 : 14, '1));
++        send(0, age[i]);
++      end
++    end
++    wait_quiet();
++    tick(20);
++    expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "free_young_end: bank full at the end");
++
++    // Drain the lines left by age
++    mark = transfer_mark(bank);
++    set_control(bank, 0, 1'b0);
++    l2_mode[bank] = L2_READY;
++    wait_source_drained(14, 3000, "free_young_end");
++    tick(ACCEPT_WAIT);
++    sectors.delete();
++    foreach (age[i]) begin
++      sectors.push_back(age[i].addr[39:5]);
++    end
++    expect_transfers(bank, mark, sectors, 1, "free_young_end: drain by age");
++    expect_status(bank, 32'h0000_013f, 32'h0000_0000, "free_young_end: bank empty");
++    l2_mode[bank] = L2_LOW;
++    set_control(bank, WATERMARK_MAX, 1'b0);
++  endtask
++
    // Drain a bank by age after lines left the middle of the order
 -  // The bank is filled to all 30 lines behind its store-hold. Lines are
 -  // then freed at the young end and in the middle, their indices are taken
@@ -112,6 +197,8 @@ index 18b5d4b..006f501 100644
    // own. When the watermark drops, the lines left must reach the L2 in
    // exactly their allocation order, which no longer follows their indices.
    // A full bank is then drained by age as well.
++  // Before all this, lines leave from the young end of a full bank: see
++  // free_young_end.
    task automatic case_age_reuse(int bank);
      request_t age[$];
 +    request_t reused[$];
@@ -126,9 +213,10 @@ index 18b5d4b..006f501 100644
 +    l2_mode[bank] = L2_LOW;
 +    set_control(bank, WATERMARK_MAX, 1'b0);
      expect_status(bank, 32'h0000_013f, 32'h0000_0000, "age_reuse: bank empty");
++    free_young_end(bank);
  
      // Fill every line, with own sources at the ages freed below
-@@ -815,7 +838,7 @@ module sortie_sb_tb;
+     freed_source = 1;
      for (int i = 0; i < LINES; i++) begin
        int source;
        source = 14;
@@ -137,7 +225,7 @@ index 18b5d4b..006f501 100644
          source = freed_source;
          freed_source++;
        end
-@@ -826,25 +849,82 @@ module sortie_sb_tb;
+@@ -826,25 +936,82 @@ module sortie_sb_tb;
      tick(20);
      expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "age_reuse: bank full");
  
@@ -231,7 +319,7 @@ index 18b5d4b..006f501 100644
      expect_status(bank, 32'h0000_013f, 32'(age.size()), "age_reuse: middle freed");
  
      // Reuse the freed indices at the tail
-@@ -870,6 +950,7 @@ module sortie_sb_tb;
+@@ -870,6 +1037,7 @@ module sortie_sb_tb;
      set_control(bank, 0, 1'b0);
      wait_source_drained(14, 3000, "age_reuse");
      tick(ACCEPT_WAIT);
@@ -239,7 +327,7 @@ index 18b5d4b..006f501 100644
      foreach (age[i]) begin
        sectors.push_back(age[i].addr[39:5]);
      end
-@@ -878,10 +959,11 @@ module sortie_sb_tb;
+@@ -878,10 +1046,11 @@ module sortie_sb_tb;
      // Fill every line again and drain all of them by age
      // The lines below the store-hold take one to four sectors, so their
      // sweeps end at uneven intervals. The last lines arrive one store each
@@ -253,7 +341,7 @@ index 18b5d4b..006f501 100644
      for (int i = 0; i < LINES; i++) begin
        int line;
        int count;
-@@ -902,6 +984,7 @@ module sortie_sb_tb;
+@@ -902,6 +1071,7 @@ module sortie_sb_tb;
      expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "age_reuse: bank full again");
      mark = transfer_mark(bank);
      set_control(bank, 0, 1'b0);
@@ -261,7 +349,7 @@ index 18b5d4b..006f501 100644
      wait_source_drained(14, 3000, "age_reuse");
      tick(ACCEPT_WAIT);
      expect_transfers(bank, mark, sectors, 0, "age_reuse: drain of a full bank");
-@@ -913,10 +996,12 @@ module sortie_sb_tb;
+@@ -913,10 +1083,12 @@ module sortie_sb_tb;
    // Store twice to every line index of a bank, with two scopes
    // Each round allocates every index with one scope and hits it with a
    // second scope in another sector, then fences. The five highest indices
@@ -277,7 +365,7 @@ index 18b5d4b..006f501 100644
    task automatic case_every_line(int bank);
      logic [1:0] alloc_scopes[3];
      logic [1:0] hit_scopes[3];
-@@ -932,7 +1017,7 @@ module sortie_sb_tb;
+@@ -932,7 +1104,7 @@ module sortie_sb_tb;
      filler = 10;
      $display("PROGRESS cycle %0d: case every_line on bank %0d", now(), bank);
      l2_mode[bank] = L2_READY;
@@ -286,7 +374,7 @@ index 18b5d4b..006f501 100644
      for (int round = 0; round < 3; round++) begin
        request_t stores[$];
        request_t fillers[$];
-@@ -960,6 +1045,8 @@ module sortie_sb_tb;
+@@ -960,6 +1132,8 @@ module sortie_sb_tb;
        expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "every_line: low indices drained");
  
        // Fill the low indices with another source and burst into the high ones
@@ -295,7 +383,7 @@ index 18b5d4b..006f501 100644
        for (int i = 0; i < low_lines; i++) begin
          fillers.push_back(fixed_store(bank, next_line(), (i + round) % 4, filler, '1));
          send(0, fillers[i]);
-@@ -974,7 +1061,9 @@ module sortie_sb_tb;
+@@ -974,7 +1148,9 @@ module sortie_sb_tb;
        expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "every_line: bank full");
  
        // Free the fillers, then hit the high indices and fence them
@@ -306,7 +394,7 @@ index 18b5d4b..006f501 100644
        fence_and_wait(1, filler, SCOPE_DEVICE, "every_line");
        sectors.delete();
        foreach (fillers[i]) begin
-@@ -1078,10 +1167,12 @@ module sortie_sb_tb;
+@@ -1078,10 +1254,12 @@ module sortie_sb_tb;
    // edges after the L2 takes its line. Rounds take workgroup and device
    // scope in turn. Every other pair of rounds places the lines at indices 15
    // to 29 and 0, behind 15 lines of the last owner that its fence frees
@@ -321,7 +409,7 @@ index 18b5d4b..006f501 100644
      for (int round = 0; round < 2 * SOURCES; round++) begin
        request_t owned[SOURCES];
        logic [1:0] scope;
-@@ -1099,6 +1190,7 @@ module sortie_sb_tb;
+@@ -1099,6 +1277,7 @@ module sortie_sb_tb;
  
        // Allocate one line for each owner, the last owner's line last
        if (high) begin
@@ -329,7 +417,7 @@ index 18b5d4b..006f501 100644
          for (int i = 0; i < LINES / 2; i++) begin
            send(0, fixed_store(bank, next_line(), i % 4, last_owner, '1));
          end
-@@ -1113,6 +1205,7 @@ module sortie_sb_tb;
+@@ -1113,6 +1292,7 @@ module sortie_sb_tb;
        end
        wait_quiet();
        if (high) begin
@@ -337,7 +425,7 @@ index 18b5d4b..006f501 100644
          fence_and_wait(1, last_owner, SCOPE_DEVICE, what);
        end
        send(0, owned[last_owner]);
-@@ -1160,11 +1253,11 @@ module sortie_sb_tb;
+@@ -1160,11 +1340,11 @@ module sortie_sb_tb;
    // and that source's fence must complete while the stores go on. The
    // windows start at indices 0, 8 and 16 and end at the last index below
    // the store-hold. Lines of another source take the indices below a window
@@ -352,7 +440,7 @@ index 18b5d4b..006f501 100644
      for (int step = 0; step < 4; step++) begin
        request_t waiting;
        bit stream_stop;
-@@ -1175,6 +1268,7 @@ module sortie_sb_tb;
+@@ -1175,6 +1355,7 @@ module sortie_sb_tb;
        window = step < 3 ? 8 * step : LINES - HOLD_MARGIN - 3;
  
        // Allocate the window above the fillers
@@ -360,7 +448,7 @@ index 18b5d4b..006f501 100644
        for (int i = 0; i < window; i++) begin
          send(0, fixed_store(bank, next_line(), i % 4, 13, '1));
        end
-@@ -1185,6 +1279,7 @@ module sortie_sb_tb;
+@@ -1185,6 +1366,7 @@ module sortie_sb_tb;
        waiting = fixed_store(bank, next_line(), 0, 2, 32'h0000_000f);
        send(0, waiting);
        wait_quiet();
@@ -368,7 +456,7 @@ index 18b5d4b..006f501 100644
        if (window > 0) begin
          fence_and_wait(0, 13, SCOPE_DEVICE, "conflict_rotation");
        end
-@@ -1540,7 +1635,8 @@ module sortie_sb_tb;
+@@ -1540,7 +1722,8 @@ module sortie_sb_tb;
    // line's state clear. Each line takes its second store in another sector
    // before any drain, so each sector must reach the L2 exactly once. The
    // five highest indices are reached in the burst behind 25 lines of another
@@ -378,7 +466,7 @@ index 18b5d4b..006f501 100644
    task automatic case_power_on_lines();
      request_t stores[BANKS][$];
      logic [34:0] sectors[$];
-@@ -1552,7 +1648,7 @@ module sortie_sb_tb;
+@@ -1552,7 +1735,7 @@ module sortie_sb_tb;
      source = 9;
      filler = 10;
      $display("PROGRESS cycle %0d: case power_on_lines", now());
@@ -387,7 +475,7 @@ index 18b5d4b..006f501 100644
  
      // Store twice to the low indices of every bank
      for (int bank = 0; bank < BANKS; bank++) begin
-@@ -1583,7 +1679,10 @@ module sortie_sb_tb;
+@@ -1583,7 +1766,10 @@ module sortie_sb_tb;
      for (int bank = 0; bank < BANKS; bank++) begin
        request_t fillers[$];
        int mark;
@@ -398,7 +486,7 @@ index 18b5d4b..006f501 100644
        for (int i = 0; i < low_lines; i++) begin
          fillers.push_back(fixed_store(bank, next_line(), i % 4, filler, '1));
          send(0, fillers[i]);
-@@ -1593,6 +1692,8 @@ module sortie_sb_tb;
+@@ -1593,6 +1779,8 @@ module sortie_sb_tb;
          send(0, stores[bank][stores[bank].size() - 1]);
        end
        wait_quiet();
@@ -407,7 +495,7 @@ index 18b5d4b..006f501 100644
        fence_and_wait(1, filler, SCOPE_DEVICE, "power_on_lines");
        for (int i = 0; i < LINES - low_lines; i++) begin
          request_t hit;
-@@ -2465,9 +2566,12 @@ module sortie_sb_tb;
+@@ -2465,9 +2653,12 @@ module sortie_sb_tb;
        l2_mode[bank] = L2_READY;
      end
  
@@ -422,7 +510,7 @@ index 18b5d4b..006f501 100644
      acked = u_scoreboard.responses_seen[0];
      for (int line = 0; line < 40; line++) begin
        send(0, store(5, line, line % 4, 2, SCOPE_WORKGROUP));
-@@ -2497,6 +2601,7 @@ module sortie_sb_tb;
+@@ -2497,6 +2688,7 @@ module sortie_sb_tb;
  
      // Release the bank through its watermark
      set_control(5, WATERMARK_RESET, 1'b0);
@@ -430,7 +518,7 @@ index 18b5d4b..006f501 100644
      wait_quiet();
      expect_status(5, 32'h0000_013f, 32'(WATERMARK_RESET), "bank drained to its watermark");
  
-@@ -3775,7 +3880,7 @@ module sortie_sb_tb;
+@@ -3775,7 +3967,7 @@ module sortie_sb_tb;
          0: begin packet.addr = REG_ID; expected.push_back(id_value(node)); end
          1: begin packet.addr = REG_CONTROL; expected.push_back(reset_control); end
          2: begin packet.write = 1'b1; packet.addr = REG_CONTROL; packet.data = 32'hffff_ffff; expected.push_back(packet.data); end
@@ -439,7 +527,7 @@ index 18b5d4b..006f501 100644
          4: begin packet.write = 1'b1; packet.addr = REG_CONTROL; packet.data = control_value(9, 0); expected.push_back(packet.data); end
          5: begin packet.addr = REG_CONTROL; expected.push_back(node == TOP_NODE ? 32'h0 : control_value(9, 0)); end
          6: begin packet.write = 1'b1; packet.addr = REG_ID; packet.data = 32'h0; expected.push_back(packet.data); end
-@@ -4142,8 +4247,334 @@ module sortie_sb_tb;
+@@ -4142,8 +4334,334 @@ module sortie_sb_tb;
      set_control_all(WATERMARK_RESET, 1'b0);
    endtask
  
@@ -775,7 +863,7 @@ index 18b5d4b..006f501 100644
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
-@@ -4154,21 +4585,26 @@ module sortie_sb_tb;
+@@ -4154,21 +4672,26 @@ module sortie_sb_tb;
      scan_in = 8'($urandom());
      $display("PROGRESS test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
      power_on_reset();

@@ -40,7 +40,7 @@ release 1.0's (run r30, `runs/r30-watermark-eco.rst`, figures from commits
 96f41c3 to 20f252a on run r29's build). The bank ECO's sign-off is
 **SIGNOFF OPEN** on one row, its `rtl` check, which is a fault of the
 command (`signoff/pending`, `tool:`); `make eco-check-rtl-cosim` stands in.
-The top's sign-off on the edited bank is **SIGNOFF FAIL** on its mutants (25 of 30 against 26, two mutants that release 1.0's `test=holds` caught survive the patched `age_reuse` case), with `levels` open behind the bank; its frozen check finds the top unchanged and its timing, DRC, LVS and IR are release 1.0's. Every own check passes on the ECO's build. Still to do for
+The top's sign-off on the edited bank was **SIGNOFF FAIL** in run r30 on its mutants (25 of 30 against 26: two mutants that release 1.0's `test=holds` caught survived the patched `age_reuse` case), with `levels` open behind the bank; its frozen check finds the top unchanged and its timing, DRC, LVS and IR are release 1.0's. Every own check passes on the ECO's build. The patched `age_reuse` now frees lines from places 24 to 26 of a full bank again, and the top's mutants reach 27 of 30 and 16 of 20 with both caught (run r31, `--only mutants`). Still to do for
 release 1.1: a clean `make signoff` of all four configurations,
 `signoff run --release` on the ECO's two, the hand-off and the tag.
 
@@ -185,11 +185,6 @@ Open in release 1.1 (run r30):
   same names, passes, and the check's files do not show why. A
   co-simulation (`make eco-check-rtl-cosim`) stands in. The top ECO's
   `levels` check follows the bank's verdict.
-* The top's mutants on the patched bench miss their bar: mutants 16 and
-  22, which break the removal of a line from inside the age order, were
-  caught by release 1.0's `test=holds` and survive the patched
-  `age_reuse` case, which lets the oldest lines leave by the watermark.
-  The case needs such removals again (`signoff/pending`).
 * A clean `make signoff` of all four configurations, `signoff run
   --release` on the ECO's two, the hand-off of release 1.1 and its tag.
 * The ECO's incremental detailed route touched up 26 nets beside its 15,
