@@ -79,12 +79,12 @@ $(ECO_BANK)/views/sb_bank.lef: $(ECO_BANK)/final.gds flow/sb_bank/views.tcl flow
 $(ECO_BANK)/views/sb_bank.gds $(ECO_BANK)/views/sb_bank_SS.lib $(ECO_BANK)/views/sb_bank_TT.lib \
   $(ECO_BANK)/views/sb_bank_FF.lib: $(ECO_BANK)/views/sb_bank.lef ;
 
-eco-sb_bank: $(ECO_BANK)/final.gds $(ECO_BANK)/views/sb_bank.lef $(ECO_BANK)/synth.v
+watermark-sb_bank: $(ECO_BANK)/final.gds $(ECO_BANK)/views/sb_bank.lef $(ECO_BANK)/synth.v
 
 # Synthesize the top from the patched copy with the top flow's own rule
 # The top flow's rules then name the synthesis folder, so it is kept apart
 # from the ECO top's.
-eco-synth-sortie_sb: $(ECO_SOURCE)/designs/sb_bank.json
+watermark-synth-sortie_sb: $(ECO_SOURCE)/designs/sb_bank.json
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 SORTIE_SB_BUILD=$(ECO_TOP_SYNTH) SORTIE_SB_RTL="$(call eco_rtl,sortie_sb)" \
 	  $(ECO_TOP_SYNTH)/synth.v
 
@@ -109,11 +109,11 @@ $(ECO_TOP)/final.odb: $(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.lef
 	  openroad -no_init -exit eco/watermark/sortie_sb.tcl)
 
 # Write the top's views with the edited bank's
-eco-views-sortie_sb: $(ECO_BANK)/views/sb_bank.lef
+watermark-views-sortie_sb: $(ECO_BANK)/views/sb_bank.lef
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 TOP_VIEWS_BANK=$(ECO_BANK)/views TOP_VIEWS_OUT=$(ECO_TOP)/views views-sortie_sb
 
-eco-sortie_sb: eco-synth-sortie_sb $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds eco-views-sortie_sb
+watermark-sortie_sb: watermark-synth-sortie_sb $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds watermark-views-sortie_sb
 
-.PHONY: eco-source eco-sb_bank eco-synth-sortie_sb eco-sortie_sb eco-views-sortie_sb
+.PHONY: eco-source watermark-sb_bank watermark-synth-sortie_sb watermark-sortie_sb watermark-views-sortie_sb
 
 endif

@@ -151,10 +151,10 @@ $(SIGNOFF_STEPS)/checks: $(SIGNOFF_STEPS)/build-sortie_sb
 # Edit the release's bank by the watermark ECO, and take the top's layout
 # with the edited bank's views
 $(SIGNOFF_STEPS)/build-sb_bank-eco: $(SIGNOFF_STEPS)/build-sb_bank
-	$(call signoff_step,build-sb_bank-eco,$(MAKE) --no-print-directory THREADS=$(THREADS) eco-source eco-sb_bank)
+	$(call signoff_step,build-sb_bank-eco,$(MAKE) --no-print-directory THREADS=$(THREADS) eco-source watermark-sb_bank)
 
 $(SIGNOFF_STEPS)/build-sortie_sb-eco: $(SIGNOFF_STEPS)/build-sortie_sb $(SIGNOFF_STEPS)/build-sb_bank-eco
-	$(call signoff_step,build-sortie_sb-eco,$(MAKE) --no-print-directory THREADS=$(THREADS) eco-sortie_sb)
+	$(call signoff_step,build-sortie_sb-eco,$(MAKE) --no-print-directory THREADS=$(THREADS) watermark-sortie_sb)
 
 $(SIGNOFF_STEPS)/signoff-sb_bank-eco: $(SIGNOFF_STEPS)/build-sb_bank-eco
 	$(call signoff_step,signoff-sb_bank-eco,signoff run signoff/sb_bank-eco.toml -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_ARGS),SIGNOFF PASS)

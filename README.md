@@ -111,7 +111,7 @@ installs.
 | `make final-sortie_sb` | the top from synthesis to its final database, into `build/sortie_sb/`, through the timing ECO and the hold ECO on its extracted wires; with `SORTIE_SB_ECO=0` the routed database passes to the final stage without either |
 | `make signoff` | every level of release 1.0 from a clean checkout to GDS and its views, the watermark ECO on them, `signoff` on all four configurations (`sb_bank`, `sortie_sb`, `sb_bank-eco`, `sortie_sb-eco`) and every own check on both builds; the bank's sign-offs and the ECO run beside the top's build, and the own checks beside the two top sign-offs (release 1.0 alone took 4 hours 2 minutes at `THREADS=8` from an empty `build/` in run r28; the four configurations have not yet run in one `make signoff`); `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv` |
 | `make eco-source` | the patched copy of `rtl/`, `tb/`, `model/`, `tests/` and `designs/` in `build/eco/source`, from the patches in `eco/watermark/` |
-| `make eco-sb_bank eco-sortie_sb` | the bank ECO on release 1.0's routed bank (`eco/watermark/sb_bank.tcl`), its final database, GDS, netlist, extraction and views, and the top's database, GDS and views with the edited bank, into `build/eco/` |
+| `make watermark-sb_bank watermark-sortie_sb` | the bank ECO on release 1.0's routed bank (`eco/watermark/sb_bank.tcl`), its final database, GDS, netlist, extraction and views, and the top's database, GDS and views with the edited bank, into `build/eco/` |
 | `make eco-bench-release` | the watermark hold case on release 1.0's RTL, which must stop on the bench's watchdog inside that case; `make eco-bench-release-bad` shows the verdict failing on a log that stops in another case |
 | `make eco-checks` | every own check on the ECO's build, with `make eco-check-rtl-cosim`, a co-simulation of the patched RTL against its synthesis that stands in for the bank ECO's `rtl` row; `make check-rtl-cosim-bad` shows it failing on release 1.0's netlist |
 | `make pictures PICTURE_RUN=r29` | the README's top picture and the picture of the ECO's cells |
