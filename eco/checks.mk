@@ -87,6 +87,26 @@ eco-check-rtl-cosim:
 	python3 scripts/rtl_cosim.py --design $(ECO_SOURCE)/designs/sb_bank.json --netlist $(ECO_BANK)/synth.v \
 	  --out $(ECO_CHECKS)/rtl_cosim --seeds 8 --cycles 1000000 --threads $(RTL_COSIM_THREADS)
 
+# The same against the edited bank's layout netlist, which is what the
+# sign-off command's rtl check compares with the RTL
+eco-check-rtl-cosim-layout:
+	$(call eco_check_inputs,$(ECO_SOURCE)/designs/sb_bank.json $(ECO_BANK)/final.v)
+	python3 scripts/rtl_cosim.py --design $(ECO_SOURCE)/designs/sb_bank.json --netlist $(ECO_BANK)/final.v --layout \
+	  --out $(ECO_CHECKS)/rtl_cosim_layout --seeds 8 --cycles 1000000 --threads $(RTL_COSIM_THREADS)
+
+# Show that it fails on release 1.0's layout netlist, on a CONTROL read
+check-rtl-cosim-layout-bad:
+	$(call eco_check_inputs,$(ECO_SOURCE)/designs/sb_bank.json $(SB_BANK)/final.v)
+	@mkdir -p $(RTL_COSIM_BAD_OUT)_layout
+	@if python3 scripts/rtl_cosim.py --design $(ECO_SOURCE)/designs/sb_bank.json --netlist $(SB_BANK)/final.v --layout \
+	    --out $(RTL_COSIM_BAD_OUT)_layout --seeds 1 --cycles 200000 --threads $(RTL_COSIM_THREADS) \
+	    > $(RTL_COSIM_BAD_OUT)_layout.log 2>&1; then \
+	  cat $(RTL_COSIM_BAD_OUT)_layout.log; echo "check-rtl-cosim-layout-bad: the check passed release 1.0's layout"; exit 1; \
+	fi
+	@grep -E "^rtl_cosim: FAIL seed [0-9]+ cycle [0-9]+: ring_out_data rtl 'h1?19 netlist " $(RTL_COSIM_BAD_OUT)_layout.log || \
+	  { cat $(RTL_COSIM_BAD_OUT)_layout.log; echo "check-rtl-cosim-layout-bad: the check failed, but not on a CONTROL read"; exit 1; }
+	@echo "check-rtl-cosim-layout-bad: the check failed as it must"
+
 check-rtl-cosim-bad:
 	$(call eco_check_inputs,$(ECO_SOURCE)/designs/sb_bank.json $(SB_BANK)/synth.v)
 	@mkdir -p $(RTL_COSIM_BAD_OUT)
@@ -101,8 +121,8 @@ check-rtl-cosim-bad:
 	@echo "check-rtl-cosim-bad: the check failed as it must"
 
 eco-checks: eco-check-flat-timing eco-check-budgets eco-check-scan-shift eco-check-reset eco-check-latency \
-  eco-check-layout-figures eco-check-ir-spread eco-check-rtl-cosim
+  eco-check-layout-figures eco-check-ir-spread eco-check-rtl-cosim eco-check-rtl-cosim-layout
 
-.PHONY: eco-flat-timing-sessions eco-check-flat-timing eco-check-budgets eco-check-scan-shift eco-check-scan-shift-sb_bank \
+.PHONY: eco-check-rtl-cosim-layout check-rtl-cosim-layout-bad eco-flat-timing-sessions eco-check-flat-timing eco-check-budgets eco-check-scan-shift eco-check-scan-shift-sb_bank \
   eco-check-scan-shift-sortie_sb eco-check-reset eco-check-latency eco-check-layout-figures eco-check-ir-spread \
   eco-check-floorplan eco-check-rtl-cosim check-rtl-cosim-bad eco-checks

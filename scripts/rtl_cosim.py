@@ -58,7 +58,8 @@ def copy_netlist(netlist, top, macros, out):
 
     # Collect the cells that the netlist instantiates
     modules = set(re.findall(r"^module (\w+)", text, re.M))
-    cells = set(re.findall(r"^\s+(\w+)\s+\S+\s*\(\s*$", text, re.M)) - modules - set(macros)
+    # Yosys puts an instance's first pin on the next line, OpenROAD on the same
+    cells = set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", text, re.M)) - modules - set(macros) - {"module"}
     return path, sorted(cells)
 
 
@@ -170,7 +171,7 @@ def write_models(cells, out):
     return path
 
 
-def build(out, files, threads):
+def build(out, files, threads, defines=()):
     # Build both sides into one Verilator binary, two-state, from zero
     log = os.path.join(out, "build.log")
     say(f"building with Verilator, log in {os.path.relpath(log, ROOT)}")
@@ -178,7 +179,7 @@ def build(out, files, threads):
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--build-jobs", str(threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
                "--x-assign", "0", "--x-initial", "0", "--top-module", "rtl_cosim_tb",
-               "--Mdir", os.path.join(out, "obj"), "-o", "rtl_cosim", "-CFLAGS", "-O1"] + files
+               "--Mdir", os.path.join(out, "obj"), "-o", "rtl_cosim", "-CFLAGS", "-O1"] + [f"-D{name}" for name in defines] + files
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -222,6 +223,8 @@ def main():
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--cycles", type=int, default=200000)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--layout", action="store_true",
+                        help="the netlist is a layout's, with scan chains whose outputs the RTL ties low")
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
@@ -235,7 +238,8 @@ def main():
         top, files, macros, macro_models = read_design(arguments.design)
         netlist, cells = copy_netlist(arguments.netlist, top, macros, out)
         models = write_models(cells, out)
-        binary = build(out, [models] + macro_models + files + [netlist, BENCH], arguments.threads)
+        binary = build(out, [models] + macro_models + files + [netlist, BENCH], arguments.threads,
+                       ["LAYOUT_NETLIST"] if arguments.layout else [])
 
         # Run the seeds side by side
         say(f"running seeds 1 to {arguments.seeds}, {arguments.cycles} cycles each, on {arguments.threads} threads")

@@ -228,7 +228,11 @@ module rtl_cosim_tb;
     rsp1_read  = rtl_rsp_out1_valid | netlist_rsp_out1_valid;
     drain_read = rtl_drain_valid | netlist_drain_valid;
     ring_read  = rtl_ring_out_valid | netlist_ring_out_valid;
+    // A layout's netlist holds the scan chains, whose outputs the RTL ties
+    // low, and is compared with scan_en low and without them
+`ifndef LAYOUT_NETLIST
     `COMPARE(scan_out, 1'b1)
+`endif
     `COMPARE(rsp_out0_valid, 1'b1)
     `COMPARE(rsp_out0_data, rsp0_read)
     `COMPARE(rsp_out0_mask, rsp0_read)
