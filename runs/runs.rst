@@ -642,6 +642,26 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 36,699 placed
      - 120,572 die
+   * - `r31 <r31-release-1.1-signoff.rst>`_
+     - sb_bank
+     - release 1.0 and its watermark ECO from an empty build folder in one make signoff
+     - +0.0005 (ECO +0.0006)
+     - 0
+     - +0.0124 (FF)
+     - 0
+     - 0
+     - 28,994 (ECO 29,003)
+     - 10,605 die
+   * - `r31 <r31-release-1.1-signoff.rst>`_
+     - sortie_sb
+     - release 1.0's top and the top on the ECO's bank, in the same make signoff
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - 72
+     - 0
+     - 36,699 placed
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
@@ -657,6 +677,8 @@ built it again from an empty folder on a new machine with the same
 figures.
 
 Release 1.1 is not yet signed off. Its watermark ECO is run r30, on run
-r29's build: the bank ECO is SIGNOFF OPEN on its ``rtl`` row, a fault of
-the command, and the top on it SIGNOFF FAIL on its mutants (25 of 30 on
-the patched bench), with ``levels`` open behind the bank.
+r29's build, and run r31 (commit ccd6f83) built release 1.0 and the ECO
+from an empty folder in one ``make signoff``: release 1.0's levels are
+SIGNOFF PASS, the bank ECO is SIGNOFF OPEN on its ``rtl`` row, a fault of
+the command, and the top on it SIGNOFF OPEN on ``levels`` alone, behind
+the bank. ``--release``, the hand-off and the tag wait on that row.

@@ -36,13 +36,16 @@ CONTROL watermark of 26 or more lets a legal user stop both request ports
 bank stores a watermark above 25 as 25. The change is an ECO of nine cells
 on release 1.0's routed bank, with the RTL, testbench and model changes as
 patches in `eco/` that make applies to a copy, and the top's layout is
-release 1.0's (run r30, `runs/r30-watermark-eco.rst`, figures from commits
-96f41c3 to 20f252a on run r29's build). The bank ECO's sign-off is
+release 1.0's. Run r31 (`runs/r31-release-1.1-signoff.rst`, commit
+ccd6f83) built release 1.0 and the ECO from an empty `build/` and signed
+off all four configurations in one `make signoff`: release 1.0's bank and
+top are **SIGNOFF PASS** with run r28's figures; the bank ECO is
 **SIGNOFF OPEN** on one row, its `rtl` check, which is a fault of the
-command (`signoff/pending`, `tool:`); `make eco-check-rtl-cosim` stands in.
-The top's sign-off on the edited bank was **SIGNOFF FAIL** in run r30 on its mutants (25 of 30 against 26: two mutants that release 1.0's `test=holds` caught survived the patched `age_reuse` case), with `levels` open behind the bank; its frozen check finds the top unchanged and its timing, DRC, LVS and IR are release 1.0's. Every own check passes on the ECO's build. The patched `age_reuse` now frees lines from places 24 to 26 of a full bank again, and the top's mutants reach 27 of 30 and 16 of 20 with both caught (run r31, `--only mutants`). Still to do for
-release 1.1: a clean `make signoff` of all four configurations,
-`signoff run --release` on the ECO's two, the hand-off and the tag.
+command (`signoff/pending`, `tool:`), with `make eco-check-rtl-cosim-layout`
+standing in; the top on the edited bank is **SIGNOFF OPEN** on `levels`
+alone, which reads the bank's OPEN. Every own check passes on both builds.
+Because `--release` admits nothing open, it was not run on the ECO's
+configurations, and release 1.1 has no hand-off and no tag.
 
 ## Targets and results
 
@@ -80,8 +83,10 @@ Figures are from run r28 (commit 9781ddd) unless the row names another run.
 
 ### Release 1.1 watermark ECO
 
-Figures are from run r30, the ECO's stages on run r29's build with the
-scripts of commits 96f41c3 to 20f252a.
+Figures are from run r31 (commit ccd6f83, `make signoff` from an empty
+`build/`), except the layout co-simulation, made by hand on run r31's
+build at commit 46185f6. Run r30 gave the same figures, but for the top's
+mutants.
 
 | target | limit | measured |
 |---|---|---|
@@ -91,9 +96,9 @@ scripts of commits 96f41c3 to 20f252a.
 | Bank ECO timing, sign-off | met at SS, TT and FF | func setup +0.60, +57.2, +73.7 ps; hold +21.0, +19.2, +12.4 ps; shift setup +251.6, +432.2, +531.1 ps |
 | Top on the edited bank, sign-off | met, nothing changed | frozen: ports, netlist, clock tree, placement, pins and all layers unchanged (0 cells added, moved or resized, 0 nets rerouted); func setup +18.9, +171.0, +242.2 ps and hold +17.1, +10.1, +5.0 ps at SS, TT, FF; IR 1.85% VDD, 2.07% VSS; DRC, LVS, equivalence and `rtl` pass |
 | Flat timing and budgets with the edited bank | met | func setup +5.2 ps SS, +240.8 ps FF; hold +17.1 ps SS, +5.0 ps FF; budgets met in all eight contexts, least +4.3 ps (`ring_out_addr[1]` of `u_bank3`) |
-| Own checks on the ECO's build | pass | scan shift (4 bank and 8 top chains), four-state reset, latency (probe 8 cycles at all 16 pairs, fence 5), layout figures, IR spread (0.92%, 1.08%), RTL co-simulation (8 seeds of 1,000,000 cycles) |
-| Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 19 of 20; top **25 of 30** (missed) and 16 of 20 |
-| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF OPEN** (28 passed, open: `rtl`, a fault of the command); top **SIGNOFF FAIL** (28 passed, failed: mutants, open: `levels`) |
+| Own checks on the ECO's build | pass | scan shift (4 bank and 8 top chains), four-state reset, latency (probe 8 cycles at all 16 pairs, fence 5), layout figures, IR spread (0.92%, 1.08%), co-simulation of the patched RTL against the ECO's synthesis and against its layout netlist (8 seeds of 1,000,000 cycles each) |
+| Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 19 of 20; top 27 of 30 and 16 of 20, as release 1.0 (run r30's bench: 25 of 30, before `age_reuse` freed lines from the young end of a full bank again) |
+| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF OPEN** (28 passed, open: `rtl`, a fault of the command); top **SIGNOFF OPEN** (29 passed, open: `levels`, behind the bank) |
 
 ## Using the repository
 
@@ -109,12 +114,12 @@ installs.
 | `make model` | the two Murphi models and the reference model's tests (outside CI, about 9 minutes) |
 | `make final-sb_bank views-sb_bank` | the bank from synthesis to routed GDS, extraction and its views, into `build/sb_bank/` |
 | `make final-sortie_sb` | the top from synthesis to its final database, into `build/sortie_sb/`, through the timing ECO and the hold ECO on its extracted wires; with `SORTIE_SB_ECO=0` the routed database passes to the final stage without either |
-| `make signoff` | every level of release 1.0 from a clean checkout to GDS and its views, the watermark ECO on them, `signoff` on all four configurations (`sb_bank`, `sortie_sb`, `sb_bank-eco`, `sortie_sb-eco`) and every own check on both builds; the bank's sign-offs and the ECO run beside the top's build, and the own checks beside the two top sign-offs (release 1.0 alone took 4 hours 2 minutes at `THREADS=8` from an empty `build/` in run r28; the four configurations have not yet run in one `make signoff`); `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv` |
+| `make signoff` | every level of release 1.0 from a clean checkout to GDS and its views, the watermark ECO on them, `signoff` on all four configurations (`sb_bank`, `sortie_sb`, `sb_bank-eco`, `sortie_sb-eco`) and every own check on both builds; the bank's sign-offs and the ECO run beside the top's build, and the own checks beside the two top sign-offs (all four took 4 hours 35 minutes at `THREADS=8` from an empty `build/` in run r31; release 1.0 alone took 4 hours 2 minutes in run r28); `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv` |
 | `make eco-source` | the patched copy of `rtl/`, `tb/`, `model/`, `tests/` and `designs/` in `build/eco/source`, from the patches in `eco/watermark/` |
 | `make watermark-sb_bank watermark-sortie_sb` | the bank ECO on release 1.0's routed bank (`eco/watermark/sb_bank.tcl`), its final database, GDS, netlist, extraction and views, and the top's database, GDS and views with the edited bank, into `build/eco/` |
 | `make eco-bench-release` | the watermark hold case on release 1.0's RTL, which must stop on the bench's watchdog inside that case; `make eco-bench-release-bad` shows the verdict failing on a log that stops in another case |
-| `make eco-checks` | every own check on the ECO's build, with `make eco-check-rtl-cosim`, a co-simulation of the patched RTL against its synthesis that stands in for the bank ECO's `rtl` row; `make check-rtl-cosim-bad` shows it failing on release 1.0's netlist |
-| `make pictures PICTURE_RUN=r29` | the README's top picture and the picture of the ECO's cells |
+| `make eco-checks` | every own check on the ECO's build, with `make eco-check-rtl-cosim` and `make eco-check-rtl-cosim-layout`, co-simulations of the patched RTL against the ECO's synthesis and against its layout netlist, which stand in for the bank ECO's `rtl` row; `make check-rtl-cosim-bad` and `make check-rtl-cosim-layout-bad` show them failing on release 1.0's netlists |
+| `make pictures PICTURE_RUN=r31` | the README's top picture and the picture of the ECO's cells |
 | `signoff run signoff/sb_bank.toml --release --out build/signoff_rel/sb_bank` (and the same for `sortie_sb`) | the release bars on a signed-off build, comparing its figures with the record; `--release` and `--record` do not go together, so the release run follows `make signoff` |
 | `make views-sortie_sb` | the top's abstract and its Liberty at SS, TT and FF, one corner a session, into `build/sortie_sb/views/` (part of `make signoff`) |
 | `make handoff HANDOFF_RUN=r28 SIGNOFF_OUT=build/signoff_release` | copies the hand-off views of the signed-off build into `build/handoff/`, with a manifest that names the run, the commit and each level's verdict, SHA-256 checksums and a README that marks the estimates; `make check-handoff-bad` shows it failing on a missing view |
@@ -176,17 +181,19 @@ the interface states. Its flow reads them followed by
 that place, route and the ECO hold the feedthrough to 120 ps and keep 30 ps
 of it in hand.
 
-Open in release 1.1 (run r30):
+Open in release 1.1 (run r31):
 
-* The bank ECO's `rtl` check fails, as a fault of the command: it pairs
-  the netlist's registers with the RTL's by name, and Yosys names each
-  merged register array by chunk, so it finds differences even between
-  the patched RTL and Yosys's own synthesis of it. Release 1.0, with the
-  same names, passes, and the check's files do not show why. A
-  co-simulation (`make eco-check-rtl-cosim`) stands in. The top ECO's
-  `levels` check follows the bank's verdict.
-* A clean `make signoff` of all four configurations, `signoff run
-  --release` on the ECO's two, the hand-off of release 1.1 and its tag.
+* The bank ECO's `rtl` check fails, as a fault of the command: it leaves
+  1,521 of the layout netlist's registers, the flops of merged register
+  arrays, without a partner in the RTL. With release 1.0's own
+  configuration and only the RTL, synthesis and layout pointed at the
+  ECO's, it fails the same way, while the ECO keeps every register name of
+  release 1.0. Co-simulations of the patched RTL against the ECO's
+  synthesis and its layout netlist (`make eco-check-rtl-cosim`,
+  `make eco-check-rtl-cosim-layout`) stand in. The top ECO's `levels`
+  check follows the bank's verdict, so neither ECO level is SIGNOFF PASS.
+* Therefore `signoff run --release` on the ECO's two configurations, the
+  hand-off of release 1.1 and its tag are not done.
 * The ECO's incremental detailed route touched up 26 nets beside its 15,
   11 of them clock nets, by a few segments each. The bank's clock latency
   and timing are unchanged to 0.1 ps, and the bank ECO's goal on rerouted
@@ -198,6 +205,9 @@ Open in release 1.1 (run r30):
 * The floorplan check does not run on the ECO's bank, which has no
   placement stage; sign-off's frozen placement check shows that no cell
   moved.
+* Hand-made mutants that clear bit 0 of `order_q[23]`, `[27]`, `[28]` or
+  `[29]` in the removal compare survive `test=holds`, as they did on
+  release 1.0's bench (run r31); the command's draw has none of them.
 
 Open in release 1.0, none of them a sign-off check:
 
