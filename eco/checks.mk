@@ -75,10 +75,11 @@ eco-check-floorplan:
 	CHECK_INPUT=$(ECO_BANK)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Outputs of the patched RTL against the bank's synthesis
-# Sign-off's rtl check pairs registers by name, and the synthesis names
-# each merged register array by chunk, so this compares the bank's outputs
-# under random traffic instead. Release 1.0's synthesis keeps a watermark
-# above 25, so a CONTROL read must show it where the patched RTL reads 25.
+# Sign-off's rtl check fails to pair the registers of any netlist that
+# keeps the watermark's bit 5, which saturation never sets (run r32), so
+# this compares the bank's outputs under random traffic instead. Release
+# 1.0's synthesis keeps a watermark above 25, so a CONTROL read must show
+# it where the patched RTL reads 25.
 RTL_COSIM_THREADS := 4
 RTL_COSIM_BAD_OUT ?= build/rtl_cosim_bad
 

@@ -681,4 +681,7 @@ r29's build, and run r31 (commit ccd6f83) built release 1.0 and the ECO
 from an empty folder in one ``make signoff``: release 1.0's levels are
 SIGNOFF PASS, the bank ECO is SIGNOFF OPEN on its ``rtl`` row, a fault of
 the command, and the top on it SIGNOFF OPEN on ``levels`` alone, behind
-the bank. ``--release``, the hand-off and the tag wait on that row.
+the bank. Run r32 (`r32 <r32-rtl-check-probes.rst>`_) narrowed the
+``rtl`` fault to one register: the check fails on every probed netlist
+that keeps bit 5 of the watermark, which saturation never sets, the
+patched RTL's own plain synthesis included.

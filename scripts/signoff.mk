@@ -219,26 +219,42 @@ HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS_OUT)
 HANDOFF_REPORTS ?= $(HANDOFF_FROM)/signoff
 HANDOFF_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_FILES = \
-  $(HANDOFF_FROM)/sortie_sb/final.gds:sortie_sb/sortie_sb.gds \
-  $(HANDOFF_TOP_VIEWS)/sortie_sb.lef:sortie_sb/sortie_sb.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/sortie_sb_$(corner).lib:sortie_sb/sortie_sb_$(corner).lib) \
+# Views of a build: the top's layout folder, the top's views, and the bank's folder
+# The top's netlist and wires are those of its own build in both releases,
+# since the watermark ECO leaves the top's layout as it is.
+handoff_files = \
+  $(1)/final.gds:sortie_sb/sortie_sb.gds \
+  $(2)/sortie_sb.lef:sortie_sb/sortie_sb.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(2)/sortie_sb_$(corner).lib:sortie_sb/sortie_sb_$(corner).lib) \
   $(HANDOFF_FROM)/sortie_sb/final.v:sortie_sb/sortie_sb.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/sortie_sb/final_$(corner).spef:sortie_sb/sortie_sb_$(corner).spef) \
-  $(HANDOFF_FROM)/sb_bank/views/sb_bank.gds:sb_bank/sb_bank.gds \
-  $(HANDOFF_FROM)/sb_bank/views/sb_bank.lef:sb_bank/sb_bank.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/sb_bank/views/sb_bank_$(corner).lib:sb_bank/sb_bank_$(corner).lib) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/sb_bank/views/sb_bank_insertion_$(corner)_ps.txt:sb_bank/sb_bank_insertion_$(corner)_ps.txt) \
-  $(HANDOFF_FROM)/sb_bank/final.v:sb_bank/sb_bank.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/sb_bank/final_$(corner).spef:sb_bank/sb_bank_$(corner).spef)
-HANDOFF_STAMPS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/sortie_sb_$(corner).inputs.sha256)
-HANDOFF_COMMAND = python3 scripts/handoff.py --run $(HANDOFF_RUN) --out $(HANDOFF) --build $(HANDOFF_FROM) \
-  --reports $(HANDOFF_REPORTS) --signoff-out $(HANDOFF_SIGNOFF_OUT) --config signoff/sb_bank.toml --config signoff/sortie_sb.toml \
-  $(addprefix --stamp ,$(HANDOFF_STAMPS)) $(HANDOFF_FILES)
+  $(3)/views/sb_bank.gds:sb_bank/sb_bank.gds \
+  $(3)/views/sb_bank.lef:sb_bank/sb_bank.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/views/sb_bank_$(corner).lib:sb_bank/sb_bank_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/views/sb_bank_insertion_$(corner)_ps.txt:sb_bank/sb_bank_insertion_$(corner)_ps.txt) \
+  $(3)/final.v:sb_bank/sb_bank.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/final_$(corner).spef:sb_bank/sb_bank_$(corner).spef)
+
+# Run the hand-off: out folder, the two configurations, the top's views, extra options, files
+handoff_command = python3 scripts/handoff.py --run $(HANDOFF_RUN) --out $(1) --build $(HANDOFF_FROM) \
+  --reports $(HANDOFF_REPORTS) --signoff-out $(HANDOFF_SIGNOFF_OUT) --config $(2) --config $(3) \
+  $(foreach corner,$(HANDOFF_CORNERS),--stamp $(4)/sortie_sb_$(corner).inputs.sha256) $(5) $(6)
+
+HANDOFF_FILES = $(call handoff_files,$(HANDOFF_FROM)/sortie_sb,$(HANDOFF_TOP_VIEWS),$(HANDOFF_FROM)/sb_bank)
+HANDOFF_COMMAND = $(call handoff_command,$(HANDOFF),signoff/sb_bank.toml,signoff/sortie_sb.toml,$(HANDOFF_TOP_VIEWS),,$(HANDOFF_FILES))
 
 handoff:
 	$(if $(HANDOFF_RUN),,$(error make handoff needs the run's name, as in make handoff HANDOFF_RUN=r24))
 	@$(HANDOFF_COMMAND)
+
+# Hand-off views of release 1.1, from the watermark ECO's build
+WATERMARK_HANDOFF ?= build/handoff_1.1
+WATERMARK_HANDOFF_VIEWS = $(HANDOFF_FROM)/eco/sortie_sb/views
+WATERMARK_HANDOFF_FILES = $(call handoff_files,$(HANDOFF_FROM)/eco/sortie_sb,$(WATERMARK_HANDOFF_VIEWS),$(HANDOFF_FROM)/eco/sb_bank)
+
+watermark-handoff:
+	$(if $(HANDOFF_RUN),,$(error make watermark-handoff needs the run's name, as in make watermark-handoff HANDOFF_RUN=r33))
+	@$(call handoff_command,$(WATERMARK_HANDOFF),signoff/sb_bank-eco.toml,signoff/sortie_sb-eco.toml,$(WATERMARK_HANDOFF_VIEWS),--release 1.1,$(WATERMARK_HANDOFF_FILES))
 
 # Show that the hand-off fails on a build without the top's FF model
 # Every other view stands in the partial build as a file of one line.
@@ -266,5 +282,5 @@ check-handoff-bad:
 	  { echo "check-handoff-bad: the failed hand-off left a folder"; exit 1; }
 	@echo "check-handoff-bad: the hand-off failed as it must"
 
-.PHONY: flat-timing-sessions check-flat-timing check-budgets check-flat-timing-bad check-budgets-bad signoff signoff-steps \
+.PHONY: watermark-handoff flat-timing-sessions check-flat-timing check-budgets check-flat-timing-bad check-budgets-bad signoff signoff-steps \
   views-sortie_sb handoff check-handoff-bad

@@ -183,13 +183,14 @@ of it in hand.
 
 Open in release 1.1 (run r31):
 
-* The bank ECO's `rtl` check fails, as a fault of the command: it leaves
-  1,521 of the layout netlist's registers, the flops of merged register
-  arrays, without a partner in the RTL. With release 1.0's own
-  configuration and only the RTL, synthesis and layout pointed at the
-  ECO's, it fails the same way, while the ECO keeps every register name of
-  release 1.0. Co-simulations of the patched RTL against the ECO's
-  synthesis and its layout netlist (`make eco-check-rtl-cosim`,
+* The bank ECO's `rtl` check fails, as a fault of the command: its
+  register pairing fails on every probed netlist that keeps bit 5 of the
+  CONTROL watermark, which saturation at 25 never sets, the patched RTL's
+  own plain synthesis included, and passes only where that bit has no
+  register on either side (run r32, `runs/r32-rtl-check-probes.rst`).
+  The ECO keeps release 1.0's placement and clock tree, so it keeps the
+  three registers of that bit. Co-simulations of the patched RTL against
+  the ECO's synthesis and its layout netlist (`make eco-check-rtl-cosim`,
   `make eco-check-rtl-cosim-layout`) stand in. The top ECO's `levels`
   check follows the bank's verdict, so neither ECO level is SIGNOFF PASS.
 * Therefore `signoff run --release` on the ECO's two configurations, the
