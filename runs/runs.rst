@@ -662,6 +662,26 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 36,699 placed
      - 120,572 die
+   * - `r33 <r33-release-1.1-handoff.rst>`_
+     - sb_bank
+     - the bank ECO at the release bars (run r31's build): SIGNOFF FAIL on the command's rtl fault alone
+     - +0.0006
+     - 0
+     - +0.0124 (FF)
+     - 0
+     - 0
+     - 29,003
+     - 10,605 die
+   * - `r33 <r33-release-1.1-handoff.rst>`_
+     - sortie_sb
+     - the top on the ECO's bank at the release bars, and release 1.1's hand-off: SIGNOFF FAIL on levels alone
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - 72
+     - 0
+     - 36,699 placed
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
@@ -684,4 +704,7 @@ the command, and the top on it SIGNOFF OPEN on ``levels`` alone, behind
 the bank. Run r32 (`r32 <r32-rtl-check-probes.rst>`_) narrowed the
 ``rtl`` fault to one register: the check fails on every probed netlist
 that keeps bit 5 of the watermark, which saturation never sets, the
-patched RTL's own plain synthesis included.
+patched RTL's own plain synthesis included. Run r33 put both ECO levels
+through ``--release`` at commit 7867216 (the bank SIGNOFF FAIL on ``rtl``
+alone, the top on ``levels`` alone, every figure as in run r31) and
+handed release 1.1 off from those databases, marked as not signed off.

@@ -30,22 +30,27 @@ their views) and repeated run r28's figures. Its top sign-off inside
 run ended `signoff: FAIL`; run again alone, it ended **SIGNOFF PASS** with
 the record unchanged (`runs/r29-release-rebuild.rst`).
 
-**Release 1.1, not yet signed off.** A review of release 1.0 found that a
-CONTROL watermark of 26 or more lets a legal user stop both request ports
-(the design review, section Review of release 1.0). In release 1.1 the
-bank stores a watermark above 25 as 25. The change is an ECO of nine cells
-on release 1.0's routed bank, with the RTL, testbench and model changes as
-patches in `eco/` that make applies to a copy, and the top's layout is
-release 1.0's. Run r31 (`runs/r31-release-1.1-signoff.rst`, commit
-ccd6f83) built release 1.0 and the ECO from an empty `build/` and signed
-off all four configurations in one `make signoff`: release 1.0's bank and
-top are **SIGNOFF PASS** with run r28's figures; the bank ECO is
-**SIGNOFF OPEN** on one row, its `rtl` check, which is a fault of the
-command (`signoff/pending`, `tool:`), with `make eco-check-rtl-cosim-layout`
-standing in; the top on the edited bank is **SIGNOFF OPEN** on `levels`
-alone, which reads the bank's OPEN. Every own check passes on both builds.
-Because `--release` admits nothing open, it was not run on the ECO's
-configurations, and release 1.1 has no hand-off and no tag.
+**Release 1.1, handed off from commit 7867216 in run r33, not signed off.**
+A review of release 1.0 found that a CONTROL watermark of 26 or more lets
+a legal user stop both request ports (the design review, section Review of
+release 1.0). In release 1.1 the bank stores a watermark above 25 as 25.
+The change is an ECO of nine cells on release 1.0's routed bank, with the
+RTL, testbench and model changes as patches in `eco/` that make applies to
+a copy, and the top's layout is release 1.0's. Run r31
+(`runs/r31-release-1.1-signoff.rst`, commit ccd6f83) built release 1.0 and
+the ECO from an empty `build/` and signed off all four configurations in
+one `make signoff`: release 1.0's levels are **SIGNOFF PASS** with run
+r28's figures, and every own check passes on both builds. The bank ECO
+fails one check, `rtl`, which is a fault of the command: its register
+pairing fails on every probed netlist that keeps the watermark's bit 5,
+which saturation never sets, the patched RTL's own plain synthesis
+included (run r32, `runs/r32-rtl-check-probes.rst`).
+`make eco-check-rtl-cosim-layout` stands in. With `--release` at commit
+7867216 (run r33, `runs/r33-release-1.1-handoff.rst`) the bank ECO is
+**SIGNOFF FAIL** on `rtl` alone (29 passed) and the top on the edited bank
+is **SIGNOFF FAIL** on `levels` alone (30 passed), which reads the bank's verdict. As the requirements provide for a fault of the command,
+release 1.1 is handed off from these routed databases by
+`make watermark-handoff`, and it is **not signed off**.
 
 ## Targets and results
 
@@ -98,7 +103,7 @@ mutants.
 | Flat timing and budgets with the edited bank | met | func setup +5.2 ps SS, +240.8 ps FF; hold +17.1 ps SS, +5.0 ps FF; budgets met in all eight contexts, least +4.3 ps (`ring_out_addr[1]` of `u_bank3`) |
 | Own checks on the ECO's build | pass | scan shift (4 bank and 8 top chains), four-state reset, latency (probe 8 cycles at all 16 pairs, fence 5), layout figures, IR spread (0.92%, 1.08%), co-simulation of the patched RTL against the ECO's synthesis and against its layout netlist (8 seeds of 1,000,000 cycles each) |
 | Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 19 of 20; top 27 of 30 and 16 of 20, as release 1.0 (run r30's bench: 25 of 30, before `age_reuse` freed lines from the young end of a full bank again) |
-| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF OPEN** (28 passed, open: `rtl`, a fault of the command); top **SIGNOFF OPEN** (29 passed, open: `levels`, behind the bank) |
+| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF OPEN** (28 passed, open: `rtl`, a fault of the command), and with `--release` in run r33 **SIGNOFF FAIL** on `rtl` alone (29 passed); top **SIGNOFF OPEN** (29 passed, open: `levels`, behind the bank), and with `--release` **SIGNOFF FAIL** on `levels` alone (30 passed), which reads the bank's verdict |
 
 ## Using the repository
 
@@ -123,6 +128,7 @@ installs.
 | `signoff run signoff/sb_bank.toml --release --out build/signoff_rel/sb_bank` (and the same for `sortie_sb`) | the release bars on a signed-off build, comparing its figures with the record; `--release` and `--record` do not go together, so the release run follows `make signoff` |
 | `make views-sortie_sb` | the top's abstract and its Liberty at SS, TT and FF, one corner a session, into `build/sortie_sb/views/` (part of `make signoff`) |
 | `make handoff HANDOFF_RUN=r28 SIGNOFF_OUT=build/signoff_release` | copies the hand-off views of the signed-off build into `build/handoff/`, with a manifest that names the run, the commit and each level's verdict, SHA-256 checksums and a README that marks the estimates; `make check-handoff-bad` shows it failing on a missing view |
+| `make watermark-handoff HANDOFF_RUN=r33 HANDOFF_SIGNOFF_OUT=build/signoff_r33` | the same for release 1.1, into `build/handoff_1.1/`: the ECO's bank views, netlist and wires, the top's GDS and views with the edited bank, and the top's netlist and wires of release 1.0, with each ECO level's verdict |
 | `make check-floorplan-sb_bank` | holds the placed bank to the floorplan and scan targets (in CI and in `make signoff`) |
 | `make check-reset` | four-state reset simulation of the top in Icarus |
 | `make check-scan-shift` | shifts a pattern through every chain of both levels' netlists |
@@ -193,8 +199,8 @@ Open in release 1.1 (run r31):
   the ECO's synthesis and its layout netlist (`make eco-check-rtl-cosim`,
   `make eco-check-rtl-cosim-layout`) stand in. The top ECO's `levels`
   check follows the bank's verdict, so neither ECO level is SIGNOFF PASS.
-* Therefore `signoff run --release` on the ECO's two configurations, the
-  hand-off of release 1.1 and its tag are not done.
+* Therefore release 1.1 is not signed off. Its hand-off (run r33) comes
+  from the ECO's routed databases, and its README says so.
 * The ECO's incremental detailed route touched up 26 nets beside its 15,
   11 of them clock nets, by a few segments each. The bank's clock latency
   and timing are unchanged to 0.1 ps, and the bank ECO's goal on rerouted
