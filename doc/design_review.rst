@@ -778,3 +778,21 @@ completed on release 1.1, and the added cells store the RTL's value for all
        and an odd line index, before the lines left drain by age.
      - ``test=holds``; the top ECO's mutants, 27 of 30 and 16 of 20 with
        both mutants caught by ``test=holds`` (run r31)
+   * - 7
+     - Found with hand-made mutants in run r31, not by the review: bit 0 of
+       ``order_q[23]``, ``[27]``, ``[28]`` or ``[29]`` cleared in the removal
+       compare survived every bench run. With the L2 stopped, the two oldest
+       lines wait in the drain and leave first, so a fence frees a line of a
+       full bank from place 26 at most, and no round put an odd line at
+       place 23.
+     - note
+     - ``age_reuse`` adds ``free_full_bank``: five rounds take the two oldest
+       lines into the drain with a watermark of 0 and give each a second
+       sector, so that their sweeps end without freeing them, fill the bank
+       to 30 and free the line at place 23, 28, 27, 28 and 27 first, with
+       odd and even indices. Bit 0 of ``order_q[29]`` still survives: place
+       29 is the last valid place whenever it is valid, so the missed shift
+       leaves the same list, and a scratch shadow list showed no valid place
+       differing.
+     - ``test=holds``; hand-made mutants ``[23]``, ``[27]`` and ``[28]``
+       caught (run r34)

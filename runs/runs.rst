@@ -708,3 +708,6 @@ patched RTL's own plain synthesis included. Run r33 put both ECO levels
 through ``--release`` at commit 7867216 (the bank SIGNOFF FAIL on ``rtl``
 alone, the top on ``levels`` alone, every figure as in run r31) and
 handed release 1.1 off from those databases, marked as not signed off.
+After that commit, run r34 (`r34 <r34-bench-full-bank.rst>`_) added
+``free_full_bank`` to the patched bench, which catches three hand-made
+mutants of the removal compare that every earlier bench missed.

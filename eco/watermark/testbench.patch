@@ -66,7 +66,7 @@ index b7cac2f..3008075 100644
    endfunction
  
 diff --git a/tb/sortie_sb_tb.sv b/tb/sortie_sb_tb.sv
-index 18b5d4b..aa89e64 100644
+index 18b5d4b..623a374 100644
 --- a/tb/sortie_sb_tb.sv
 +++ b/tb/sortie_sb_tb.sv
 @@ -665,6 +665,21 @@ module sortie_sb_tb;
@@ -91,7 +91,7 @@ index 18b5d4b..aa89e64 100644
    // Check that a bank's lines reached the L2 in this order, by their first transfers
    function automatic void expect_line_order(int bank, int mark, request_t lines[$], string what);
      logic [32:0] seen[$];
-@@ -791,31 +806,126 @@ module sortie_sb_tb;
+@@ -791,31 +806,239 @@ module sortie_sb_tb;
      age.delete(position);
    endtask
  
@@ -179,6 +179,118 @@ index 18b5d4b..aa89e64 100644
 +    set_control(bank, WATERMARK_MAX, 1'b0);
 +  endtask
 +
++  // Free young lines while the bank holds all 30, in five rounds
++  // A fence can otherwise free a line of a full bank only behind the two
++  // oldest lines, which wait in the drain, so from place 26 at most. Here
++  // the two oldest lines are taken into the drain by a watermark of 0 with
++  // the L2 stopped, and each then takes a store to a second sector, so that
++  // its sweep ends without freeing it. The marked line then leaves first,
++  // with all 30 lines valid, from place 23, 27 or 28, and each round ends
++  // at the watermark of 25. The line freed from place 20 after the first
++  // round makes the next fill take six lines, so that the lines marked at
++  // places 27 and 28 have an odd index in one round and an even one in
++  // another. The lines left are at last drained by age. The marked lines
++  // and the line freed from place 20 have sources of their own, the others
++  // source 14.
++  task automatic free_full_bank(int bank);
++    int places[5] = '{23, 28, 27, 28, 27};
++    request_t age[$];
++    request_t second[2];
++    request_t marked;
++    logic [34:0] sectors[$];
++    int extra[$];
++    int mark;
++    int done_before;
++    $display("PROGRESS cycle %0d: free_full_bank on bank %0d", now(), bank);
++    for (int i = 0; i < WATERMARK_MAX; i++) begin
++      age.push_back(fixed_store(bank, next_line(), i % 4, i == places[0] ? 1 : 14, '1));
++      send(0, age[i]);
++    end
++    foreach (places[r]) begin
++      string what;
++      what = $sformatf("free_full_bank: round %0d, line at place %0d", r, places[r]);
++
++      // Hold the two oldest lines in the drain
++      wait_quiet();
++      set_control(bank, 0, 1'b0);
++      wait_offer(bank, age[0].addr, what);
++      tick(20);
++      set_control(bank, WATERMARK_MAX, 1'b0);
++      for (int i = 0; i < 2; i++) begin
++        second[i] = make_store({age[i].addr[39:7], 2'(age[i].addr[6:5] + 2'd1), 5'd0}, 4'd14, SCOPE_WORKGROUP, '1,
++                               random_data());
++        send(i, second[i]);
++      end
++      wait_quiet();
++
++      // Fill the bank, the line to mark with a source of its own
++      for (int i = age.size(); i < LINES; i++) begin
++        int source;
++        source = 14;
++        if (i == places[r]) begin
++          source = r + 1;
++        end else if (r == 0 && i == WATERMARK_MAX) begin
++          source = 6;
++        end
++        age.push_back(fixed_store(bank, next_line(), i % 4, source, '1));
++        send(0, age[i]);
++      end
++      wait_quiet();
++      tick(20);
++      expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), $sformatf("%s: bank full", what));
++
++      // Mark the line and let the L2 take data
++      marked = age[places[r]];
++      mark = transfer_mark(bank);
++      done_before = u_scoreboard.done_count[marked.source];
++      send(r % 2, make_fence(marked.source, SCOPE_DEVICE));
++      tick(30);
++      if (u_scoreboard.done_count[marked.source] != done_before) begin
++        fail($sformatf("%s: fence of source %0d done while the L2 was stopped", what, marked.source));
++      end
++      l2_mode[bank] = L2_READY;
++      wait_fence(marked.source, done_before, FENCE_WAIT_LIMIT, what);
++      wait_quiet();
++      tick(ACCEPT_WAIT);
++      sectors.delete();
++      sectors.push_back(age[0].addr[39:5]);
++      sectors.push_back(age[1].addr[39:5]);
++      sectors.push_back(marked.addr[39:5]);
++      sectors.push_back(second[0].addr[39:5]);
++      sectors.push_back(second[1].addr[39:5]);
++      sectors.push_back(age[2].addr[39:5]);
++      sectors.push_back(age[3].addr[39:5]);
++      expect_transfers(bank, mark, sectors, 1, what);
++      age.delete(places[r]);
++      for (int i = 0; i < 4; i++) begin
++        age.delete(0);
++      end
++      expect_status(bank, 32'h0000_013f, 32'(WATERMARK_MAX), $sformatf("%s: drained", what));
++
++      // Free the line of source 6 after the first round
++      if (r == 0) begin
++        extra = age.find_first_index(x) with (x.source == 6);
++        free_by_fence(bank, age, extra[0], what);
++      end
++      l2_mode[bank] = L2_LOW;
++    end
++
++    // Drain the lines left by age
++    mark = transfer_mark(bank);
++    set_control(bank, 0, 1'b0);
++    l2_mode[bank] = L2_READY;
++    wait_source_drained(14, 3000, "free_full_bank");
++    tick(ACCEPT_WAIT);
++    sectors.delete();
++    foreach (age[i]) begin
++      sectors.push_back(age[i].addr[39:5]);
++    end
++    expect_transfers(bank, mark, sectors, 1, "free_full_bank: drain by age");
++    expect_status(bank, 32'h0000_013f, 32'h0000_0000, "free_full_bank: bank empty");
++    l2_mode[bank] = L2_LOW;
++    set_control(bank, WATERMARK_MAX, 1'b0);
++  endtask
++
    // Drain a bank by age after lines left the middle of the order
 -  // The bank is filled to all 30 lines behind its store-hold. Lines are
 -  // then freed at the young end and in the middle, their indices are taken
@@ -198,7 +310,7 @@ index 18b5d4b..aa89e64 100644
    // exactly their allocation order, which no longer follows their indices.
    // A full bank is then drained by age as well.
 +  // Before all this, lines leave from the young end of a full bank: see
-+  // free_young_end.
++  // free_young_end and free_full_bank.
    task automatic case_age_reuse(int bank);
      request_t age[$];
 +    request_t reused[$];
@@ -214,6 +326,7 @@ index 18b5d4b..aa89e64 100644
 +    set_control(bank, WATERMARK_MAX, 1'b0);
      expect_status(bank, 32'h0000_013f, 32'h0000_0000, "age_reuse: bank empty");
 +    free_young_end(bank);
++    free_full_bank(bank);
  
      // Fill every line, with own sources at the ages freed below
      freed_source = 1;
@@ -225,7 +338,7 @@ index 18b5d4b..aa89e64 100644
          source = freed_source;
          freed_source++;
        end
-@@ -826,25 +936,82 @@ module sortie_sb_tb;
+@@ -826,25 +1049,82 @@ module sortie_sb_tb;
      tick(20);
      expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "age_reuse: bank full");
  
@@ -319,7 +432,7 @@ index 18b5d4b..aa89e64 100644
      expect_status(bank, 32'h0000_013f, 32'(age.size()), "age_reuse: middle freed");
  
      // Reuse the freed indices at the tail
-@@ -870,6 +1037,7 @@ module sortie_sb_tb;
+@@ -870,6 +1150,7 @@ module sortie_sb_tb;
      set_control(bank, 0, 1'b0);
      wait_source_drained(14, 3000, "age_reuse");
      tick(ACCEPT_WAIT);
@@ -327,7 +440,7 @@ index 18b5d4b..aa89e64 100644
      foreach (age[i]) begin
        sectors.push_back(age[i].addr[39:5]);
      end
-@@ -878,10 +1046,11 @@ module sortie_sb_tb;
+@@ -878,10 +1159,11 @@ module sortie_sb_tb;
      // Fill every line again and drain all of them by age
      // The lines below the store-hold take one to four sectors, so their
      // sweeps end at uneven intervals. The last lines arrive one store each
@@ -341,7 +454,7 @@ index 18b5d4b..aa89e64 100644
      for (int i = 0; i < LINES; i++) begin
        int line;
        int count;
-@@ -902,6 +1071,7 @@ module sortie_sb_tb;
+@@ -902,6 +1184,7 @@ module sortie_sb_tb;
      expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "age_reuse: bank full again");
      mark = transfer_mark(bank);
      set_control(bank, 0, 1'b0);
@@ -349,7 +462,7 @@ index 18b5d4b..aa89e64 100644
      wait_source_drained(14, 3000, "age_reuse");
      tick(ACCEPT_WAIT);
      expect_transfers(bank, mark, sectors, 0, "age_reuse: drain of a full bank");
-@@ -913,10 +1083,12 @@ module sortie_sb_tb;
+@@ -913,10 +1196,12 @@ module sortie_sb_tb;
    // Store twice to every line index of a bank, with two scopes
    // Each round allocates every index with one scope and hits it with a
    // second scope in another sector, then fences. The five highest indices
@@ -365,7 +478,7 @@ index 18b5d4b..aa89e64 100644
    task automatic case_every_line(int bank);
      logic [1:0] alloc_scopes[3];
      logic [1:0] hit_scopes[3];
-@@ -932,7 +1104,7 @@ module sortie_sb_tb;
+@@ -932,7 +1217,7 @@ module sortie_sb_tb;
      filler = 10;
      $display("PROGRESS cycle %0d: case every_line on bank %0d", now(), bank);
      l2_mode[bank] = L2_READY;
@@ -374,7 +487,7 @@ index 18b5d4b..aa89e64 100644
      for (int round = 0; round < 3; round++) begin
        request_t stores[$];
        request_t fillers[$];
-@@ -960,6 +1132,8 @@ module sortie_sb_tb;
+@@ -960,6 +1245,8 @@ module sortie_sb_tb;
        expect_status(bank, 32'h0000_0f3f, 32'h0000_0c00, "every_line: low indices drained");
  
        // Fill the low indices with another source and burst into the high ones
@@ -383,7 +496,7 @@ index 18b5d4b..aa89e64 100644
        for (int i = 0; i < low_lines; i++) begin
          fillers.push_back(fixed_store(bank, next_line(), (i + round) % 4, filler, '1));
          send(0, fillers[i]);
-@@ -974,7 +1148,9 @@ module sortie_sb_tb;
+@@ -974,7 +1261,9 @@ module sortie_sb_tb;
        expect_status(bank, 32'h0000_013f, 32'h0000_0100 | 32'(LINES), "every_line: bank full");
  
        // Free the fillers, then hit the high indices and fence them
@@ -394,7 +507,7 @@ index 18b5d4b..aa89e64 100644
        fence_and_wait(1, filler, SCOPE_DEVICE, "every_line");
        sectors.delete();
        foreach (fillers[i]) begin
-@@ -1078,10 +1254,12 @@ module sortie_sb_tb;
+@@ -1078,10 +1367,12 @@ module sortie_sb_tb;
    // edges after the L2 takes its line. Rounds take workgroup and device
    // scope in turn. Every other pair of rounds places the lines at indices 15
    // to 29 and 0, behind 15 lines of the last owner that its fence frees
@@ -409,7 +522,7 @@ index 18b5d4b..aa89e64 100644
      for (int round = 0; round < 2 * SOURCES; round++) begin
        request_t owned[SOURCES];
        logic [1:0] scope;
-@@ -1099,6 +1277,7 @@ module sortie_sb_tb;
+@@ -1099,6 +1390,7 @@ module sortie_sb_tb;
  
        // Allocate one line for each owner, the last owner's line last
        if (high) begin
@@ -417,7 +530,7 @@ index 18b5d4b..aa89e64 100644
          for (int i = 0; i < LINES / 2; i++) begin
            send(0, fixed_store(bank, next_line(), i % 4, last_owner, '1));
          end
-@@ -1113,6 +1292,7 @@ module sortie_sb_tb;
+@@ -1113,6 +1405,7 @@ module sortie_sb_tb;
        end
        wait_quiet();
        if (high) begin
@@ -425,7 +538,7 @@ index 18b5d4b..aa89e64 100644
          fence_and_wait(1, last_owner, SCOPE_DEVICE, what);
        end
        send(0, owned[last_owner]);
-@@ -1160,11 +1340,11 @@ module sortie_sb_tb;
+@@ -1160,11 +1453,11 @@ module sortie_sb_tb;
    // and that source's fence must complete while the stores go on. The
    // windows start at indices 0, 8 and 16 and end at the last index below
    // the store-hold. Lines of another source take the indices below a window
@@ -440,7 +553,7 @@ index 18b5d4b..aa89e64 100644
      for (int step = 0; step < 4; step++) begin
        request_t waiting;
        bit stream_stop;
-@@ -1175,6 +1355,7 @@ module sortie_sb_tb;
+@@ -1175,6 +1468,7 @@ module sortie_sb_tb;
        window = step < 3 ? 8 * step : LINES - HOLD_MARGIN - 3;
  
        // Allocate the window above the fillers
@@ -448,7 +561,7 @@ index 18b5d4b..aa89e64 100644
        for (int i = 0; i < window; i++) begin
          send(0, fixed_store(bank, next_line(), i % 4, 13, '1));
        end
-@@ -1185,6 +1366,7 @@ module sortie_sb_tb;
+@@ -1185,6 +1479,7 @@ module sortie_sb_tb;
        waiting = fixed_store(bank, next_line(), 0, 2, 32'h0000_000f);
        send(0, waiting);
        wait_quiet();
@@ -456,7 +569,7 @@ index 18b5d4b..aa89e64 100644
        if (window > 0) begin
          fence_and_wait(0, 13, SCOPE_DEVICE, "conflict_rotation");
        end
-@@ -1540,7 +1722,8 @@ module sortie_sb_tb;
+@@ -1540,7 +1835,8 @@ module sortie_sb_tb;
    // line's state clear. Each line takes its second store in another sector
    // before any drain, so each sector must reach the L2 exactly once. The
    // five highest indices are reached in the burst behind 25 lines of another
@@ -466,7 +579,7 @@ index 18b5d4b..aa89e64 100644
    task automatic case_power_on_lines();
      request_t stores[BANKS][$];
      logic [34:0] sectors[$];
-@@ -1552,7 +1735,7 @@ module sortie_sb_tb;
+@@ -1552,7 +1848,7 @@ module sortie_sb_tb;
      source = 9;
      filler = 10;
      $display("PROGRESS cycle %0d: case power_on_lines", now());
@@ -475,7 +588,7 @@ index 18b5d4b..aa89e64 100644
  
      // Store twice to the low indices of every bank
      for (int bank = 0; bank < BANKS; bank++) begin
-@@ -1583,7 +1766,10 @@ module sortie_sb_tb;
+@@ -1583,7 +1879,10 @@ module sortie_sb_tb;
      for (int bank = 0; bank < BANKS; bank++) begin
        request_t fillers[$];
        int mark;
@@ -486,7 +599,7 @@ index 18b5d4b..aa89e64 100644
        for (int i = 0; i < low_lines; i++) begin
          fillers.push_back(fixed_store(bank, next_line(), i % 4, filler, '1));
          send(0, fillers[i]);
-@@ -1593,6 +1779,8 @@ module sortie_sb_tb;
+@@ -1593,6 +1892,8 @@ module sortie_sb_tb;
          send(0, stores[bank][stores[bank].size() - 1]);
        end
        wait_quiet();
@@ -495,7 +608,7 @@ index 18b5d4b..aa89e64 100644
        fence_and_wait(1, filler, SCOPE_DEVICE, "power_on_lines");
        for (int i = 0; i < LINES - low_lines; i++) begin
          request_t hit;
-@@ -2465,9 +2653,12 @@ module sortie_sb_tb;
+@@ -2465,9 +2766,12 @@ module sortie_sb_tb;
        l2_mode[bank] = L2_READY;
      end
  
@@ -510,7 +623,7 @@ index 18b5d4b..aa89e64 100644
      acked = u_scoreboard.responses_seen[0];
      for (int line = 0; line < 40; line++) begin
        send(0, store(5, line, line % 4, 2, SCOPE_WORKGROUP));
-@@ -2497,6 +2688,7 @@ module sortie_sb_tb;
+@@ -2497,6 +2801,7 @@ module sortie_sb_tb;
  
      // Release the bank through its watermark
      set_control(5, WATERMARK_RESET, 1'b0);
@@ -518,7 +631,7 @@ index 18b5d4b..aa89e64 100644
      wait_quiet();
      expect_status(5, 32'h0000_013f, 32'(WATERMARK_RESET), "bank drained to its watermark");
  
-@@ -3775,7 +3967,7 @@ module sortie_sb_tb;
+@@ -3775,7 +4080,7 @@ module sortie_sb_tb;
          0: begin packet.addr = REG_ID; expected.push_back(id_value(node)); end
          1: begin packet.addr = REG_CONTROL; expected.push_back(reset_control); end
          2: begin packet.write = 1'b1; packet.addr = REG_CONTROL; packet.data = 32'hffff_ffff; expected.push_back(packet.data); end
@@ -527,7 +640,7 @@ index 18b5d4b..aa89e64 100644
          4: begin packet.write = 1'b1; packet.addr = REG_CONTROL; packet.data = control_value(9, 0); expected.push_back(packet.data); end
          5: begin packet.addr = REG_CONTROL; expected.push_back(node == TOP_NODE ? 32'h0 : control_value(9, 0)); end
          6: begin packet.write = 1'b1; packet.addr = REG_ID; packet.data = 32'h0; expected.push_back(packet.data); end
-@@ -4142,8 +4334,334 @@ module sortie_sb_tb;
+@@ -4142,8 +4447,334 @@ module sortie_sb_tb;
      set_control_all(WATERMARK_RESET, 1'b0);
    endtask
  
@@ -863,7 +976,7 @@ index 18b5d4b..aa89e64 100644
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
-@@ -4154,21 +4672,26 @@ module sortie_sb_tb;
+@@ -4154,21 +4785,26 @@ module sortie_sb_tb;
      scan_in = 8'($urandom());
      $display("PROGRESS test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
      power_on_reset();

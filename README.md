@@ -212,9 +212,13 @@ Open in release 1.1 (run r31):
 * The floorplan check does not run on the ECO's bank, which has no
   placement stage; sign-off's frozen placement check shows that no cell
   moved.
-* Hand-made mutants that clear bit 0 of `order_q[23]`, `[27]`, `[28]` or
-  `[29]` in the removal compare survive `test=holds`, as they did on
-  release 1.0's bench (run r31); the command's draw has none of them.
+* Hand-made mutants that clear bit 0 of `order_q[23]`, `[27]` or `[28]`
+  in the removal compare survived every bench up to release 1.1's; the
+  patched bench's `free_full_bank` (run r34, after the release commit)
+  catches them. Bit 0 of `order_q[29]` survives and is taken as an
+  equivalent mutant, since place 29 is the last valid place whenever it
+  is valid. Release 1.1's sign-off ran on the bench before that change,
+  and no full sign-off has run on the new bench yet.
 
 Open in release 1.0, none of them a sign-off check:
 
