@@ -84,7 +84,7 @@ Figures are from run r28 (commit 9781ddd) unless the row names another run.
 | Flat timing across both levels | met | func setup +5.2 ps SS, +240.9 ps FF, hold +17.1 ps SS, +5.0 ps FF; shift setup +1,263.2 and +1,518.4 ps, hold +17.1 and +5.0 ps | r28 |
 | Partition budgets in all eight contexts | met | met in all four sessions; least margin +4.2 ps (`ring_out_addr[1]` of `u_bank3`, early at SS); the lanes keep at least +19.7 ps late | r28 |
 | `signoff` at both levels | SIGNOFF PASS | bank **SIGNOFF PASS** (28 checks, and 29 with `--release`); top **SIGNOFF PASS** (29 checks, and 30 with `--release`) | r28 |
-| CI | about 20 minutes | 1,077 s for `.ci/run` on a fresh clone of commit 0ef02ea with an empty HOME, at the default `CI_JOBS=12`, 19 of 19 steps passing, with the ECO's bench (202 s) after the release bench (release 1.0 alone: 923 s on commit b52eef5) | CI |
+| CI | about 20 minutes | 1,420 s for `.ci/run` on a fresh clone of commit 562ff90 with an empty HOME, at the default `CI_JOBS=12`, 19 of 19 steps passing, with the ECO's bench on run r34's patch (289 s) after the release bench (1,131 s); commit 0ef02ea took 1,077 s, and release 1.0 alone 923 s on commit b52eef5 | CI |
 
 ### Release 1.1 watermark ECO
 
