@@ -683,9 +683,11 @@ case stops the block, and release 1.1 fixes it as an ECO on the routed bank
      - The bank's watermark field saturates at ``LINES`` - ``HOLD_MARGIN``
        (25): a larger write is stored, and reads back, as 25. The limit is
        taken in the ring domain as the write is stored, so the core copy
-       and the drain's pick keep their timing. Made as an ECO of nine cells
-       on release 1.0's routed bank, and the interface specification was
-       corrected.
+       and the drain's pick keep their timing. No stored value then sets the
+       field's bit 5, so its three registers are left out. Made as an ECO
+       on release 1.0's routed bank, nine cells of saturation and then the
+       removal of those registers (run r35), and the interface
+       specification was corrected.
      - ``test=ring,watermark`` case ``watermark_hold`` (bank 0 at 26, bank 5
        at 63) stops on the bench's watchdog on release 1.0
        (``make eco-bench-release``, run r30) and completes on release 1.1.

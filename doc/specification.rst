@@ -612,8 +612,10 @@ and passes every packet on.
 Each node keeps its registers in the ring domain. CONTROL is copied to the
 core, and STATUS from the core, by request and acknowledge handshakes on held
 data that repeat continuously. A bank's node limits the watermark field to
-25 as it takes a write (release 1.1), in the ring domain, so the core copy
-and the drain's pick are as in release 1.0. Each side passes the other domain's reset
+25 as it takes a write (release 1.1), in the ring domain. No value of 25
+or less sets the field's bit 5, so the bank has no register for that bit
+in the ring domain, the held copy or the core copy, and it reads 0. The
+drain's pick is as in release 1.0. Each side passes the other domain's reset
 through a plain two-flop synchronizer, and each handshake is reset on both
 sides while either domain is in reset, so a reset of one domain alone cannot
 leave the other waiting. The register map is in the interface specification,

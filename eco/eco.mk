@@ -7,6 +7,7 @@ ifndef ECO_CALLED
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES = $(wildcard eco/watermark/rtl.patch eco/watermark/testbench.patch eco/watermark/model.patch)
+ECO_SATURATE := $(ECO)/sb_bank_saturate
 ECO_BANK := $(ECO)/sb_bank
 ECO_TOP := $(ECO)/sortie_sb
 ECO_TOP_SYNTH := $(ECO)/sortie_sb_synth
@@ -49,12 +50,23 @@ $(ECO_BANK)/synth.v: $(ECO_BANK)/synth.hash
 	$(call eco_run,$(ECO_BANK),synth,TOP=sb_bank RTL="$(call eco_rtl,sb_bank)" BLACKBOXES= NETLIST=$@ \
 	  REPORT=$(ECO_BANK)/synth.rpt yosys -c flow/synth.tcl)
 
-# Edit the routed bank and route the edits globally
-$(ECO_BANK)/eco.hash: $(SB_BANK)/final.gds FORCE
+# First step: add the saturation to the routed bank and route it
+$(ECO_SATURATE)/eco.hash: $(SB_BANK)/final.gds FORCE
 	$(call eco_stamp,THREADS=$(THREADS),$(ECO_BANK_START) eco/watermark/sb_bank.tcl $(SB_BANK_FLOW) $(SB_BANK_SDC))
 
+$(ECO_SATURATE)/eco_global.odb: $(ECO_SATURATE)/eco.hash
+	$(call eco_run,$(ECO_SATURATE),edit,START_DB=$(ECO_BANK_START) openroad -no_init -exit eco/watermark/sb_bank.tcl)
+
+$(ECO_SATURATE)/eco.odb: $(ECO_SATURATE)/eco_global.odb flow/sb_bank/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 SB_BANK=$(ECO_SATURATE) sb_bank-eco-route
+
+# Second step: remove the three registers of the watermark's bit 5 from the
+# routed first step, and route the changed nets
+$(ECO_BANK)/eco.hash: $(ECO_SATURATE)/eco.odb FORCE
+	$(call eco_stamp,THREADS=$(THREADS),$(ECO_SATURATE)/eco.odb eco/watermark/sb_bank_bit5.tcl $(SB_BANK_FLOW) $(SB_BANK_SDC))
+
 $(ECO_BANK)/eco_global.odb: $(ECO_BANK)/eco.hash
-	$(call eco_run,$(ECO_BANK),edit,START_DB=$(ECO_BANK_START) openroad -no_init -exit eco/watermark/sb_bank.tcl)
+	$(call eco_run,$(ECO_BANK),edit,START_DB=$(ECO_SATURATE)/eco.odb openroad -no_init -exit eco/watermark/sb_bank_bit5.tcl)
 
 # Route the edited nets in detail, keeping every other wire
 $(ECO_BANK)/eco.odb: $(ECO_BANK)/eco_global.odb flow/sb_bank/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl

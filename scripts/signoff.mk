@@ -104,7 +104,7 @@ SIGNOFF_BANK_STAGES ?= synth floorplan pdn place clock route eco final views
 SIGNOFF_TOP_STAGES ?= synth floorplan pdn place clock route final views
 SIGNOFF_CHECKS ?= check-floorplan-sb_bank check-flat-timing check-budgets check-ir-spread check-bump-points check-scan-shift check-reset check-latency check-layout-figures
 SIGNOFF_ECO_CHECKS ?= eco-check-flat-timing eco-check-budgets eco-check-ir-spread eco-check-scan-shift eco-check-reset \
-  eco-check-latency eco-check-layout-figures eco-check-rtl-cosim eco-check-rtl-cosim-layout
+  eco-check-latency eco-check-layout-figures
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_ECO_TOP_JOBS ?= 6

@@ -13,7 +13,7 @@ index 71b1578..522a4a2 100644
      .ring_clk        (ring_clk),
      .ring_rst_n      (ring_rst_n),
 diff --git a/rtl/sb_ring_node.sv b/rtl/sb_ring_node.sv
-index f3fd650..9ce78d1 100644
+index f3fd650..05cec88 100644
 --- a/rtl/sb_ring_node.sv
 +++ b/rtl/sb_ring_node.sv
 @@ -4,7 +4,8 @@ module sb_ring_node
@@ -26,7 +26,20 @@ index f3fd650..9ce78d1 100644
  ) (
    input  logic       ring_clk,
    input  logic       ring_rst_n,
-@@ -40,6 +41,8 @@ module sb_ring_node
+@@ -32,6 +33,12 @@ module sb_ring_node
+   localparam logic [7:0] ADDR_CONTROL = 8'h01;
+   localparam logic [7:0] ADDR_STATUS  = 8'h02;
+ 
++  // Leave out the watermark bits above WATERMARK_MAX's highest
++  // Saturation always writes them 0, so they read 0.
++  localparam int          WATERMARK_BITS     = $clog2(int'(WATERMARK_MAX) + 1);
++  localparam logic [31:0] WATERMARK_UNSTORED = 32'h0000_003f & ~((32'd1 << WATERMARK_BITS) - 32'd1);
++  localparam logic [31:0] STORED_MASK        = CONTROL_MASK & ~WATERMARK_UNSTORED;
++
+   logic ring_rst_sync_n;
+   logic core_alive_ring;
+   logic ring_alive_core;
+@@ -40,6 +47,8 @@ module sb_ring_node
  
    logic        selected;
    logic        control_write;
@@ -35,7 +48,7 @@ index f3fd650..9ce78d1 100644
    logic [31:0] read_value;
    logic [31:0] control_ring;
    logic [31:0] status_ring;
-@@ -90,6 +93,10 @@ module sb_ring_node
+@@ -90,6 +99,10 @@ module sb_ring_node
    assign selected      = ring_in_valid & (ring_in_node == node_id);
    assign control_write = selected & ring_in_write & (ring_in_addr == ADDR_CONTROL);
  
@@ -46,12 +59,17 @@ index f3fd650..9ce78d1 100644
    always_comb begin
      case (ring_in_addr)
        ADDR_ID:      read_value = {16'h5342, 8'h01, 4'h0, node_id};
-@@ -107,7 +114,7 @@ module sb_ring_node
+@@ -103,11 +116,11 @@ module sb_ring_node
+   always_ff @(posedge ring_clk) begin
+     if (!ring_rst_sync_n) begin
+       out_valid    <= 1'b0;
+-      control_ring <= CONTROL_RESET;
++      control_ring <= CONTROL_RESET & ~WATERMARK_UNSTORED;
      end else begin
        out_valid <= ring_in_valid;
        if (control_write) begin
 -        control_ring <= (control_ring & ~CONTROL_MASK) | (ring_in_data & CONTROL_MASK);
-+        control_ring <= (control_ring & ~CONTROL_MASK) | (control_written & CONTROL_MASK);
++        control_ring <= (control_ring & ~STORED_MASK) | (control_written & STORED_MASK);
        end
      end
    end
