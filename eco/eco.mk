@@ -51,29 +51,37 @@ $(ECO_BANK)/synth.v: $(ECO_BANK)/synth.hash
 	  REPORT=$(ECO_BANK)/synth.rpt yosys -c flow/synth.tcl)
 
 # First step: add the saturation to the routed bank and route it
+# Each stamp holds the scripts' content, so that a fresh checkout's file
+# dates start nothing again
+ECO_ROUTE_SCRIPTS := flow/sb_bank/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl
+
 $(ECO_SATURATE)/eco.hash: $(SB_BANK)/final.gds FORCE
-	$(call eco_stamp,THREADS=$(THREADS),$(ECO_BANK_START) eco/watermark/sb_bank.tcl $(SB_BANK_FLOW) $(SB_BANK_SDC))
+	$(call eco_stamp,THREADS=$(THREADS),$(ECO_BANK_START) eco/watermark/sb_bank.tcl $(ECO_ROUTE_SCRIPTS) $(SB_BANK_FLOW) $(SB_BANK_SDC))
 
 $(ECO_SATURATE)/eco_global.odb: $(ECO_SATURATE)/eco.hash
 	$(call eco_run,$(ECO_SATURATE),edit,START_DB=$(ECO_BANK_START) openroad -no_init -exit eco/watermark/sb_bank.tcl)
 
-$(ECO_SATURATE)/eco.odb: $(ECO_SATURATE)/eco_global.odb flow/sb_bank/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl
+$(ECO_SATURATE)/eco.odb: $(ECO_SATURATE)/eco_global.odb
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 SB_BANK=$(ECO_SATURATE) sb_bank-eco-route
 
 # Second step: remove the three registers of the watermark's bit 5 from the
 # routed first step, and route the changed nets
 $(ECO_BANK)/eco.hash: $(ECO_SATURATE)/eco.odb FORCE
-	$(call eco_stamp,THREADS=$(THREADS),$(ECO_SATURATE)/eco.odb eco/watermark/sb_bank_bit5.tcl $(SB_BANK_FLOW) $(SB_BANK_SDC))
+	$(call eco_stamp,THREADS=$(THREADS),$(ECO_SATURATE)/eco.odb eco/watermark/sb_bank_bit5.tcl $(ECO_ROUTE_SCRIPTS) $(SB_BANK_FLOW) $(SB_BANK_SDC))
 
 $(ECO_BANK)/eco_global.odb: $(ECO_BANK)/eco.hash
 	$(call eco_run,$(ECO_BANK),edit,START_DB=$(ECO_SATURATE)/eco.odb openroad -no_init -exit eco/watermark/sb_bank_bit5.tcl)
 
 # Route the edited nets in detail, keeping every other wire
-$(ECO_BANK)/eco.odb: $(ECO_BANK)/eco_global.odb flow/sb_bank/eco_route.tcl flow/lib/eco_route.tcl flow/lib/eco_route_incremental.tcl
+$(ECO_BANK)/eco.odb: $(ECO_BANK)/eco_global.odb
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) ECO_CALLED=1 SB_BANK=$(ECO_BANK) sb_bank-eco-route
 
 # Fill, extract, time and stream the edited bank with the flow's own scripts
-$(ECO_BANK)/final.gds: $(ECO_BANK)/eco.odb flow/sb_bank/final.tcl flow/sb_bank/timing.tcl flow/sb_bank/gds.py
+$(ECO_BANK)/final.hash: $(ECO_BANK)/eco.odb FORCE
+	$(call eco_stamp,THREADS=$(THREADS),$(ECO_BANK)/eco.odb flow/sb_bank/final.tcl flow/sb_bank/timing.tcl flow/sb_bank/gds.py \
+	  $(SB_BANK_FLOW) $(SB_BANK_SDC))
+
+$(ECO_BANK)/final.gds: $(ECO_BANK)/final.hash
 	$(call eco_run,$(ECO_BANK),final,openroad -gui -no_init -exit flow/sb_bank/final.tcl)
 	$(call eco_run,$(ECO_BANK),final_func,TIMING_MODE=func openroad -no_init -exit flow/sb_bank/timing.tcl)
 	$(call eco_run,$(ECO_BANK),final_shift,TIMING_MODE=shift openroad -no_init -exit flow/sb_bank/timing.tcl)
@@ -83,7 +91,11 @@ $(ECO_BANK)/final.odb $(ECO_BANK)/final.v $(ECO_BANK)/final_SS.spef $(ECO_BANK)/
   $(ECO_BANK)/final.gds ;
 
 # Write the edited bank's views, one corner a session
-$(ECO_BANK)/views/sb_bank.lef: $(ECO_BANK)/final.gds flow/sb_bank/views.tcl flow/lib/timing_model.tcl
+$(ECO_BANK)/views.hash: $(ECO_BANK)/final.gds FORCE
+	$(call eco_stamp,THREADS=$(THREADS),$(ECO_BANK)/final.odb $(ECO_BANK)/final.gds flow/sb_bank/views.tcl flow/lib/timing_model.tcl \
+	  $(SB_BANK_FLOW) $(SB_BANK_SDC))
+
+$(ECO_BANK)/views/sb_bank.lef: $(ECO_BANK)/views.hash
 	$(call eco_run,$(ECO_BANK),views_SS,VIEW_CORNER=SS VIEW_SOURCE=final openroad -no_init -exit flow/sb_bank/views.tcl)
 	$(call eco_run,$(ECO_BANK),views_TT,VIEW_CORNER=TT VIEW_SOURCE=final openroad -no_init -exit flow/sb_bank/views.tcl)
 	$(call eco_run,$(ECO_BANK),views_FF,VIEW_CORNER=FF VIEW_SOURCE=final openroad -no_init -exit flow/sb_bank/views.tcl)
@@ -116,7 +128,10 @@ $(ECO_TOP)/final.gds: $(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.gds
 	@echo "eco top gds: done"
 
 # Read release 1.0's routed top with the edited bank's abstract
-$(ECO_TOP)/final.odb: $(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.lef eco/watermark/sortie_sb.tcl
+$(ECO_TOP)/database.hash: $(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.lef FORCE
+	$(call eco_stamp,top database,$(SORTIE_SB_BUILD)/final.def $(ECO_BANK)/views/sb_bank.lef eco/watermark/sortie_sb.tcl)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/database.hash
 	$(call eco_run,$(ECO_TOP),database,BANK_LEF=$(ECO_BANK)/views/sb_bank.lef TOP_DEF=$(SORTIE_SB_BUILD)/final.def \
 	  openroad -no_init -exit eco/watermark/sortie_sb.tcl)
 
