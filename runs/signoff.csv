@@ -24,19 +24,19 @@ sb_bank-eco,bench_fence_latency_max,5
 sb_bank-eco,bench_probe_latency_max,8
 sb_bank-eco,bench_probe_latency_spread,0
 sb_bank-eco,bench_sustained_gbps,64
-sb_bank-eco,cell_area_um2,4239.56
+sb_bank-eco,cell_area_um2,4238.6
 sb_bank-eco,core_area_um2,10133.6
 sb_bank-eco,die_area_um2,10604.7
-sb_bank-eco,excepted_endpoints,428
+sb_bank-eco,excepted_endpoints,420
 sb_bank-eco,exceptions,20
-sb_bank-eco,hold_slack_ns,0.012371
+sb_bank-eco,hold_slack_ns,0.012497
 sb_bank-eco,max_delays_ns,1
 sb_bank-eco,period_ns,1
-sb_bank-eco,power_mw,50.9541
-sb_bank-eco,setup_slack_ns,0.000603
-sb_bank-eco,synth_cells,24001
-sb_bank-eco,timed_endpoints,20849
-sb_bank-eco,wire_length_um,252297
+sb_bank-eco,power_mw,50.9523
+sb_bank-eco,setup_slack_ns,0.00052
+sb_bank-eco,synth_cells,23842
+sb_bank-eco,timed_endpoints,20839
+sb_bank-eco,wire_length_um,252273
 sortie_sb,bench_cycles,8083
 sortie_sb,bench_drain_sectors_per_cycle,1
 sortie_sb,bench_fence_latency_max,5
