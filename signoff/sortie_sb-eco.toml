@@ -11,6 +11,7 @@ patience = 6
 [vars]
 build = "build/sortie_sb"
 bank_views = "build/eco/sb_bank/views"
+bank_report = "build/signoff/sb_bank-eco/report.json"
 
 [files]
 synth = "build/eco/sortie_sb_synth/synth.v"

@@ -12,6 +12,7 @@ patience = 6
 [vars]
 build = "build/sortie_sb"
 bank_views = "build/sb_bank/views"
+bank_report = "build/signoff/sb_bank/report.json"
 
 [files]
 synth = "$build/synth.v"
