@@ -27,14 +27,18 @@ estimates.
 
 Release 1.1 changes only the bank's CONTROL register, which stores a
 watermark above 25 as 25 (the interface specification, section Bank
-CONTROL). The change is an ECO of nine cells on release 1.0's routed bank
-(run r30). The bank's abstract is byte for byte release 1.0's, so its
+CONTROL). The change is an ECO on release 1.0's routed bank (run r35):
+nine cells of saturation, then the removal of the three registers of the
+watermark's bit 5, which no stored value sets, with their loads on three
+tie cells. Bank chain 1 is one flop shorter, and now inverts, and chain 3
+is two flops shorter. The bank's abstract is byte for byte release 1.0's, so its
 outline, pins and blockages are the same, and the top's layout is release
-1.0's. In the bank's timing models the setup arcs of ``ring_in_data[0]``
-to ``[5]`` grow by up to 127 ps at SS, through the new cells, against the
-ring's 10 ns period. Every other value moves by less than 3 ps, from the
-wires that the ECO's router touched up, and the clock latency files are
-unchanged. Flat timing and the budgets in all eight contexts pass with the
+1.0's. In the bank's timing models at SS the setup arcs of
+``ring_in_data[0]`` to ``[5]`` grow by up to 126 ps, through the new
+cells, and those of ``ring_in_addr[0]`` to ``[7]`` shrink by up to 18 ps,
+with the removed registers, against the ring's 10 ns period. Every other
+value moves by less than 3 ps, from the wires that the ECO's router
+touched up, and the clock latency files are unchanged. Flat timing and the budgets in all eight contexts pass with the
 edited bank (least margin +4.3 ps, against +4.2 ps in release 1.0), so the
 figures of these notes hold for release 1.1.
 
@@ -438,7 +442,7 @@ Test
    Tie ``scan_en`` and ``test_mode`` low for functional operation, or drive
    them from the test controller. In shift mode both are 1 and both clocks
    run at 100 MHz. The 8 chains run from ``scan_in[i]`` to ``scan_out[i]``.
-   Chains 0 to 2 and 4 to 6 hold about 5,900 flops each and stay on
+   Chains 0 to 2 and 4 to 6 hold about 5,700 flops each and stay on
    ``core_clk``. Chain 3 holds about 4,600 and chain 7 about 4,500, and each
    of them changes once between ``ring_clk`` and ``core_clk`` flops.
 

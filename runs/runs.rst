@@ -682,6 +682,26 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 36,699 placed
      - 120,572 die
+   * - `r35 <r35-release-1.1-bit5.rst>`_
+     - sb_bank
+     - ECO without the watermark's bit 5 at the release bars: SIGNOFF PASS (30 passed), after its figures were recorded
+     - +0.0005
+     - 0
+     - +0.0210 (FF +0.0125)
+     - 0
+     - 0
+     - 29,003 placed
+     - 10,605 die
+   * - `r35 <r35-release-1.1-bit5.rst>`_
+     - sortie_sb
+     - the top on that bank in make signoff with --release: SIGNOFF FAIL on levels alone (30 passed), from a lookup of the bank's report by name
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - 72
+     - 0
+     - 36,699 placed
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
@@ -711,3 +731,11 @@ handed release 1.1 off from those databases, marked as not signed off.
 After that commit, run r34 (`r34 <r34-bench-full-bank.rst>`_) added
 ``free_full_bank`` to the patched bench, which catches three hand-made
 mutants of the removal compare that every earlier bench missed.
+
+Run r35 (`r35 <r35-release-1.1-bit5.rst>`_) leaves out the bank
+watermark's bit 5, which no stored value sets, in the RTL patch and in a
+second ECO step that removes its three registers. The bank ECO's ``rtl``
+check then passes, and the bank ECO is SIGNOFF PASS under the release
+bars at commit a640da7. The top on it failed only ``levels``, which
+looked for the bank's report under release 1.0's name; commit 8537567
+names each top's bank report.

@@ -30,27 +30,29 @@ their views) and repeated run r28's figures. Its top sign-off inside
 run ended `signoff: FAIL`; run again alone, it ended **SIGNOFF PASS** with
 the record unchanged (`runs/r29-release-rebuild.rst`).
 
-**Release 1.1, handed off from commit 7867216 in run r33, not signed off.**
+**Release 1.1: the bank is signed off in run r35; the top's release
+sign-off on it is running.**
 A review of release 1.0 found that a CONTROL watermark of 26 or more lets
 a legal user stop both request ports (the design review, section Review of
-release 1.0). In release 1.1 the bank stores a watermark above 25 as 25.
-The change is an ECO of nine cells on release 1.0's routed bank, with the
-RTL, testbench and model changes as patches in `eco/` that make applies to
-a copy, and the top's layout is release 1.0's. Run r31
-(`runs/r31-release-1.1-signoff.rst`, commit ccd6f83) built release 1.0 and
-the ECO from an empty `build/` and signed off all four configurations in
-one `make signoff`: release 1.0's levels are **SIGNOFF PASS** with run
-r28's figures, and every own check passes on both builds. The bank ECO
-fails one check, `rtl`, which is a fault of the command: its register
-pairing fails on every probed netlist that keeps the watermark's bit 5,
-which saturation never sets, the patched RTL's own plain synthesis
-included (run r32, `runs/r32-rtl-check-probes.rst`).
-`make eco-check-rtl-cosim-layout` stands in. With `--release` at commit
-7867216 (run r33, `runs/r33-release-1.1-handoff.rst`) the bank ECO is
-**SIGNOFF FAIL** on `rtl` alone (29 passed) and the top on the edited bank
-is **SIGNOFF FAIL** on `levels` alone (30 passed), which reads the bank's verdict. As the requirements provide for a fault of the command,
-release 1.1 is handed off from these routed databases by
-`make watermark-handoff`, and it is **not signed off**.
+release 1.0). In release 1.1 the bank stores a watermark above 25 as 25,
+and since no stored value then sets the field's bit 5, the bank has no
+register for that bit. The change is an ECO on release 1.0's routed bank,
+nine cells of saturation and then the removal of the three registers of
+bit 5 with their loads on tie cells, with the RTL, testbench and model
+changes as patches in `eco/` that make applies to a copy. The top's
+layout is release 1.0's. Run r35 (`runs/r35-release-1.1-bit5.rst`) built
+release 1.0's stages from an empty `build/`, and then `make signoff` with
+`--release`, from a clean checkout of commit 2ce095b, found them current
+by content, built both ECO steps and the top ECO, and ran the four
+sign-offs and every own check. Release 1.0's levels are **SIGNOFF PASS**
+again, and every own check passes on both builds.
+The bank ECO is **SIGNOFF PASS** under `--release` (30 passed) at commit
+a640da7, once its moved figures were recorded. The top on the edited bank
+passed every check but `levels` (30 passed), which looked for the bank's
+report under release 1.0's name; commit 8537567 names each top's bank
+report, and the top's `--release` run on the same build is running.
+Until it ends, release 1.1 as handed off in run r33 (commit 7867216) is
+the last hand-off, and it is not signed off.
 
 ## Targets and results
 
@@ -88,22 +90,22 @@ Figures are from run r28 (commit 9781ddd) unless the row names another run.
 
 ### Release 1.1 watermark ECO
 
-Figures are from run r31 (commit ccd6f83, `make signoff` from an empty
-`build/`), except the layout co-simulation, made by hand on run r31's
-build at commit 46185f6. Run r30 gave the same figures, but for the top's
-mutants.
+Figures are from run r35: `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit 2ce095b, and the bank ECO's `--record` and
+`--release` runs on that build at commit a640da7.
 
 | target | limit | measured |
 |---|---|---|
 | Watermark field | a write above 25 is stored and read back as 25 | pass: `test=ring,watermark` cases `watermark_saturation` (26, 40, 63 read back 25, the bank drains to 25 lines), `watermark_values`, `watermark_in_traffic`, `watermark_handshake` |
-| The stop found by the review of release 1.0 | stops release 1.0, completes on release 1.1 | release 1.0 stops on the bench's watchdog at cycle 2451 inside `watermark_hold` (`make eco-bench-release`); release 1.1 completes it on banks 0 and 5, every fence 21 cycles after the next store |
-| Bank ECO | goals: 9 cells added, none removed, resized or moved, at most 45 nets rerouted | 9, 0, 0, 0 and 41; ports, pins, pin order, outline, placement and clock tree unchanged |
-| Bank ECO timing, sign-off | met at SS, TT and FF | func setup +0.60, +57.2, +73.7 ps; hold +21.0, +19.2, +12.4 ps; shift setup +251.6, +432.2, +531.1 ps |
-| Top on the edited bank, sign-off | met, nothing changed | frozen: ports, netlist, clock tree, placement, pins and all layers unchanged (0 cells added, moved or resized, 0 nets rerouted); func setup +18.9, +171.0, +242.2 ps and hold +17.1, +10.1, +5.0 ps at SS, TT, FF; IR 1.85% VDD, 2.07% VSS; DRC, LVS, equivalence and `rtl` pass |
-| Flat timing and budgets with the edited bank | met | func setup +5.2 ps SS, +240.8 ps FF; hold +17.1 ps SS, +5.0 ps FF; budgets met in all eight contexts, least +4.3 ps (`ring_out_addr[1]` of `u_bank3`) |
-| Own checks on the ECO's build | pass | scan shift (4 bank and 8 top chains), four-state reset, latency (probe 8 cycles at all 16 pairs, fence 5), layout figures, IR spread (0.92%, 1.08%), co-simulation of the patched RTL against the ECO's synthesis and against its layout netlist (8 seeds of 1,000,000 cycles each) |
-| Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 19 of 20; top 27 of 30 and 16 of 20, as release 1.0 (run r30's bench: 25 of 30, before `age_reuse` freed lines from the young end of a full bank again) |
-| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF OPEN** (28 passed, open: `rtl`, a fault of the command), and with `--release` in run r33 **SIGNOFF FAIL** on `rtl` alone (29 passed); top **SIGNOFF OPEN** (29 passed, open: `levels`, behind the bank), and with `--release` **SIGNOFF FAIL** on `levels` alone (30 passed), which reads the bank's verdict |
+| The stop found by the review of release 1.0 | stops release 1.0, completes on release 1.1 | release 1.0 stops on the bench's watchdog at cycle 2451 inside `watermark_hold` (`make eco-bench-release`, runs r30 and r34); release 1.1 completes it on banks 0 and 5, every fence 21 cycles after the next store |
+| Bank ECO | goals: at most 12 cells added and 3 removed, none resized or moved, at most 55 nets rerouted | 12, 3, 0, 0 and 50; ports, pins, pin order and outline unchanged, placement and clock tree unchanged but for the three removed registers of bit 5 |
+| Bank ECO timing, sign-off | met at SS, TT and FF | func setup +0.52, +57.2, +73.7 ps; hold +21.0, +19.2, +12.5 ps; shift setup +251.5, +432.2, +532.0 ps |
+| Bank ECO `rtl` and `equiv` | pass | pass, `rtl` in 1,428 s under the release bars |
+| Top on the edited bank, sign-off | met, nothing changed | frozen: ports, netlist, clock tree, placement, pins and all layers unchanged (0 cells added, moved or resized, 0 nets rerouted); func setup +18.9, +171.0, +242.2 ps and hold +17.1, +10.1, +5.0 ps at SS, TT, FF; shift setup at least +1,653.4 ps; IR 2.07% at worst (VSS); DRC, LVS, equivalence and `rtl` pass |
+| Flat timing and budgets with the edited bank | met | func setup +5.1 ps SS, +240.8 ps FF; hold +17.1 ps SS, +5.0 ps FF; shift setup +1,263.5 and +1,518.6 ps; budgets met in all eight contexts, least +4.3 ps (`ring_out_addr[1]` of `u_bank3`, early at SS) |
+| Own checks on the ECO's build | pass | scan shift (bank chains of 1,428, 1,427, 1,426 and 73 flops, and 8 top chains), four-state reset, latency (probe 8 cycles at all 16 pairs, fence 5), layout figures (bank SLVT 10.70%), IR spread (0.92% VDD, 1.08% VSS) |
+| Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 19 of 20; top 27 of 30 and 16 of 20, as release 1.0 |
+| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF PASS** under `--release` (30 passed, run at commit a640da7); top SIGNOFF FAIL under `--release` in `make signoff` on `levels` alone (30 passed), whose lookup of the bank's report commit 8537567 fixes; its `--release` run on that commit is running |
 
 ## Using the repository
 
@@ -121,14 +123,15 @@ installs.
 | `make final-sortie_sb` | the top from synthesis to its final database, into `build/sortie_sb/`, through the timing ECO and the hold ECO on its extracted wires; with `SORTIE_SB_ECO=0` the routed database passes to the final stage without either |
 | `make signoff` | every level of release 1.0 from a clean checkout to GDS and its views, the watermark ECO on them, `signoff` on all four configurations (`sb_bank`, `sortie_sb`, `sb_bank-eco`, `sortie_sb-eco`) and every own check on both builds; the bank's sign-offs and the ECO run beside the top's build, and the own checks beside the two top sign-offs (all four took 4 hours 35 minutes at `THREADS=8` from an empty `build/` in run r31; release 1.0 alone took 4 hours 2 minutes in run r28); `SIGNOFF_ARGS=--record` records the sign-off figures in `runs/signoff.csv` |
 | `make eco-source` | the patched copy of `rtl/`, `tb/`, `model/`, `tests/` and `designs/` in `build/eco/source`, from the patches in `eco/watermark/` |
-| `make watermark-sb_bank watermark-sortie_sb` | the bank ECO on release 1.0's routed bank (`eco/watermark/sb_bank.tcl`), its final database, GDS, netlist, extraction and views, and the top's database, GDS and views with the edited bank, into `build/eco/` |
+| `make watermark-sb_bank watermark-sortie_sb` | the bank ECO on release 1.0's routed bank, saturation (`eco/watermark/sb_bank.tcl`) and then the removal of bit 5's registers (`eco/watermark/sb_bank_bit5.tcl`), each routed incrementally, its final database, GDS, netlist, extraction and views, and the top's database, GDS and views with the edited bank, into `build/eco/` |
 | `make eco-bench-release` | the watermark hold case on release 1.0's RTL, which must stop on the bench's watchdog inside that case; `make eco-bench-release-bad` shows the verdict failing on a log that stops in another case |
-| `make eco-checks` | every own check on the ECO's build, with `make eco-check-rtl-cosim` and `make eco-check-rtl-cosim-layout`, co-simulations of the patched RTL against the ECO's synthesis and against its layout netlist, which stand in for the bank ECO's `rtl` row; `make check-rtl-cosim-bad` and `make check-rtl-cosim-layout-bad` show them failing on release 1.0's netlists |
-| `make pictures PICTURE_RUN=r31` | the README's top picture and the picture of the ECO's cells |
+| `make eco-checks` | every own check on the ECO's build (part of `make signoff`) |
+| `make eco-check-rtl-cosim eco-check-rtl-cosim-layout` | co-simulations of the patched RTL against the ECO's synthesis and against its layout netlist, which stood in for the bank ECO's `rtl` check until run r35 and are kept outside `make signoff` and CI; they ran at commit 46185f6 on run r31's build, and not on run r35's; `make check-rtl-cosim-bad` and `make check-rtl-cosim-layout-bad` show them failing on release 1.0's netlists |
+| `make pictures PICTURE_RUN=r35` | the README's top picture and the picture of the ECO's cells |
 | `signoff run signoff/sb_bank.toml --release --out build/signoff_rel/sb_bank` (and the same for `sortie_sb`) | the release bars on a signed-off build, comparing its figures with the record; `--release` and `--record` do not go together, so the release run follows `make signoff` |
 | `make views-sortie_sb` | the top's abstract and its Liberty at SS, TT and FF, one corner a session, into `build/sortie_sb/views/` (part of `make signoff`) |
 | `make handoff HANDOFF_RUN=r28 SIGNOFF_OUT=build/signoff_release` | copies the hand-off views of the signed-off build into `build/handoff/`, with a manifest that names the run, the commit and each level's verdict, SHA-256 checksums and a README that marks the estimates; `make check-handoff-bad` shows it failing on a missing view |
-| `make watermark-handoff HANDOFF_RUN=r33 HANDOFF_SIGNOFF_OUT=build/signoff_r33` | the same for release 1.1, into `build/handoff_1.1/`: the ECO's bank views, netlist and wires, the top's GDS and views with the edited bank, and the top's netlist and wires of release 1.0, with each ECO level's verdict |
+| `make watermark-handoff HANDOFF_RUN=r35 HANDOFF_SIGNOFF_OUT=build/signoff_r35_release HANDOFF_REPORTS=build/signoff_rel` | the same for release 1.1, into `build/handoff_1.1/`: the ECO's bank views, netlist and wires, the top's GDS and views with the edited bank, and the top's netlist and wires of release 1.0, with each ECO level's verdict |
 | `make check-floorplan-sb_bank` | holds the placed bank to the floorplan and scan targets (in CI and in `make signoff`) |
 | `make check-reset` | four-state reset simulation of the top in Icarus |
 | `make check-scan-shift` | shifts a pattern through every chain of both levels' netlists |
@@ -187,38 +190,30 @@ the interface states. Its flow reads them followed by
 that place, route and the ECO hold the feedthrough to 120 ps and keep 30 ps
 of it in hand.
 
-Open in release 1.1 (run r31):
+Open in release 1.1 (run r35):
 
-* The bank ECO's `rtl` check fails, as a fault of the command: its
-  register pairing fails on every probed netlist that keeps bit 5 of the
-  CONTROL watermark, which saturation at 25 never sets, the patched RTL's
-  own plain synthesis included, and passes only where that bit has no
-  register on either side (run r32, `runs/r32-rtl-check-probes.rst`).
-  The ECO keeps release 1.0's placement and clock tree, so it keeps the
-  three registers of that bit. Co-simulations of the patched RTL against
-  the ECO's synthesis and its layout netlist (`make eco-check-rtl-cosim`,
-  `make eco-check-rtl-cosim-layout`) stand in. The top ECO's `levels`
-  check follows the bank's verdict, so neither ECO level is SIGNOFF PASS.
-* Therefore release 1.1 is not signed off. Its hand-off (run r33) comes
-  from the ECO's routed databases, and its README says so.
-* The ECO's incremental detailed route touched up 26 nets beside its 15,
-  11 of them clock nets, by a few segments each. The bank's clock latency
-  and timing are unchanged to 0.1 ps, and the bank ECO's goal on rerouted
-  nets allows for them.
+* The cells that computed the next state of bit 5's removed registers
+  stay in place with outputs that drive nothing, as does the saturation
+  step's tie cell of bit 5.
+* The ECO's incremental detailed routes touched up 26 nets beside the
+  saturation step's 15, 11 of them clock nets, by a few segments each, and
+  the removal routed three clock leaf nets again. The bank's clock latency
+  files are unchanged to 0.1 ps, and the bank ECO's goal on rerouted nets
+  allows for them.
+* The bank ECO's worst setup path keeps +0.52 ps at SS, as in release 1.0.
 * `test=order`'s rounds that write a watermark of 63 never held a bank,
   in release 1.0 either (the design review, section Review of the
   watermark change). A first change to stop each round's L2 did not reach
   store-hold and is not in the bench.
 * The floorplan check does not run on the ECO's bank, which has no
   placement stage; sign-off's frozen placement check shows that no cell
-  moved.
-* Hand-made mutants that clear bit 0 of `order_q[23]`, `[27]` or `[28]`
-  in the removal compare survived every bench up to release 1.1's; the
-  patched bench's `free_full_bank` (run r34, after the release commit)
-  catches them. Bit 0 of `order_q[29]` survives and is taken as an
-  equivalent mutant, since place 29 is the last valid place whenever it
-  is valid. Release 1.1's sign-off ran on the bench before that change,
-  and no full sign-off has run on the new bench yet.
+  of release 1.0 moved and that only the three registers of bit 5 left.
+* Bit 0 of `order_q[29]` in the removal compare survives as a hand-made
+  mutant and is taken as an equivalent mutant, since place 29 is the last
+  valid place whenever it is valid (the bench's `free_full_bank`, run r34,
+  catches those of `[23]`, `[27]` and `[28]`).
+* The top's timing reports and views are made by file dates, so in a
+  fresh checkout `make signoff` writes them again, in about 6 minutes.
 
 Open in release 1.0, none of them a sign-off check:
 
