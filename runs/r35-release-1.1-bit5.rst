@@ -111,7 +111,40 @@ on the same build, reading the bank ECO's passing report:
 
    signoff run signoff/sortie_sb-eco.toml --release -j 6 --out build/signoff_rel/sortie_sb-eco
 
-It was still running when this record was first committed.
+::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sortie_sb-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+It ran 20:39 to 21:49, with every figure as in the run inside
+``make signoff``: frozen 0 of everything, func setup +18.9 / +171.0 /
++242.2 ps and hold +17.1 / +10.1 / +5.0 ps (SS/TT/FF), shift setup at
+least +1,653.4 ps, IR 2.07% at worst, mutants 27 of 30 and 16 of 20.
+
+Hand-off
+--------
+
+``make watermark-handoff HANDOFF_RUN=r35 HANDOFF_SIGNOFF_OUT=build/signoff_r35_release
+HANDOFF_REPORTS=build/signoff_rel``, in a clean checkout of commit
+a907a4b, copied 27 files (651 MB) into ``build/handoff_1.1/``, and
+``sha256sum -c`` passes. The release runs were made outside
+``make signoff``, so ``build/signoff_r35_release`` holds their two logs
+and a ``commit.txt`` written by hand that names the three commits:
+
+::
+
+   Sortie-SB release 1.1 hand-off views, run r35
+   Commit: a907a4ba2ebc59f06431c2a693c01c431d0acad4
+   Tree: clean
+   Sign-off run: build by make signoff at commit 2ce095be4bdae9d0b9bc28f6acf344541355d74d (0 changed paths); sb_bank-eco release run at commit a640da7faf305372256067571d4b3d96706ace16 (0 changed paths); sortie_sb-eco release run at commit 85375679208038d4e12568ade1fa08da5f4ae6c0 (0 changed paths)
+     sb_bank-eco: SIGNOFF PASS sb_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     sortie_sb-eco: SIGNOFF PASS sortie_sb-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's release run read the bank ECO's report from its ``--record``
+run (SIGNOFF PASS, same GDS and RTL), which was in
+``build/signoff/sb_bank-eco`` when it started, and the bank's release run
+wrote its own report to ``build/signoff_rel/sb_bank-eco``.
 
 .. list-table:: Bank ECO before and after the removal
    :header-rows: 1
@@ -172,6 +205,10 @@ Not done or not checked
   clock latency files are unchanged to 0.1 ps.
 * The layout co-simulations (``make eco-check-rtl-cosim``,
   ``make eco-check-rtl-cosim-layout``) were not run on this build.
+* No single ``make signoff`` gave SIGNOFF PASS at every level: inside it
+  the bank ECO failed ``record`` and the top ECO ``levels``, and both
+  passed in release runs of their own on the same build after commits
+  a640da7 and 8537567.
 * The top's timing reports and views are still made by file dates, so a
   fresh checkout writes them again (about 2 and 4 minutes).
 * The tail of ``sb_bank_bit5.tcl`` (placement of the new cells, the

@@ -702,6 +702,16 @@ router's marker count. Rows from r07 on are on the frozen RTL (d034095,
      - 0
      - 36,699 placed
      - 120,572 die
+   * - `r35 <r35-release-1.1-bit5.rst>`_
+     - sortie_sb
+     - the top on that bank at the release bars, with the bank's report named (commit 8537567): SIGNOFF PASS (31 passed), and release 1.1's hand-off
+     - +0.0189
+     - 0
+     - +0.0171 (FF +0.0050)
+     - 72
+     - 0
+     - 36,699 placed
+     - 120,572 die
 
 The mutant check's first run is recorded in `r03 <r03-mutants.rst>`_, the
 choice of ``LINES`` in `r04 <r04-lines.rst>`_, the drain rate and record
@@ -716,7 +726,7 @@ PASS in ``make signoff`` and again with ``signoff run --release``. Run r29
 built it again from an empty folder on a new machine with the same
 figures.
 
-Release 1.1 is not yet signed off. Its watermark ECO is run r30, on run
+Release 1.1 is signed off in run r35. Its watermark ECO is run r30, on run
 r29's build, and run r31 (commit ccd6f83) built release 1.0 and the ECO
 from an empty folder in one ``make signoff``: release 1.0's levels are
 SIGNOFF PASS, the bank ECO is SIGNOFF OPEN on its ``rtl`` row, a fault of
@@ -738,4 +748,6 @@ second ECO step that removes its three registers. The bank ECO's ``rtl``
 check then passes, and the bank ECO is SIGNOFF PASS under the release
 bars at commit a640da7. The top on it failed only ``levels``, which
 looked for the bank's report under release 1.0's name; commit 8537567
-names each top's bank report.
+names each top's bank report, and at that commit the top on the edited
+bank is SIGNOFF PASS under the release bars. Release 1.1 is signed off
+and was handed off from commit a907a4b.

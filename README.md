@@ -30,8 +30,7 @@ their views) and repeated run r28's figures. Its top sign-off inside
 run ended `signoff: FAIL`; run again alone, it ended **SIGNOFF PASS** with
 the record unchanged (`runs/r29-release-rebuild.rst`).
 
-**Release 1.1: the bank is signed off in run r35; the top's release
-sign-off on it is running.**
+**Release 1.1, signed off in run r35 and handed off from commit a907a4b.**
 A review of release 1.0 found that a CONTROL watermark of 26 or more lets
 a legal user stop both request ports (the design review, section Review of
 release 1.0). In release 1.1 the bank stores a watermark above 25 as 25,
@@ -46,13 +45,12 @@ release 1.0's stages from an empty `build/`, and then `make signoff` with
 by content, built both ECO steps and the top ECO, and ran the four
 sign-offs and every own check. Release 1.0's levels are **SIGNOFF PASS**
 again, and every own check passes on both builds.
-The bank ECO is **SIGNOFF PASS** under `--release` (30 passed) at commit
-a640da7, once its moved figures were recorded. The top on the edited bank
-passed every check but `levels` (30 passed), which looked for the bank's
-report under release 1.0's name; commit 8537567 names each top's bank
-report, and the top's `--release` run on the same build is running.
-Until it ends, release 1.1 as handed off in run r33 (commit 7867216) is
-the last hand-off, and it is not signed off.
+Under `--release` on that build, the bank ECO is **SIGNOFF PASS** (30
+passed) at commit a640da7, once its moved figures were recorded, and the
+top on the edited bank is **SIGNOFF PASS** (31 passed) at commit 8537567,
+which names the bank's report that its `levels` check reads.
+`make watermark-handoff` wrote release 1.1's views from those databases
+in a clean checkout of commit a907a4b.
 
 ## Targets and results
 
@@ -86,7 +84,7 @@ Figures are from run r28 (commit 9781ddd) unless the row names another run.
 | Flat timing across both levels | met | func setup +5.2 ps SS, +240.9 ps FF, hold +17.1 ps SS, +5.0 ps FF; shift setup +1,263.2 and +1,518.4 ps, hold +17.1 and +5.0 ps | r28 |
 | Partition budgets in all eight contexts | met | met in all four sessions; least margin +4.2 ps (`ring_out_addr[1]` of `u_bank3`, early at SS); the lanes keep at least +19.7 ps late | r28 |
 | `signoff` at both levels | SIGNOFF PASS | bank **SIGNOFF PASS** (28 checks, and 29 with `--release`); top **SIGNOFF PASS** (29 checks, and 30 with `--release`) | r28 |
-| CI | about 20 minutes | 1,420 s for `.ci/run` on a fresh clone of commit 562ff90 with an empty HOME, at the default `CI_JOBS=12`, 19 of 19 steps passing, with the ECO's bench on run r34's patch (289 s) after the release bench (1,131 s); commit 0ef02ea took 1,077 s, and release 1.0 alone 923 s on commit b52eef5 | CI |
+| CI | about 20 minutes | 1,447 s for `.ci/run` on a fresh clone of commit a907a4b with an empty HOME, at `CI_JOBS=8` beside a top sign-off, 19 of 19 steps passing; 1,420 s on commit 562ff90 at the default `CI_JOBS=12`, and release 1.0 alone 923 s on commit b52eef5 | CI |
 
 ### Release 1.1 watermark ECO
 
@@ -105,7 +103,7 @@ clean checkout of commit 2ce095b, and the bank ECO's `--record` and
 | Flat timing and budgets with the edited bank | met | func setup +5.1 ps SS, +240.8 ps FF; hold +17.1 ps SS, +5.0 ps FF; shift setup +1,263.5 and +1,518.6 ps; budgets met in all eight contexts, least +4.3 ps (`ring_out_addr[1]` of `u_bank3`, early at SS) |
 | Own checks on the ECO's build | pass | scan shift (bank chains of 1,428, 1,427, 1,426 and 73 flops, and 8 top chains), four-state reset, latency (probe 8 cycles at all 16 pairs, fence 5), layout figures (bank SLVT 10.70%), IR spread (0.92% VDD, 1.08% VSS) |
 | Mutants on the patched bench | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 19 of 20; top 27 of 30 and 16 of 20, as release 1.0 |
-| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF PASS** under `--release` (30 passed, run at commit a640da7); top SIGNOFF FAIL under `--release` in `make signoff` on `levels` alone (30 passed), whose lookup of the bank's report commit 8537567 fixes; its `--release` run on that commit is running |
+| `signoff` on the ECO's levels | SIGNOFF PASS | bank **SIGNOFF PASS** under `--release` (30 passed, run at commit a640da7); top **SIGNOFF PASS** under `--release` (31 passed, run at commit 8537567); inside `make signoff` at commit 2ce095b the bank failed only `record` and the top only `levels`, which commits a640da7 and 8537567 resolve |
 
 ## Using the repository
 
@@ -131,7 +129,7 @@ installs.
 | `signoff run signoff/sb_bank.toml --release --out build/signoff_rel/sb_bank` (and the same for `sortie_sb`) | the release bars on a signed-off build, comparing its figures with the record; `--release` and `--record` do not go together, so the release run follows `make signoff` |
 | `make views-sortie_sb` | the top's abstract and its Liberty at SS, TT and FF, one corner a session, into `build/sortie_sb/views/` (part of `make signoff`) |
 | `make handoff HANDOFF_RUN=r28 SIGNOFF_OUT=build/signoff_release` | copies the hand-off views of the signed-off build into `build/handoff/`, with a manifest that names the run, the commit and each level's verdict, SHA-256 checksums and a README that marks the estimates; `make check-handoff-bad` shows it failing on a missing view |
-| `make watermark-handoff HANDOFF_RUN=r35 HANDOFF_SIGNOFF_OUT=build/signoff_r35_release HANDOFF_REPORTS=build/signoff_rel` | the same for release 1.1, into `build/handoff_1.1/`: the ECO's bank views, netlist and wires, the top's GDS and views with the edited bank, and the top's netlist and wires of release 1.0, with each ECO level's verdict |
+| `make watermark-handoff HANDOFF_RUN=r35 HANDOFF_SIGNOFF_OUT=build/signoff_r35_release HANDOFF_REPORTS=build/signoff_rel` | the same for release 1.1, into `build/handoff_1.1/`: the ECO's bank views, netlist and wires, the top's GDS and views with the edited bank, and the top's netlist and wires of release 1.0, with each ECO level's verdict (run r35: 27 files, 651 MB, both levels SIGNOFF PASS) |
 | `make check-floorplan-sb_bank` | holds the placed bank to the floorplan and scan targets (in CI and in `make signoff`) |
 | `make check-reset` | four-state reset simulation of the top in Icarus |
 | `make check-scan-shift` | shifts a pattern through every chain of both levels' netlists |
@@ -181,7 +179,8 @@ banks' after routing, both levels' scan chains, the reset check, both
 levels' sign-off at their release bars, the bank at 54% utilization, the
 top's static IR drop on both rails, flat timing across both levels, the
 budgets in all eight contexts, every ECO routed unattended, the hand-off
-views (`make handoff`), and the sign-off record (`runs/signoff.csv`).
+views (`make handoff`), the sign-off record (`runs/signoff.csv`), and
+release 1.1's watermark ECO at its release bars and its hand-off (run r35).
 
 The bank's sign-off reads its functional constraints, whose chain inputs
 arrive at 70 ps so that each chain input to its output has the 150 ps that
@@ -192,6 +191,11 @@ of it in hand.
 
 Open in release 1.1 (run r35):
 
+* No single `make signoff` gave SIGNOFF PASS at every level: inside run
+  r35's, the bank ECO failed only `record` (its figures had moved with the
+  removal) and the top ECO only `levels` (the report lookup), and both
+  passed in release runs of their own on the same build after commits
+  a640da7 and 8537567. A `make signoff` at the current commit has not run.
 * The cells that computed the next state of bit 5's removed registers
   stay in place with outputs that drive nothing, as does the saturation
   step's tie cell of bit 5.
